@@ -227,6 +227,10 @@ Other bits are 0.
    * - [63:32]
      - ConfigWrite: the value
 
+The L2 must accept home output whatever the state of its own requests on the
+home input. While read data waits for ``home_out_ready``, ``home_in_ready`` may
+stay low.
+
 A RecallNotice tells the L2 that a core held a line dirty and that its data is on
 the way over the data path. The filter sends one when a snooped core answers
 dirty, and, with the poison flag, for every dirty line dropped during a
@@ -257,7 +261,9 @@ Configuration registers
      - 0
      - [1:0] slice, [7:2] bit A, [13:8] bit B, [14] double. A write makes the
        chosen slice flip bit A, and bit B too when double is 1, in the stored
-       word of the next entry written by a lookup in that slice. It acts once.
+       word of the next entry written by a lookup in that slice (the way that
+       receives the lookup's new entry, not a way written back corrected).
+       It acts once. With double set and A equal to B nothing is flipped.
    * - 2
      - CORRECTED
      - read, write clears
@@ -415,7 +421,8 @@ Where requests meet
        arrives there, a few cycles later.
    * - Uncorrectable entry
      - The set stays busy, the lookup writes nothing and sends no command, and the
-       slice reports the error. The recovery sequencer takes reports one at a time,
+       slice reports the error with the lowest-numbered uncorrectable way and
+       its syndrome. The recovery sequencer takes reports one at a time,
        from the slices in turn. It logs the error, sends SnpSetInvalidate to all
        eight cores, sends a poisoned RecallNotice for every dirty SetLine, and once
        every core has sent its last SetLine and every notice has been accepted,

@@ -1,0 +1,176 @@
+Catfish-SF design review
+========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it, at limits, on errors and across mode changes, and by
+recomputing its budgets. Cases 1 to 13 come from the review of the first plan,
+and cases 14 to 18 from a second review of the revised plan. Every case has a
+fix in the specification and a test or run that covers it. Runs marked planned
+have not yet been run. Bench runs are named as in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Core A's ReadUnique snoops core C. The set is released while A's
+       Complete waits at A's snoop port, so core B's ReadShared sends A a
+       SnpShare that arrives first. A answers clean and then installs the line
+       unique, while the filter records it shared. A SnpSetInvalidate can
+       overtake a waiting Complete in the same way.
+     - serious
+     - The busy bit is cleared only by a release, sent once the requester's
+       port has accepted the Complete and every Ack is in. The tracker is a
+       source of the fan-out.
+     - sharing, errors (planned)
+   * - 2
+     - With every input and output register counted, an idle lookup reached the
+       snoop port at edge 12. The issue path, with its buffer tree to eight
+       SRAMs, took about 1,035 ps in LVT against 832 ps.
+     - serious
+     - The crossbar writes the queue entry by the slice's pin, issue ends in an
+       address register beside it, and the fan-out writes straight into the
+       snoop register. Idle latency is 9 or 10 cycles.
+     - latency, placed timing of the issue path (planned)
+   * - 3
+     - A ReadShared misses into a full set whose victim is unique in another
+       core. The tracker entry would need the victim's address and the new
+       line's tag, requester and kind, 79 bits in a 64-bit payload.
+     - serious
+     - The slice sends the requester's Complete at once and the entry holds only
+       the victim. The busy set holds off both lines until the victim's Acks
+       are in.
+     - victim (planned)
+   * - 4
+     - A core holds its snoop ready low for 40 cycles while its own misses
+       issue every two cycles. Twenty Completes wait where three fit, so one is
+       lost or every other core's snoops from that slice stall.
+     - serious
+     - A slice issues only with one of 8 command credits. The fan-out holds a
+       command buffer of that depth for each slice and returns the credit when
+       every target has taken the command.
+     - backpressure (planned)
+   * - 5
+     - Slices 0 and 1 leave reset together, so their commands that need a
+       tracker entry fall on the same edge. The bank SRAM has one write port and
+       one payload is lost.
+     - serious
+     - Slices 1 and 3 run the opposite slot phase. The tracker serializes its
+       retirement reads.
+     - victim (planned)
+   * - 6
+     - While the sequencer serves slice 0, slice 1 reports an error and its
+       report waits. A later lookup in another set of slice 1 also fails,
+       cannot report and is not written, so its set stays busy for ever.
+     - serious
+     - A lookup that fails while its slice's report waits releases its set
+       without a write, returns its credits and replays. The sequencer serves
+       the slices in turn.
+     - errors (planned)
+   * - 7
+     - With synchronous resets BIST cannot run in reset, and out of reset it
+       overwrites the sweep. The ports open after 256 cycles while March C-
+       runs for 2,560, and the all-ones background then reads as a line shared
+       by all eight cores.
+     - serious
+     - While ``test_mbist_en`` is 1 the functional logic is held in reset with
+       every ready low. The BIST controllers are reset by ``rst_n`` alone. The
+       sweep runs again when ``test_mbist_en`` falls.
+     - mbist, mbist_fail (planned)
+   * - 8
+     - The reserved M6 band over the north third of a slice lay over the north
+       SRAM row. Without slice M6 straps there the drop along 34.7 um of M5 is
+       about 3.6%, and with them about 340 tracks remain for 361 crossing
+       wires.
+     - serious
+     - The reserved third is kept in stripes between the slice's M6 straps over
+       the whole slice. About 546 core pins stand over the vertical arm, so far
+       fewer wires cross the slices.
+     - slice IR run, top global route with no overflow over the slices
+       (planned)
+   * - 9
+     - On the first outline the power virus draws about 1.9 W/mm2, 2.6 over an
+       SRAM half. Scaling the kit's 1.3% at 1.6 W/mm2 and halving the bumps for
+       the alternating grid gives about 3.1% at 1.0 times power, against the
+       top's 2.0%.
+     - serious
+     - Each bump feeds over its pad, M8 and M9 are widened over the SRAM halves,
+       and the first IR runs check the split, whose sum stays at 3%. The bump
+       grid stays as required, so the fix is in the grid.
+     - slice IR run, flat IR run, before and after the hot-spot fixes (planned)
+   * - 10
+     - A static injection setting reaches all four slices and corrupts an entry
+       in each. It also corrupts the recovery's own clear writes, so the
+       recovery repeats.
+     - minor
+     - Injection is a one-shot pulse to one chosen slice, which clears it when
+       used and applies it to lookup writes only.
+     - errors, config (planned)
+   * - 11
+     - The top leaves reset one cycle before the slices, so a core's request
+       ready can accept a transfer in that cycle.
+     - minor
+     - Every ready stays low until all four slices have finished their sweep.
+     - reset (planned)
+   * - 12
+     - At 53%, a 156 x 104 um slice leaves 2,981 um2 for 26,000 cells. About
+       3,000 scan flip-flops take 1,099 um2, and the rest would have to average
+       the area of a NAND2.
+     - minor
+     - The slice is about 161 x 107 um and the die about 352 x 228 um, derived
+       again from the first synthesis.
+     - first synthesis count, floorplan check (planned)
+   * - 13
+     - About 361 of the 792 pins of a core edge would land on M5 over the
+       slices, which is a slice layer.
+     - minor
+     - Pins stand on M7 only over the slices, and on M5 and M7 over the arm.
+     - floorplan check (planned)
+   * - 14
+     - A snooped core answers dirty and its RecallNotice waits while the L2
+       holds ``home_out_ready`` low. The set is released and the Complete sent
+       meanwhile, so a core that reads the line next gets stale data from the
+       L2.
+     - serious
+     - An owed Complete and the release wait until the home port has accepted
+       the notice. A recovery clears its set only after every poisoned notice
+       has been accepted.
+     - backpressure with ``home_out_ready`` low (planned)
+   * - 15
+     - The sweep after a reset or a BIST run forgets lines that the cores still
+       hold, so a later request misses and no snoop reaches the holder.
+     - serious
+     - The specification requires the caches to be emptied before a planned
+       reset or BIST run and invalidated after any other reset. The
+       testbench's core models do so.
+     - reset, mbist (planned)
+   * - 16
+     - A lookup that meets an uncorrectable entry spends a command credit but
+       sends no command. Every recovery loses one credit until the slice hangs.
+     - serious
+     - A lookup that ends without a command restores both its command and its
+       tracker credit.
+     - errors, with more recoveries in one slice than its 8 command credits
+       (planned)
+   * - 17
+     - A core with no line in the set had no defined answer to
+       SnpSetInvalidate, so the sequencer could not tell when every core had
+       finished.
+     - serious
+     - Every core sends exactly one final SetLine, with line valid 0 when it
+       dropped nothing. A SetLine with line valid 0 is never forwarded.
+     - errors (planned)
+   * - 18
+     - IR drop was signed off only as two separate levels, while the limit
+       applies flat with all four slices in place. A slice fed at all its pins
+       also reads less drop than in place.
+     - serious
+     - A flat IR run of the top with all four slices and their power at 1.25
+       times holds each rail to 3%, first on the placed floorplan. The slice
+       run is fed only at the M7 crossings.
+     - flat IR run, slice IR run (planned)

@@ -1,0 +1,545 @@
+Catfish-SF specification
+========================
+
+Catfish-SF is the inclusive snoop filter of one 8-core server cluster. It keeps
+an entry for every line held in the cores' private 64 KB data caches, sends the
+snoops that keep those caches coherent, and tells the cluster L2 when a snooped
+core held a line dirty. The entries are protected by a SEC-DED code. An entry
+that cannot be corrected is recovered by invalidating its set in every core. The
+block runs at 1.1 GHz in ASAP7 and sustains two requests a cycle. The server
+processor carries eight of these blocks, one per cluster.
+
+The block (``snoop_filter``) is built from four identical hardened slices
+(``sf_slice``) placed around a cross-shaped spine that holds the shared logic
+and three SRAMs. Each slice owns a quarter of the addresses and keeps its
+entries in eight single-port SRAMs, one for each way. The ports, the message
+encodings, the configuration registers and the outcome of every request are
+given in the interface guide (Catfish-SF interface). This document describes the
+design behind them and derives its main sizes and margins.
+
+=====================  =====  ===============================================
+Unit                   Count  Function
+=====================  =====  ===============================================
+``sf_core_port``       8      Ingress and egress registers of one core
+``sf_crossbar``        1      Routes requests to the slices by address bits
+                              [7:6], round robin over the eight cores
+``sf_slice``           4      Request queue, issue, lookup over all ways,
+                              update, busy bits and PLRU
+``sf_snoop_fanout``    1      Arbitrates each core's snoop channel among the
+                              slices' command buffers, the tracker and the
+                              recovery sequencer
+``sf_tracker``         1      128 entries for lookups that wait for Acks
+``sf_recovery``        1      Recovery of uncorrectable entries
+``sf_home_port``       1      Arbitration of the home output
+``sf_config``          1      Configuration registers, counters, error log
+``sf_top_mbist``       1      Memory BIST of the three top SRAMs
+``sf_clock_mux``       1      Selects ``test_clk`` in scan shift
+=====================  =====  ===============================================
+
+Addresses and entries
+---------------------
+
+A line address is bits [47:6] of the 48-bit physical address.
+
+=========  ==========================================
+Bits       Use
+=========  ==========================================
+[5:0]      Offset in the 64-byte line, not used
+[7:6]      Slice
+[15:8]     Set within the slice (256 sets)
+[47:16]    Tag (32 bits)
+=========  ==========================================
+
+The filter holds 4 slices x 256 sets x 8 ways = 8,192 entries. This equals the
+8 x 1,024 lines of the eight 64 KB caches with 64-byte lines, so the filter can
+track every cached line only as long as no set overflows. A request that misses
+into a full set therefore back-invalidates a victim. The number of ways
+(``WAYS`` in ``sf_pkg``) may be set from 6 to 10 after the first synthesis, to
+come nearest 26,000 cells a slice. Each way adds or removes 1,024 entries and
+one SRAM a slice, and leaves the throughput unchanged.
+
+Every entry is one 64-bit word. The 57 data bits and 7 check bits form an
+extended Hamming (64,57) code, whose bit positions are given in the interface
+guide (section Entry code).
+
+=========  ==========================================
+Bits       Field
+=========  ==========================================
+[31:0]     Tag
+[39:32]    Sharers, bit N for core N
+[41:40]    State: 0 invalid, 1 shared, 2 unique
+[56:42]    Zero, covered by the code
+[63:57]    Check bits
+=========  ==========================================
+
+A unique entry has one owner, which may have written the line. The filter learns
+whether the line is dirty only from the owner's acknowledgement to a snoop. The
+all-zero word is a codeword and an invalid entry, and it is what the
+initialisation sweep and the recovery clear write.
+
+Each way decodes its word on its own. A clean word is used as read. A word with
+a single wrong bit is corrected and used, and written back in the lookup's write
+slot when CONTROL[1] (write-back enable) is 1. CORRECTED counts the lookups that
+corrected at least one way. A word with a nonzero syndrome and even overall
+parity is uncorrectable, which covers every double error, and starts a recovery.
+
+Messages
+--------
+
+The message classes are summarised below. Their encodings are given in the
+interface guide by channel, and the outcome of each request and of requests that
+meet in its sections Outcome of each request and Where requests meet.
+
+=============  =========  ==================================================
+Channel        Direction  Messages
+=============  =========  ==================================================
+Core request   in         ReadShared, ReadUnique, CleanEvict, DirtyEvict
+Core snoop     out        SnpInvalidate, SnpShare, SnpSetInvalidate, Complete
+Core response  in         Ack (with a dirty flag), SetLine (line valid,
+                          dirty, last)
+Home out       out        RecallNotice (address, core, dirty, poison),
+                          ConfigReadData, LogReadData
+Home in        in         ConfigWrite, ConfigRead, LogRead
+=============  =========  ==================================================
+
+Every request gets exactly one Complete, on the requester's own snoop channel.
+The snoop identifier that SnpInvalidate and SnpShare carry, and that the Ack
+returns, is the number of the tracker entry (7 bits for 128 entries), so an Ack
+finds its entry without a search.
+
+Slice pipeline
+--------------
+
+A slice reads all ways of a set at once and writes the updated way back two
+stages after the compare. Edges are counted from the edge at which the core's
+request port accepts the request (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - 1
+     - Ingress register by the core's port
+     - ``sf_core_port``
+   * - 2
+     - Crossbar arbitration, written straight into the slice's request queue
+       entry by its pin
+     - ``sf_crossbar``, ``sf_request_queue``
+   * - 3
+     - Issue: set-busy check, tracker and command credit checks and pick of the
+       oldest ready entry, in one cycle, into an address register beside the
+       issue logic
+     - ``sf_issue``
+   * - 4
+     - The address reaches every way SRAM, which reads (read slot)
+     - ``sf_way``
+   * - 5
+     - Read-data register, one per way, beside its SRAM
+     - ``sf_way``
+   * - 6
+     - SEC-DED decode register, one per way
+     - ``sf_way``
+   * - 7
+     - Tag compare, hit way, PLRU read and victim choice
+     - ``sf_compare``, ``sf_plru``
+   * - 8
+     - New entry and its code, PLRU update, the command register by the pin and
+       the write-data register by the SRAMs
+     - ``sf_update``
+   * - 9
+     - SRAM write of the updated way and of every corrected way (write slot).
+       The fan-out arbitrates straight into the core's snoop register, and the
+       snoop is valid at the port.
+     - ``sf_way``, ``sf_snoop_fanout``, ``sf_core_port``
+
+The way SRAMs have one port, so each slice alternates a read slot and a write
+slot. A lookup reads at edge 4 and writes at edge 9, five edges later, so its
+write always falls in a write slot and the slice issues one lookup every two
+cycles. Four slices give the 2.0 requests a cycle that the power-virus run must
+show. Slices 1 and 3 run the opposite slot phase to slices 0 and 2
+(``slot_phase``, tied at the top), so that the two slices of a pair never write
+their tracker bank in the same cycle.
+
+A request that reaches its queue in the cycle before an issue slot issues at
+once. One that arrives a cycle later waits one edge. An idle lookup therefore
+reaches the snoop port 9 or 10 cycles after acceptance, against the limit of 11
+cycles. The limit applies to the worse phase, which leaves one cycle of margin.
+The latency run of the testbench measures it. With the slice's input and output
+registers simply added in series the path would take 12 cycles. The crossbar
+therefore writes the queue entry by the slice's pin, the issue decision goes to
+an address register and reaches the SRAMs one cycle later, and the fan-out writes
+straight into the core's snoop register.
+
+The queue holds 8 requests and picks the oldest whose set is not busy, so
+requests of one core to one line keep their order, while requests to other sets
+may pass a waiting one. A request leaves the queue only when its lookup is
+written. The PLRU state is one tree of 7 bits a set, in flops. ReadShared and
+ReadUnique update it, and evictions leave it unchanged. A miss allocates the
+lowest invalid way, or the PLRU victim when every way is valid.
+
+Set busy and release
+--------------------
+
+Each slice keeps a busy bit for each of its 256 sets. Issue sets the bit. Only a
+release on ``rel_`` clears it, apart from the recovery clear and a replay
+described under errors. The release comes from one of two places:
+
+- The fan-out releases a lookup without a tracker entry once the requester's
+  port has accepted the Complete.
+- The tracker releases a lookup with an entry once the Complete has been
+  accepted, every Ack has arrived and every RecallNotice of the lookup has been
+  accepted by the home port.
+
+Each of the three conditions closes a hazard. A later lookup on the set may
+snoop the requester, and if that snoop reached the core before the Complete, the
+core would answer for a line that it does not yet hold and then install it in a
+state the filter no longer records. Until every Ack is in, a snooped core may
+still hold the line in its old state, so holding the set keeps at most one snoop
+per line outstanding at any core. For a miss that back-invalidates, it also keeps
+requests to both the new line and the victim off the set until the victim is
+gone. The RecallNotice tells the L2 that dirty data is on its way over the data
+path. If the set were released, or the owed Complete sent, before the home port
+accepted the notice, a later requester could read the line from the L2 before the
+L2 knows its copy is stale.
+
+Because no set is read while an earlier transaction on it is unfinished, the
+entries and the PLRU bits need no bypass.
+
+Tracker
+-------
+
+The tracker holds the lookups that wait for acknowledgements. It has 128 entries
+in two banks of 64, bank 0 for slices 0 and 1 and bank 1 for slices 2 and 3.
+Each entry holds one snooped line. The payload (line address, requester, kind)
+is in the bank's 64x64 two-port SRAM. The valid bit, the mask of pending Acks
+and the dirty and poison flags are in flops, because every Ack changes them.
+
+An entry is made for a ReadUnique that invalidates other sharers, for a
+ReadShared that snoops a unique owner, and for a miss that back-invalidates its
+victim. In the last case the entry holds only the victim, and the slice sends the
+requester's Complete at once in the lookup's own command, since the victim's
+address and the new line would not fit one 64-bit payload. Only a unique owner
+can hold a line dirty, so at most one Ack of an entry is dirty. When the mask
+clears, the entry sends the RecallNotice where one is due, then the owed Complete
+once the home port has accepted the notice. It releases the set and returns its
+slot once the requester's port has taken the Complete, including a Complete that
+left in the lookup's own command.
+
+Each slice holds 32 tracker credits, one for each slot of its half bank, and
+spends one at every issue. The slice returns the credit at once when the lookup
+needs no snoop. Otherwise the tracker returns it (``credit_tracker_slot``) when
+the entry retires. The 32 slots allow one snooping lookup every two cycles for
+64 cycles of snoop round trip before the slice stops issuing.
+
+Each bank SRAM has one write port. A slice sends a command at most every second
+cycle, and the two slices of a pair run opposite slot phases, so their commands
+fall on alternate cycles and a bank takes at most one payload write a cycle. The
+bank's single read port serves retirements one at a time.
+
+Command credits and the fan-out
+-------------------------------
+
+Every lookup sends at most one command to the top: a snoop with its target mask,
+a Complete, or both for a miss that back-invalidates. A slice issues only while
+it holds one of its 8 command credits. The fan-out keeps a command buffer of 8
+entries for each slice, bypassed when empty, and returns the credit when every
+target port has taken the command. A core that holds its snoop ready low
+therefore stalls only the slices that send to it, and no command is dropped.
+
+Without stalls a credit is out for about 9 cycles (issue at edge 3, the port
+takes the command at edge 10, and the return passes the slice's input register),
+so about five credits sustain one issue every two cycles. The other three absorb
+short stalls.
+
+A lookup that ends without a command returns both its command credit and its
+tracker credit inside the slice. This covers a lookup that meets an
+uncorrectable entry and a lookup that replays. Without it a slice would lose one
+command credit at every recovery and stop after eight.
+
+Errors and recovery
+-------------------
+
+A lookup that meets an uncorrectable word in any way writes nothing, sends no
+command and keeps its set busy. The slice reports the set, the lowest
+uncorrectable way and its syndrome on ``err_``, and the request stays in the
+queue. If the slice's previous report is still waiting for the sequencer, the
+lookup instead clears the busy bit without a write and replays later, so a
+second error never leaves a set blocked without a report. Both cases return
+their credits as described above.
+
+The recovery sequencer (``sf_recovery``) takes one report at a time, from the
+slices in turn. For each report it runs these steps:
+
+1. It keeps the set blocked and sets STATUS[1]. It counts the error in
+   UNCORRECTABLE and, when CONTROL[0] is 1, writes slice, set, way and syndrome
+   to the next log entry, or sets the overflow flag when the log is full.
+2. It sends SnpSetInvalidate, with address bits [15:6] of the set, to all eight
+   cores through the fan-out. The failing lookup issued only after every earlier
+   transaction on the set had released it, so no Complete on the set is still
+   waiting to overtake.
+3. Every core drops every line whose address bits [15:6] match and answers with
+   one SetLine for each line dropped, the last of them with the last flag. A core
+   that drops nothing answers with a single SetLine with the last flag set and
+   line valid 0. Every core therefore sends exactly one final SetLine, which is
+   how the sequencer knows that the core has finished.
+4. For each SetLine with line valid and dirty set, the sequencer sends a
+   RecallNotice with the poison flag, naming the line and the core. A clean line
+   needs no notice, and a SetLine with line valid 0 is never forwarded.
+5. When every core's final SetLine is in and every poisoned notice has been
+   accepted by the home port, it orders the slice to clear the set (``clr_``).
+   The slice writes every way of the set invalid in a write slot and then
+   releases the set.
+6. The blocked request issues again and misses, as does any request to the set
+   that arrived during the recovery.
+
+Error injection writes INJECT, which sends a one-shot pulse to the chosen slice
+only. The slice flips bit A, and bit B as well for a double error, in the stored
+word of the next entry written by a lookup and then forgets the setting. Recovery
+clears and the sweep are never corrupted, so an injected error is recovered once.
+
+Configuration and the error log
+-------------------------------
+
+The L2 reaches the registers over the home port with ConfigWrite and ConfigRead,
+and the error log with LogRead. The registers are listed in the interface guide
+(section Configuration registers). ``sf_config`` holds them, the counters and the
+log at the east end of the horizontal arm. The log is a 64x28 SRAM, written by
+the recovery sequencer at the first step of a recovery. The reset clears the
+entry count in LOG_STATUS but not the SRAM, and entries at or above the count
+read as 0, so stale contents never appear.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==============  ===============================  =============
+Clock           Port            Period                           Modes
+==============  ==============  ===============================  =============
+``clk``         ``clk``         0.909 ns (1.1 GHz)               func, mbist
+``test_clk``    ``test_clk``    10 ns (100 MHz), asynchronous    shift
+==============  ==============  ===============================  =============
+
+The clock multiplexer (``sf_clock_mux``) at the west end of the spine selects
+``test_clk`` when ``test_mode`` is 1 and drives every register, every SRAM and
+each slice's ``clk`` pin. ``test_clk`` clocks no state of its own, and in every
+mode exactly one clock runs, so the block has no clock-domain crossing and no
+synchronizer. Uncertainty is 27 ps for setup and 8 ps for hold on every clock,
+with 5% OCV on cells and nets.
+
+=======  =============  ================  =================  ==========================
+Mode     ``test_mode``  ``test_scan_en``  ``test_mbist_en``  Timed
+=======  =============  ================  =================  ==========================
+func     0              0                 0                  Functional paths, 1.1 GHz
+shift    1              1                 0                  Scan shift, 100 MHz
+mbist    0              0                 1                  BIST to the SRAMs, 1.1 GHz
+=======  =============  ================  =================  ==========================
+
+The block has one reset domain. ``rst_n`` is active low and synchronous to
+``clk``. It is registered once in the top and again inside each slice, and every
+register resets synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. Because ``test_clk`` clocks no state of its own, a reset of
+the fabric clock domain is a reset of the whole block. It empties the queues,
+the tracker and the command buffers, ends any recovery, restores every credit,
+returns the registers to their reset values and clears the BIST result. After
+``rst_n`` rises, each slice writes every set invalid in all ways at once, which
+takes 256 cycles. Every ready and every valid output of the block stays 0 from
+the start of the reset until all four slices have finished, so no port accepts a
+transfer while the logic behind it is in reset. STATUS[0] then reads 1, and a
+request in the first cycle after the readies rise is served normally.
+
+Because the filter starts empty and is inclusive, it cannot track lines that
+the cores held before a reset or a BIST run. Before a planned reset or a memory
+BIST run, every core's data cache must be written back and emptied. After any
+other reset the caches must be invalidated before requests resume.
+
+Memory BIST runs while ``test_mbist_en`` is 1, with ``rst_n`` high and
+``test_mode`` 0. One March C- controller in each slice tests its way SRAMs in
+parallel, and ``sf_top_mbist`` tests the two tracker SRAMs and the log SRAM. The
+top ANDs the done signals and ORs the fail signals. March C- takes 10 operations
+a word, 2,560 cycles for the 256-word ways, so a run takes about 2,600 cycles.
+The BIST controllers are reset by ``rst_n`` alone. While ``test_mbist_en`` is 1
+the functional logic is held in reset with every ready low, because the wrappers'
+BIST multiplexers own the SRAM pins and March C- overwrites every entry. When
+``test_mbist_en`` falls, each slice runs the 256-cycle sweep again and the readies
+rise when all four have finished.
+
+Scan uses 20 chains stitched by location, four in each slice (4k to 4k+3 in slice
+k) and four in the top (16 to 19). The shift mode clocks every register from
+``test_clk`` at 100 MHz. Clock gates are instances of ``sf_clock_gate`` (an
+ASAP7 ICG cell with its test enable on ``test_scan_en``) on the PLRU and busy-bit
+groups, the tracker entries and the pipeline registers with enables.
+
+Floorplan and clocking
+----------------------
+
+Each slice is a 161 x 107 um landscape rectangle (1.5:1) at 53% starting
+utilization. The four slices sit in a 2x2 arrangement around a cross-shaped
+spine, a 30 um vertical arm and a 14 um horizontal arm, on a die of about
+352 x 228 um. The R0 master is slice 0 at the north-west. Slice 1 (north-east)
+is placed MY, slice 2 (south-west) MX and slice 3 (south-east) R180. The slice
+pins are on the east edge of the master, which faces the vertical arm in every
+orientation.
+
+Inside the master the eight way SRAMs stand in two rows of four along the north
+and south edges of the western part, each row 42 um high, which leaves a 23 um
+strip between them. The SRAMs' pins are on one side edge (M4), so they stand in
+mirrored pairs whose pin edges face a shared channel. Each channel holds the read
+registers, decoders, write-data registers and hold buffers of its two ways, so
+the 512 bits of read data are reduced to decoded entries beside the SRAMs. The
+strip between the rows and the eastern part hold the queue, issue logic, busy
+bits, PLRU, compare, update, the BIST controller and the interface registers.
+
+The vertical arm holds the core ports' registers at its ends, each tracker bank
+near its slice pair and the crossbar at the centre. The horizontal arm holds the
+home port, configuration, error log and recovery sequencer to the east, and the
+clock multiplexer, reset and test control to the west. The pins of cores 0 to 3
+are on the north edge and those of cores 4 to 7 on the south. About 546 pins of
+each edge stand over the vertical arm on M5 and M7 at every other track. The
+rest stand on M7 only, over the slices next to the arm, and reach the arm over
+the slices' reserved M6 tracks. The 132 home port pins are on the east edge and
+the 48 clock, reset and test pins on the west, on M4 and M6 over the 14 um
+horizontal arm, which has about 250 places at every other track.
+
+A third of each slice's M6 tracks is kept for the top's crossing buses, as
+routing blockages in stripes between the slice's M6 supply straps over the whole
+slice. The slice keeps its straps everywhere, hot-spot straps included, and its
+abstract shows the stripes open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - ``sf_slice``
+     - M1 to M6, with a third of the M6 tracks left to the top
+     - M1 and M2 rails, M5 and M6 straps, supply pins on the M6 straps
+   * - ``snoop_filter``
+     - M1 to M7, over the slices only M7 and the reserved M6 tracks
+     - M7 straps down to the slices and the spine, M8 and M9 mesh
+
+Supply bumps stand on a 50 um grid on M9 over the whole die, VDD and VSS
+alternating, and are the top's only sources. Each bump feeds the grid over the
+area of its pad, through source points on the M9 straps under it. The slices are
+fed where the top's M7 straps cross their M6 straps. The hot spots over the SRAM
+rows and the decode channels get denser straps, wider M8 and M9 over each slice's
+SRAM half, and via arrays.
+
+The top's clock tree runs from the multiplexer at the west end along the spine
+to its own registers and SRAMs and to each slice's ``clk`` pin. Each slice has
+its own tree, so the top's registers are balanced against the clock latency that
+the slices' timing views give.
+
+Sizes and margins
+-----------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The eight way SRAMs take 8 x 16.72 x 42.00 = 5,618 um2. The 26,000 cells of the
+estimate take about 3,450 um2, with about 4,500 scan flip-flops at 0.36 um2
+(1,620 um2) and the other 21,500 cells at about 0.085 um2 (1,830 um2). The
+largest flip-flop groups are the PLRU bits (256 x 7 = 1,792) and the read and
+decode registers (about 1,000). At 53% the core needs about 17,200 um2, which at
+1.5:1 gives 161 x 107 um (17,227 um2). The cell count is measured in the first
+synthesis and the outline is derived again from it.
+
+Two slices and the vertical arm give 2 x 161 + 30 = 352 um across, and two
+slices and the horizontal arm 2 x 107 + 14 = 228 um down, 0.080 mm2 in all. The
+plan leaves no channel between a slice and the die edge, and any channel added
+there must stay within the 10 um limit for plain channels. The spine covers
+about 11,350 um2. The top's 17,000 cells (about 2,300 um2 at the slices' average
+cell area) and its three SRAMs (556 um2) fill about a quarter of it, which leaves
+room for the crossing buses and the buffering along the arms.
+
+The 30 um vertical arm takes 312 pins on M5 (0.096 um, every other track) and 234
+on M7 (0.128 um), 546 in all. Each core edge has 4 x 198 = 792 pins, so 246
+stand on M7 over the two slices, about 123 over each, within about 16 um of the
+arm. Each of those wires turns onto a reserved M6 track, and at one track in
+three they occupy about the 24 um of the slice nearest the die edge. A slice has
+1,672 M6 tracks over its 107 um height, of which about 557 are reserved.
+
+Issue cycle
+~~~~~~~~~~~
+
+The issue path runs from the queue and busy registers through the set decode,
+the 256-bit busy select and the oldest-ready pick into the address register
+beside it. The cycle of 909 ps less 27 ps of setup uncertainty and about 25 ps
+of scan flip-flop setup leaves about 855 ps, clock-to-output included, with 5%
+OCV on the path. By estimate the path takes about 850 ps with a mix of LVT and
+SLVT cells, so it has almost no margin, and SLVT is limited to 32% of the cells
+of each level. The path to the SRAMs moved
+to the next cycle, where the address has 909 - 27 - 50 = 832 ps to reach all
+eight SRAMs over about 130 um. Placed timing of the issue path decides whether
+the issue cycle holds.
+
+Port budgets
+~~~~~~~~~~~~
+
+The core ports allow 410 ps of input and output delay outside the block and the
+home port 360 ps, in the func and mbist modes, counted from the mean clock
+arrival at the block's registers. Inside, this leaves 909 - 410 - 27 = 472 ps
+for a core port path, from the pin to a register's setup or from a register's
+clock to the pin, and 522 ps for a home port path. The core port registers stand
+at the ends of the vertical arm under their pins, and the home port's at the
+east end of the horizontal arm, so the wires are at most a few tens of
+micrometres. The reset and test ports allow half the period outside in the func
+and mbist modes, and in shift mode every port allows 40% of the 10 ns period.
+
+Hold on the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold at every corner, plus 8 ps of hold
+uncertainty. At the fast corner an LVT flip-flop's clock-to-output is about
+28 ps, so each input from a nearby register needs about 30 ps of added delay,
+more with clock skew. That is three to five buffers (BUFx2 at about 10 ps each at
+the fast corner). The write data, write enable and chip enable of each way (66
+inputs) come from registers beside the SRAMs, which gives an estimated 1,600 to
+2,600 hold buffers a slice, about 120 to 190 um2, placed in the channels. They
+come on top of the synthesized cell count. The address arrives over a longer
+wire and needs fewer.
+
+SRAM timing uses the platform's typical-only views, derated by 10% at every
+corner. The clock-to-output of 218 ps becomes 240 ps, and the read-data
+register beside each SRAM leaves most of the cycle unused. Every timing figure
+that rests on these views is an estimate.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+For IR analysis each SRAM counts 2.5 mW when accessed every cycle, as it is in
+the power-virus run, so the 35 SRAMs take 87.5 mW. The cells, about 121,000 by
+the size estimate, are estimated at about 55 mW, or about 0.45 uW a cell at
+1.1 GHz with random data. This gives about 145 mW at 1.0 times power-virus
+power. This is about 1.8 W/mm2 on average over the die. A slice's
+SRAM half, about 80 x 107 um, carries its 20 mW of SRAM power and a share of the
+slice's cells, about 2.6 W/mm2. The power-virus run of the netlist replaces
+these estimates.
+
+The static IR limit is 3% of the supply per rail at 1.25 times power-virus
+power, measured flat with all four slices in place. Because the drops of the
+levels add, the limit is shared out as 0.5% for a slice and 2.5% for the top.
+Sign-off measures each level at 1.0 times power-virus power, and static drop
+scales with current, so its limits are 0.4% for the slice and 2.0% for the top.
+The slice's own run is fed only at the M7 crossings, where the top feeds it in
+place. A flat IR run of the top with all four slices and their power, at 1.25
+times, holds the sum to 3% per rail. It is first run on the placed floorplan. If
+the split must move, the new split keeps the sum at 3%.
+
+The top's share is the tight one. The sign-off tool's notes on closing (section
+"asap7, at 20,000 cells and more") give 1.3% of drop at 1.6 W/mm2 with each
+rail's bumps 50 um apart and source points under a 16 um pad. Scaled to
+1.8 W/mm2, and doubled because an alternating grid gives each rail half the
+bumps, this is about 2.9% at 1.0 times, against the top's 2.0%. The grid must
+therefore remove about a third of that drop, which is why M8 and M9 are widened
+over the SRAM halves and the hot spots get via arrays. The bump grid itself
+stays as given. The die holds 7 x 4 or 7 x 5 sites of the grid, depending on
+its alignment, so each rail has 14 to 18 bumps. At 1.25 times the block draws
+about 260 mA at 0.7 V, 15 to 19 mA a VDD bump.
+
+Protocol model findings
+-----------------------
+
+The findings of the Murphi models of the message protocol and of the slice
+pipeline, and the choices made in writing them, are listed in this section.
