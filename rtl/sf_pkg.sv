@@ -18,6 +18,12 @@ package sf_pkg;
   localparam int LOG_ENTRIES     = 64;
   localparam int SCAN_CHAINS     = 20;
 
+  // slice internals
+  localparam int QUEUE_BITS      = 3;
+  localparam int CORE_BITS       = 3;
+  localparam int SLOT_BITS       = 5;
+  localparam int PLRU_BITS       = WAYS - 1;
+
   // entry layout in one way word
   localparam int ENTRY_BITS      = 64;
   localparam int DATA_BITS       = 57;
@@ -25,6 +31,7 @@ package sf_pkg;
   localparam int ENTRY_TAG_LSB   = 0;
   localparam int ENTRY_SHARE_LSB = 32;
   localparam int ENTRY_STATE_LSB = 40;
+  localparam int FIELD_BITS      = 42;
 
   // coherence state of an entry
   localparam logic [1:0] STATE_INVALID = 2'd0;

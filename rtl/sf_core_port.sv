@@ -1,0 +1,129 @@
+// Core port registers
+
+module sf_core_port
+  import sf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_enable,
+  input  logic        enable,
+
+  // core request channel
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [63:0] req_data,
+
+  // core snoop channel
+  output logic        snp_valid,
+  input  logic        snp_ready,
+  output logic [63:0] snp_data,
+
+  // core response channel
+  input  logic        rsp_valid,
+  output logic        rsp_ready,
+  input  logic [63:0] rsp_data,
+
+  // request head to the crossbar
+  output logic        request_valid,
+  output logic [1:0]  request_opcode,
+  output logic [41:0] request_line,
+  input  logic        request_take,
+
+  // snoop register write from the fan-out
+  output logic        snoop_space,
+  input  logic        snoop_write,
+  input  logic [63:0] snoop_message,
+
+  // acknowledgement to the tracker
+  output logic        ack_valid,
+  output logic [6:0]  ack_id,
+  output logic        ack_dirty,
+
+  // set line to the recovery sequencer
+  output logic        set_line_valid,
+  output logic        set_line_last,
+  output logic        set_line_line_valid,
+  output logic        set_line_dirty,
+  output logic [41:0] set_line_line,
+  input  logic        set_line_ready
+);
+
+  logic [43:0] request_in;
+  logic [43:0] request_head;
+  logic [41:0] response_field;
+  logic [45:0] response_in;
+  logic [45:0] response_head;
+  logic        response_valid;
+  logic        response_is_ack;
+  logic        response_take;
+
+  // request ingress
+  assign request_in = {req_data[47:6], req_data[1:0]};
+
+  sf_ingress_buffer #(
+    .WIDTH (44)
+  ) u_request (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .enable      (enable),
+    .in_valid    (req_valid),
+    .in_ready    (req_ready),
+    .in_data     (request_in),
+    .out_valid   (request_valid),
+    .out_data    (request_head),
+    .out_take    (request_take)
+  );
+
+  assign request_opcode = request_head[1:0];
+  assign request_line = request_head[43:2];
+
+  // response ingress: line or identifier, valid, last, dirty, type
+  assign response_field = (rsp_data[0] == RSP_ACK) ? {35'd0, rsp_data[54:48]} : rsp_data[47:6];
+  assign response_in = {response_field, rsp_data[4:2], rsp_data[0]};
+
+  sf_ingress_buffer #(
+    .WIDTH (46)
+  ) u_response (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .enable      (enable),
+    .in_valid    (rsp_valid),
+    .in_ready    (rsp_ready),
+    .in_data     (response_in),
+    .out_valid   (response_valid),
+    .out_data    (response_head),
+    .out_take    (response_take)
+  );
+
+  // send Acks to the tracker, which always takes them, and SetLines to recovery
+  assign response_is_ack = response_head[0] == RSP_ACK;
+  assign response_take = response_is_ack | set_line_ready;
+
+  assign ack_valid = response_valid & response_is_ack;
+  assign ack_id = response_head[10:4];
+  assign ack_dirty = response_head[1];
+
+  assign set_line_valid = response_valid & ~response_is_ack;
+  assign set_line_dirty = response_head[1];
+  assign set_line_last = response_head[2];
+  assign set_line_line_valid = response_head[3];
+  assign set_line_line = response_head[45:4];
+
+  // snoop egress
+  sf_egress_buffer #(
+    .WIDTH (64)
+  ) u_snoop (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .in_write    (snoop_write),
+    .in_data     (snoop_message),
+    .space       (snoop_space),
+    .out_valid   (snp_valid),
+    .out_ready   (snp_ready),
+    .out_data    (snp_data)
+  );
+
+endmodule

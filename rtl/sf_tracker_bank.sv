@@ -1,0 +1,546 @@
+// Tracker bank of one slice pair
+
+module sf_tracker_bank
+  import sf_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    test_enable,
+
+  // commands of the pair, even slice first
+  input  logic [1:0]              cmd_valid,
+  input  logic [1:0][1:0]         cmd_snoop,
+  input  logic [1:0][7:0]         cmd_snoop_mask,
+  input  logic [1:0][31:0]        cmd_snoop_tag,
+  input  logic [1:0]              cmd_complete,
+  input  logic [1:0]              cmd_grant_unique,
+  input  logic [1:0][1:0]         cmd_opcode,
+  input  logic [1:0][2:0]         cmd_requester,
+  input  logic [1:0][7:0]         cmd_set,
+  input  logic [1:0][4:0]         cmd_slot,
+
+  // acknowledgements for this bank
+  input  logic [CORES-1:0]        ack_valid,
+  input  logic [CORES-1:0][5:0]   ack_index,
+  input  logic [CORES-1:0]        ack_dirty,
+
+  // immediate Completes taken by the fan-out
+  input  logic [1:0]              delivered_valid,
+  input  logic [1:0][4:0]         delivered_slot,
+
+  // owed Complete to the fan-out
+  output logic                    complete_valid,
+  output logic [2:0]              complete_core,
+  output logic [63:0]             complete_message,
+  input  logic                    complete_taken,
+
+  // RecallNotice to the home port
+  output logic                    notice_valid,
+  output logic [63:0]             notice_message,
+  output logic [5:0]              notice_index,
+  input  logic                    notice_taken,
+  input  logic                    accepted_valid,
+  input  logic [5:0]              accepted_index,
+
+  // set releases and tracker credits of the pair
+  output logic [1:0]              release_valid,
+  output logic [1:0][7:0]         release_set,
+  output logic [1:0]              credit_valid,
+  output logic [1:0][4:0]         credit_slot,
+
+  // memory BIST
+  input  logic                    bist_active,
+  input  logic                    bist_read_enable,
+  input  logic [5:0]              bist_read_address,
+  input  logic                    bist_write_enable,
+  input  logic [5:0]              bist_write_address,
+  input  logic [63:0]             bist_write_data,
+  output logic [63:0]             bist_read_data
+);
+
+  localparam int ENTRIES = 64;
+  localparam int HALF = 32;
+  localparam int OUTPUT_DEPTH = 3;
+
+  // payload word
+  localparam int PAYLOAD_SET_LSB       = 32;
+  localparam int PAYLOAD_REQUESTER_LSB = 40;
+  localparam int PAYLOAD_OPCODE_LSB    = 43;
+  localparam int PAYLOAD_GRANT_BIT     = 45;
+
+  // entry state
+  logic [ENTRIES-1:0]           valid;
+  logic [ENTRIES-1:0][7:0]      pending;
+  logic [ENTRIES-1:0]           dirty;
+  logic [ENTRIES-1:0][2:0]      dirty_core;
+  logic [ENTRIES-1:0]           owed;
+  logic [ENTRIES-1:0]           waiting;
+  logic [ENTRIES-1:0]           in_read;
+  logic [ENTRIES-1:0][7:0]      entry_set;
+  logic [ENTRIES-1:0]           set_clk;
+
+  // events
+  logic [1:0]                   open_valid;
+  logic [ENTRIES-1:0]           open_entry;
+  logic [CORES-1:0]             ack_valid_q;
+  logic [CORES-1:0][5:0]        ack_index_q;
+  logic [CORES-1:0]             ack_dirty_q;
+  logic [CORES-1:0][7:0]        ack_high;
+  logic [CORES-1:0][7:0]        ack_dirty_high;
+  logic [CORES-1:0][7:0]        ack_low;
+  logic [ENTRIES-1:0][7:0]      ack_hit;
+  logic [ENTRIES-1:0][7:0]      ack_dirty_hit;
+  logic [ENTRIES-1:0]           delivered_entry;
+  logic [ENTRIES-1:0]           accepted_entry;
+  logic [ENTRIES-1:0]           complete_entry;
+  logic [ENTRIES-1:0]           quiet;
+  logic [ENTRIES-1:0]           read_candidate;
+  logic [ENTRIES-1:0]           read_grant;
+  logic [ENTRIES-1:0]           retire_candidate;
+  logic [1:0][HALF-1:0]         retire_grant;
+  logic [ENTRIES-1:0]           retire_entry;
+
+  // payload memory ports
+  logic                         write_half;
+  logic                         write_enable;
+  logic [5:0]                   write_address;
+  logic [63:0]                  write_data;
+  logic                         read_fire;
+  logic [5:0]                   read_address;
+  logic [63:0]                  read_data;
+
+  // read pipeline
+  logic                         read_owed;
+  logic                         read_dirty;
+  logic [2:0]                   read_core;
+  logic                         read_q_valid;
+  logic [5:0]                   read_q_index;
+  logic                         read_q_owed;
+  logic                         read_q_dirty;
+  logic [2:0]                   read_q_core;
+
+  // output queues
+  logic [1:0]                   complete_credit;
+  logic [1:0]                   notice_credit;
+  logic [OUTPUT_DEPTH-1:0][51:0] complete_queue;
+  logic [OUTPUT_DEPTH-1:0]       complete_queue_clk;
+  logic [1:0]                   complete_write_pointer;
+  logic [1:0]                   complete_read_pointer;
+  logic [1:0]                   complete_count;
+  logic                         complete_push;
+  logic                         complete_pop;
+  logic [51:0]                  complete_head;
+  logic                         complete_head_ready;
+  logic [5:0]                   complete_index;
+  logic [OUTPUT_DEPTH-1:0][48:0] notice_queue;
+  logic [OUTPUT_DEPTH-1:0]       notice_queue_clk;
+  logic [1:0]                   notice_write_pointer;
+  logic [1:0]                   notice_read_pointer;
+  logic [1:0]                   notice_count;
+  logic                         notice_push;
+  logic                         notice_pop;
+  logic [48:0]                  notice_head;
+
+  // OR every bit into all higher positions
+  function automatic logic [HALF-1:0] spread_up(input logic [HALF-1:0] value);
+    logic [HALF-1:0] result;
+    result = value;
+    for (int step = 1; step < HALF; step = step * 2) begin
+      result = result | (result << step);
+    end
+    return result;
+  endfunction
+
+  // one-hot to index
+  function automatic logic [5:0] encode(input logic [ENTRIES-1:0] onehot);
+    logic [5:0] result;
+    result = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (onehot[entry]) begin
+        result = result | 6'(entry);
+      end
+    end
+    return result;
+  endfunction
+
+  // open an entry for a command with a snoop (the pair's opposite slot phases keep the writes apart)
+  assign open_valid[0] = cmd_valid[0] & (cmd_snoop[0] != CMD_SNOOP_NONE);
+  assign open_valid[1] = cmd_valid[1] & (cmd_snoop[1] != CMD_SNOOP_NONE);
+  assign write_half = open_valid[1];
+  assign write_enable = |open_valid;
+  assign write_address = {write_half, cmd_slot[write_half]};
+
+  always_comb begin
+    write_data = '0;
+    write_data[31:0] = cmd_snoop_tag[write_half];
+    write_data[PAYLOAD_SET_LSB +: 8] = cmd_set[write_half];
+    write_data[PAYLOAD_REQUESTER_LSB +: 3] = cmd_requester[write_half];
+    write_data[PAYLOAD_OPCODE_LSB +: 2] = cmd_opcode[write_half];
+    write_data[PAYLOAD_GRANT_BIT] = cmd_grant_unique[write_half];
+  end
+
+  // register the acknowledgements
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ack_valid_q <= '0;
+    end
+    else begin
+      ack_valid_q <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_index_q <= ack_index;
+    ack_dirty_q <= ack_dirty;
+  end
+
+  // predecode each core's acknowledgement
+  for (genvar core = 0; core < CORES; core++) begin : g_ack
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      assign ack_high[core][group] = ack_valid_q[core] & (ack_index_q[core][5:3] == 3'(group));
+      assign ack_dirty_high[core][group] = ack_high[core][group] & ack_dirty_q[core];
+      assign ack_low[core][group] = ack_index_q[core][2:0] == 3'(group);
+    end
+  end
+
+  // entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    localparam int HALF_INDEX = entry / HALF;
+    localparam int SLOT = entry % HALF;
+
+    assign open_entry[entry] = open_valid[HALF_INDEX] & (cmd_slot[HALF_INDEX] == 5'(SLOT));
+    assign delivered_entry[entry] = delivered_valid[HALF_INDEX] & (delivered_slot[HALF_INDEX] == 5'(SLOT));
+    assign accepted_entry[entry] = accepted_valid & (accepted_index == 6'(entry));
+    assign complete_entry[entry] = complete_valid & complete_taken & (complete_index == 6'(entry));
+    assign retire_entry[entry] = retire_grant[HALF_INDEX][SLOT];
+
+    for (genvar core = 0; core < CORES; core++) begin : g_core
+      assign ack_hit[entry][core] = ack_high[core][entry / 8] & ack_low[core][entry % 8];
+      assign ack_dirty_hit[entry][core] = ack_dirty_high[core][entry / 8] & ack_low[core][entry % 8];
+    end
+
+    // reset only valid, since every other flag is read through it
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        valid[entry] <= 1'b0;
+      end
+      else if (open_entry[entry]) begin
+        valid[entry] <= 1'b1;
+      end
+      else if (retire_entry[entry]) begin
+        valid[entry] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (open_entry[entry]) begin
+        pending[entry] <= cmd_snoop_mask[HALF_INDEX];
+        dirty[entry] <= 1'b0;
+        owed[entry] <= ~cmd_complete[HALF_INDEX];
+        waiting[entry] <= cmd_complete[HALF_INDEX];
+        in_read[entry] <= 1'b0;
+      end
+      else begin
+        pending[entry] <= pending[entry] & ~ack_hit[entry];
+        if (|ack_dirty_hit[entry]) begin
+          dirty[entry] <= 1'b1;
+        end
+        else if (accepted_entry[entry]) begin
+          dirty[entry] <= 1'b0;
+        end
+        if (complete_entry[entry]) begin
+          owed[entry] <= 1'b0;
+        end
+        if (delivered_entry[entry]) begin
+          waiting[entry] <= 1'b0;
+        end
+        if (read_grant[entry]) begin
+          in_read[entry] <= 1'b1;
+        end
+      end
+    end
+
+    // record the core that answered dirty (only a unique owner can, so there is one a lookup)
+    logic [2:0] answered_core;
+
+    always_comb begin
+      answered_core = '0;
+      for (int core = 0; core < CORES; core++) begin
+        if (ack_dirty_hit[entry][core]) begin
+          answered_core = answered_core | 3'(core);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|ack_dirty_hit[entry]) begin
+        dirty_core[entry] <= answered_core;
+      end
+    end
+
+    // keep the set in flops, so that a release needs no payload read
+    sf_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (open_entry[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (set_clk[entry])
+    );
+
+    logic [7:0] stored_set;
+
+    always_ff @(posedge set_clk[entry]) begin
+      stored_set <= cmd_set[HALF_INDEX];
+    end
+
+    assign entry_set[entry] = stored_set;
+
+    // read the payload only for an owed Complete or a RecallNotice
+    assign quiet[entry] = valid[entry] & (pending[entry] == 8'd0);
+    assign read_candidate[entry] = quiet[entry]
+                                   & ~in_read[entry]
+                                   & (owed[entry] | dirty[entry])
+                                   & (~owed[entry] | (complete_credit != 2'd0))
+                                   & (~dirty[entry] | (notice_credit != 2'd0));
+    assign retire_candidate[entry] = quiet[entry] & ~owed[entry] & ~dirty[entry] & ~waiting[entry];
+  end
+
+  // pick one payload read a cycle
+  sf_round_robin #(
+    .WIDTH (ENTRIES)
+  ) u_read_arbiter (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (read_candidate),
+    .advance (read_fire),
+    .grant   (read_grant)
+  );
+
+  assign read_fire = |read_candidate;
+  assign read_address = encode(read_grant);
+
+  always_comb begin
+    read_owed = 1'b0;
+    read_dirty = 1'b0;
+    read_core = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      read_owed = read_owed | (read_grant[entry] & owed[entry]);
+      read_dirty = read_dirty | (read_grant[entry] & dirty[entry]);
+      read_core = read_core | (read_grant[entry] ? dirty_core[entry] : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_q_valid <= 1'b0;
+    end
+    else begin
+      read_q_valid <= read_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_q_index <= read_address;
+    read_q_owed <= read_owed;
+    read_q_dirty <= read_dirty;
+    read_q_core <= read_core;
+  end
+
+  sf_sram_tracker u_payload (
+    .clk                (clk),
+    .read_enable        (read_fire),
+    .read_address       (read_address),
+    .read_data          (read_data),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .bist_active        (bist_active),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  assign bist_read_data = read_data;
+
+  // reserve a queue entry at the read, so that read data always finds room
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      complete_credit <= 2'(OUTPUT_DEPTH);
+      notice_credit <= 2'(OUTPUT_DEPTH);
+    end
+    else begin
+      complete_credit <= complete_credit - 2'(read_fire & read_owed) + 2'(complete_pop);
+      notice_credit <= notice_credit - 2'(read_fire & read_dirty) + 2'(notice_pop);
+    end
+  end
+
+  // owed Complete queue: tag, set, requester, opcode, grant, entry
+  assign complete_push = read_q_valid & read_q_owed;
+  assign complete_head = complete_queue[complete_read_pointer];
+  assign complete_head_ready = (complete_count != 2'd0) & ~dirty[complete_head[5:0]];
+  assign complete_pop = complete_head_ready & (~complete_valid | complete_taken);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      complete_write_pointer <= 2'd0;
+      complete_read_pointer <= 2'd0;
+      complete_count <= 2'd0;
+    end
+    else begin
+      if (complete_push) begin
+        complete_write_pointer <= (complete_write_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : complete_write_pointer + 2'd1;
+      end
+      if (complete_pop) begin
+        complete_read_pointer <= (complete_read_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : complete_read_pointer + 2'd1;
+      end
+      complete_count <= complete_count + 2'(complete_push) - 2'(complete_pop);
+    end
+  end
+
+  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_complete_slot
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (complete_push & (complete_write_pointer == 2'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (complete_queue_clk[slot])
+    );
+
+    logic [51:0] stored;
+
+    assign complete_queue[slot] = stored;
+
+    always_ff @(posedge complete_queue_clk[slot]) begin
+      stored <= {read_data[PAYLOAD_GRANT_BIT],
+                 read_data[PAYLOAD_OPCODE_LSB +: 2],
+                 read_data[PAYLOAD_REQUESTER_LSB +: 3],
+                 read_data[PAYLOAD_SET_LSB +: 8],
+                 read_data[31:0],
+                 read_q_index};
+    end
+  end
+
+  // hold the Complete until its RecallNotice is accepted, then offer it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      complete_valid <= 1'b0;
+    end
+    else begin
+      complete_valid <= complete_pop | (complete_valid & ~complete_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_pop) begin
+      complete_index <= complete_head[5:0];
+      complete_core <= complete_head[48:46];
+      complete_message <= {16'd0,
+                           complete_head[37:6],
+                           complete_head[45:38],
+                           1'(BANK),
+                           complete_head[5],
+                           complete_head[50:49],
+                           1'b0,
+                           complete_head[51],
+                           SNP_COMPLETE};
+    end
+  end
+
+  // RecallNotice queue: core, set, tag, entry
+  assign notice_push = read_q_valid & read_q_dirty;
+  assign notice_head = notice_queue[notice_read_pointer];
+  assign notice_valid = notice_count != 2'd0;
+  assign notice_pop = notice_valid & notice_taken;
+  assign notice_index = notice_head[5:0];
+  assign notice_message = {11'd0,
+                           1'b0,
+                           1'b1,
+                           notice_head[48:46],
+                           notice_head[37:6],
+                           notice_head[45:38],
+                           1'(BANK),
+                           notice_head[5],
+                           4'd0,
+                           HOME_RECALL_NOTICE};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      notice_write_pointer <= 2'd0;
+      notice_read_pointer <= 2'd0;
+      notice_count <= 2'd0;
+    end
+    else begin
+      if (notice_push) begin
+        notice_write_pointer <= (notice_write_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : notice_write_pointer + 2'd1;
+      end
+      if (notice_pop) begin
+        notice_read_pointer <= (notice_read_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : notice_read_pointer + 2'd1;
+      end
+      notice_count <= notice_count + 2'(notice_push) - 2'(notice_pop);
+    end
+  end
+
+  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_notice_slot
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (notice_push & (notice_write_pointer == 2'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (notice_queue_clk[slot])
+    );
+
+    logic [48:0] stored;
+
+    assign notice_queue[slot] = stored;
+
+    always_ff @(posedge notice_queue_clk[slot]) begin
+      stored <= {read_q_core,
+                 read_data[PAYLOAD_SET_LSB +: 8],
+                 read_data[31:0],
+                 read_q_index};
+    end
+  end
+
+  // retire one finished entry of each slice a cycle
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [HALF-1:0] candidate;
+    logic            fire;
+    logic [7:0]      chosen_set;
+    logic [4:0]      chosen_slot;
+
+    assign candidate = retire_candidate[half * HALF +: HALF];
+    assign fire = |candidate;
+
+    // a slice issues at most every other cycle, so a fixed priority never starves an entry here
+    assign retire_grant[half] = candidate & ~(spread_up(candidate) << 1);
+
+    always_comb begin
+      chosen_set = '0;
+      chosen_slot = '0;
+      for (int index = 0; index < HALF; index++) begin
+        if (retire_grant[half][index]) begin
+          chosen_set = chosen_set | entry_set[half * HALF + index];
+          chosen_slot = chosen_slot | 5'(index);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        release_valid[half] <= 1'b0;
+        credit_valid[half] <= 1'b0;
+      end
+      else begin
+        release_valid[half] <= fire;
+        credit_valid[half] <= fire;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      release_set[half] <= chosen_set;
+      credit_slot[half] <= chosen_slot;
+    end
+  end
+
+endmodule
