@@ -1,0 +1,135 @@
+# sf_slice flow
+
+SLICE_DIR    := $(BUILD)/sf_slice
+SLICE_FLOW   := flow/sf_slice
+SLICE_DESIGN := designs/sf_slice.json
+
+# RTL files as the design description lists them
+ifndef SLICE_RTL
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLICE_DESIGN)"))["files"]))' 2>/dev/null)
+endif
+
+SLICE_SDC    := constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc constraints/sf_slice_mbist.sdc constraints/sf_slice_ports.sdc
+SLICE_COMMON := flow/common/asap7.tcl $(SLICE_FLOW)/settings.tcl
+
+# Keep modules above this many NAND2 equivalents as hierarchy.
+SLICE_KEEP_SIZE ?= 0
+
+# The platform assigns DONT_USE_CELLS itself, so extend it here, on make's command line.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW)/config.mk \
+	WORK_HOME=$(CURDIR)/$(SLICE_DIR) \
+	PROJECT_ROOT=$(CURDIR) \
+	SLICE_RTL="$(addprefix $(CURDIR)/,$(SLICE_RTL))" \
+	SLICE_KEEP_SIZE=$(SLICE_KEEP_SIZE) \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	NUM_CORES=$(THREADS)
+
+SLICE_ORFS_RESULTS := $(SLICE_DIR)/results/asap7/sf_slice/base
+SLICE_ORFS_REPORTS := $(SLICE_DIR)/reports/asap7/sf_slice/base
+
+# One OpenROAD session a stage, logged with its run time and peak memory.
+define slice_stage
+	@mkdir -p $(SLICE_DIR)/logs
+	@echo "== sf_slice $(1)"
+	SLICE_DIR=$(SLICE_DIR) THREADS=$(THREADS) /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(SLICE_DIR)/logs/$(1).time \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(SLICE_DIR)/logs/$(1).log $(SLICE_FLOW)/$(1).tcl > /dev/null
+	@cat $(SLICE_DIR)/logs/$(1).time
+endef
+
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-image \
+	slice-checks slice-check-floorplan slice-check-floorplan-broken slice-early slice-ci
+
+slice: slice-place slice-image
+
+# synthesis
+$(SLICE_DIR)/1_synth.v: $(SLICE_RTL) $(wildcard $(SLICE_DESIGN)) $(SLICE_FLOW)/config.mk constraints/sf_slice_func.sdc
+	@mkdir -p $(SLICE_DIR)/logs
+	@test -n "$(SLICE_RTL)" || { echo "no RTL files: $(SLICE_DESIGN) is missing or lists none"; exit 1; }
+	@echo "== sf_slice synthesis"
+	/usr/bin/time -f "synth: %e s, %M kB peak" -o $(SLICE_DIR)/logs/synth.time \
+		$(SLICE_ORFS) clean_synth do-yosys-canonicalize do-yosys > $(SLICE_DIR)/logs/synth.log 2>&1 \
+		|| { tail -30 $(SLICE_DIR)/logs/synth.log; exit 1; }
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_DIR)/synth_stat.txt
+	@cat $(SLICE_DIR)/logs/synth.time
+
+slice-synth: $(SLICE_DIR)/1_synth.v
+
+# floorplan, power grid, scan
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_COMMON)
+	$(call slice_stage,floorplan)
+
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/2_floorplan.odb $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)
+	$(call slice_stage,pdn)
+
+$(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/3_pdn.odb $(SLICE_FLOW)/scan.tcl flow/common/scan_swap.tcl $(SLICE_COMMON)
+	$(call slice_stage,scan)
+
+slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
+slice-pdn: $(SLICE_DIR)/3_pdn.odb
+slice-scan: $(SLICE_DIR)/3_scan.odb
+
+# placement
+$(SLICE_DIR)/4_1_global.odb: $(SLICE_DIR)/3_scan.odb $(SLICE_FLOW)/global.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_stage,global)
+
+$(SLICE_DIR)/4_2_stitch.odb: $(SLICE_DIR)/4_1_global.odb $(SLICE_FLOW)/stitch.tcl flow/common/scan_stitch.tcl $(SLICE_COMMON)
+	$(call slice_stage,stitch)
+
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_2_stitch.odb $(SLICE_FLOW)/place.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_stage,place)
+
+slice-global: $(SLICE_DIR)/4_1_global.odb
+slice-stitch: $(SLICE_DIR)/4_2_stitch.odb
+slice-place: $(SLICE_DIR)/4_place.odb
+
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/4_place.odb $(SLICE_FLOW)/image.tcl
+	@echo "== sf_slice layout image"
+	SLICE_DIR=$(SLICE_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(SLICE_DIR)/logs/image.log \
+		$(SLICE_FLOW)/image.tcl > /dev/null 2>&1
+	@test -s $@
+
+slice-image: $(SLICE_DIR)/place.png
+
+# checks
+slice-checks: $(SLICE_DIR)/4_place.odb
+	@for mode in func shift mbist; do \
+		echo "== sf_slice checks, $$mode mode"; \
+		log=$(SLICE_DIR)/logs/checks_$$mode.log; \
+		SLICE_MODE=$$mode SLICE_DB=$< THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+			-log $$log $(SLICE_FLOW)/checks.tcl > /dev/null; status=$$?; \
+		grep -E "^(PASS|FAIL|slack)" $$log | grep -v "^PASS.* is \(fixed\|on the\)\|lies inside"; \
+		if sed -n '/^sdc begin/,/^sdc end/p' $$log | grep -E "WARNING|ERROR"; then \
+			echo "FAIL $$mode: the SDC warns, so some constraint matches nothing"; exit 1; \
+		fi; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+slice-check-floorplan: $(SLICE_DIR)/4_place.odb
+	@echo "== sf_slice floorplan check"
+	SLICE_DB=$< openroad -no_init -no_splash -exit -log $(SLICE_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The floorplan check must reject a copy with one pin moved to the west edge, for that reason alone.
+slice-check-floorplan-broken: $(SLICE_DIR)/4_place.odb
+	@echo "== sf_slice floorplan check on a pin moved west"
+	SLICE_DB=$< SLICE_BROKEN=$(SLICE_DIR)/broken_pin.odb openroad -no_init -no_splash -exit \
+		-log $(SLICE_DIR)/logs/break_pin.log $(SLICE_FLOW)/break_pin.tcl > /dev/null
+	@if SLICE_DB=$(SLICE_DIR)/broken_pin.odb openroad -no_init -no_splash -exit \
+		-log $(SLICE_DIR)/logs/check_floorplan_broken.log scripts/check_floorplan.tcl > /dev/null; then \
+		echo "FAIL: the floorplan check passed a pin on the west edge"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(SLICE_DIR)/logs/check_floorplan_broken.log
+	@if [ "$$(grep -c '^FAIL' $(SLICE_DIR)/logs/check_floorplan_broken.log)" = 2 ] && \
+		grep -q '^FAIL all .* signal pins on the east edge req_valid$$' $(SLICE_DIR)/logs/check_floorplan_broken.log; then \
+		echo "PASS: the floorplan check rejects the pin on the west edge and nothing else"; \
+	else \
+		echo "FAIL: the floorplan check did not fail on the moved pin alone"; exit 1; \
+	fi
+
+slice-early: $(SLICE_DIR)/4_place.odb
+	signoff run signoff/sf_slice.toml --early $<
+
+slice-ci: slice-checks slice-check-floorplan slice-check-floorplan-broken slice-early

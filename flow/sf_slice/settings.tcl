@@ -1,0 +1,41 @@
+# sf_slice flow settings
+
+# The outline is 1.5:1 at 53% of cells, taps and way SRAMs over the core. From the first synthesis,
+# 3,104 um2 of 23,284 cells, 336 um2 more once its 4,605 flip-flops are scan flip-flops, about
+# 190 um2 of taps and 5,618 um2 of SRAMs make 9,248 um2, which needs a core of 17,449 um2. The die
+# is 403 rows high and 3,023 sites wide, with two rows and ten sites of margin all round.
+set die_width 163.242
+set die_height 108.81
+set core_margin 0.54
+set start_utilization 0.53
+
+# way SRAMs in two rows of mirrored pairs, pin edges facing a shared channel
+set sram_master fakeram_256x64
+set sram_halo 1.08
+
+# A channel holds two ways' read, decode and write registers and decoders, about 310 um2 with
+# scan, and the SRAM inputs' hold buffers, at under 80% of its 42 um height.
+set sram_channel 12.096
+
+# pins on the east edge, on M4 tracks
+set pin_layer M4
+set pin_edge east
+
+# routing layers, below the top's M7
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# M6 straps, and the stripes between them kept for the top's crossing buses
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m6_reserved_fraction [expr {1.0 / 3}]
+
+# scan
+set scan_chains 4
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.62
