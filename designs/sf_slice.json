@@ -51,19 +51,20 @@
       "rtl/sf_top_mbist.sv",
       "rtl/snoop_filter.sv",
       "tb/sf_fault_pkg.sv",
-      "tb/sf_core_pkg.sv",
       "tb/sf_ref_pkg.sv",
+      "tb/sf_core_pkg.sv",
       "tb/sf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests/cases"
+    ],
     "data": [],
-    "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=sharing",
-      "+test=victim",
+      "+test=allocation",
       "+test=errors",
       "+test=config",
       "+test=backpressure",
@@ -72,7 +73,8 @@
       "+test=mbist_fail",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/sf_ref_pkg.sv",
