@@ -20,8 +20,9 @@ module sf_command_buffer
   input  logic [7:0]  cmd_set,
   input  logic [4:0]  cmd_slot,
 
-  // command offered to the cores
+  // command offered to the cores, and the parity of its entry that tags its copies
   output logic        current_valid,
+  output logic        current_parity,
   output logic [1:0]  current_snoop,
   output logic [7:0]  current_snoop_remaining,
   output logic        current_complete_remaining,
@@ -33,9 +34,13 @@ module sf_command_buffer
   output logic [7:0]  current_set,
   output logic [4:0]  current_slot,
 
-  // what the cores' snoop registers took this cycle
-  input  logic [7:0]  snoop_taken,
-  input  logic        complete_taken,
+  // copies written into the cores' snoop egress this cycle
+  input  logic [7:0]  snoop_written,
+  input  logic        complete_written,
+
+  // copies that crossed the snoop pins in the previous cycle, by entry parity
+  input  logic [1:0][7:0] snoop_departed,
+  input  logic [1:0]      complete_departed,
 
   // results of a finished command
   output logic        credit_valid,
@@ -59,23 +64,28 @@ module sf_command_buffer
   localparam int SLOT_LSB      = 89;
   localparam int DEPTH         = COMMAND_CREDITS;
 
-  logic [RECORD_BITS-1:0] incoming;
-  logic [RECORD_BITS-1:0] fifo [DEPTH];
-  logic [DEPTH-1:0]       fifo_clk;
-  logic [DEPTH-1:0]       fifo_write_entry;
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
-  logic [3:0]             count;
-  logic                   empty;
-  logic                   push;
-  logic                   pop;
-  logic [RECORD_BITS-1:0] current;
-  logic [7:0]             snoop_taken_before;
-  logic                   complete_taken_before;
-  logic [7:0]             snoop_targets;
-  logic [7:0]             snoop_left;
-  logic                   complete_left;
-  logic                   retire;
+  logic [RECORD_BITS-1:0]  incoming;
+  logic [RECORD_BITS-1:0]  fifo [DEPTH];
+  logic [DEPTH-1:0]        fifo_clk;
+  logic [DEPTH-1:0]        fifo_write_entry;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
+  logic [2:0]              offer_pointer;
+  logic                    ahead;
+  logic [3:0]              count;
+  logic                    offer_stored;
+  logic [RECORD_BITS-1:0]  head;
+  logic [RECORD_BITS-1:0]  current;
+  logic                    head_parity;
+  logic [7:0]              head_targets;
+  logic                    written_all;
+  logic                    advance;
+  logic                    retire;
+  logic [7:0]              snoop_targets;
+  logic [1:0][7:0]         snoop_written_before;
+  logic [1:0]              complete_written_before;
+  logic [1:0][7:0]         snoop_gone;
+  logic [1:0]              complete_gone;
 
   // pack the slice's command
   assign incoming[SNOOP_LSB +: 2] = cmd_snoop;
@@ -89,10 +99,14 @@ module sf_command_buffer
   assign incoming[SET_LSB +: 8] = cmd_set;
   assign incoming[SLOT_LSB +: 5] = cmd_slot;
 
-  // an empty buffer is bypassed, so a new command reaches the cores at once
-  assign empty = count == 4'd0;
-  assign current_valid = ~empty | cmd_valid;
-  assign current = empty ? incoming : fifo[read_pointer];
+  // The entry on offer is the head until every copy of it is written (ahead = 0), and
+  // then the entry behind it. Copies of the two are told apart by the entry's parity,
+  // so a slice can serve more than one command every two cycles and catch up after
+  // losing a cycle to another source at a core.
+  assign offer_stored = ahead ? (count > 4'd1) : (count != 4'd0);
+  assign current = offer_stored ? fifo[offer_pointer] : incoming;
+  assign current_valid = offer_stored | cmd_valid;
+  assign current_parity = offer_pointer[0];
 
   assign current_snoop = current[SNOOP_LSB +: 2];
   assign current_snoop_tag = current[SNOOP_TAG_LSB +: 32];
@@ -103,48 +117,75 @@ module sf_command_buffer
   assign current_set = current[SET_LSB +: 8];
   assign current_slot = current[SLOT_LSB +: 5];
 
-  // what is left of the head after the earlier cycles' transfers
+  // what is left to write of the command on offer
   assign snoop_targets = (current_snoop != CMD_SNOOP_NONE) ? current[MASK_LSB +: 8] : 8'd0;
-  assign current_snoop_remaining = snoop_targets & ~(empty ? 8'd0 : snoop_taken_before);
-  assign current_complete_remaining = current[COMPLETE_BIT] & ~(~empty & complete_taken_before);
+  assign current_snoop_remaining = snoop_targets & ~snoop_written_before[current_parity];
+  assign current_complete_remaining = current[COMPLETE_BIT] & ~complete_written_before[current_parity];
 
-  // retire once every target has taken its message
-  assign snoop_left = current_snoop_remaining & ~snoop_taken;
-  assign complete_left = current_complete_remaining & ~complete_taken;
-  assign retire = current_valid & (snoop_left == 8'd0) & ~complete_left;
+  // move the offer on once the command is written, but never more than one entry past the head
+  assign written_all = current_valid
+                       & ((current_snoop_remaining & ~snoop_written) == 8'd0)
+                       & ~(current_complete_remaining & ~complete_written);
+  assign advance = written_all & (~ahead | retire);
 
-  // keep every command that is not finished in the cycle it arrives
-  assign push = cmd_valid & ~(empty & retire);
-  assign pop = ~empty & retire;
+  // retire the head once every copy it wrote has left its core's snoop port
+  assign head = fifo[read_pointer];
+  assign head_parity = read_pointer[0];
+  assign head_targets = (head[SNOOP_LSB +: 2] != CMD_SNOOP_NONE) ? head[MASK_LSB +: 8] : 8'd0;
+  assign retire = ahead
+                  & ((head_targets & ~(snoop_gone[head_parity] | snoop_departed[head_parity])) == 8'd0)
+                  & (~head[COMPLETE_BIT] | complete_gone[head_parity] | complete_departed[head_parity]);
 
+  // every command is kept until its copies have left, so one written at once is pushed too
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
+      offer_pointer <= 3'd0;
+      ahead <= 1'b0;
       count <= 4'd0;
-      snoop_taken_before <= 8'd0;
-      complete_taken_before <= 1'b0;
     end
     else begin
-      if (push) begin
+      if (cmd_valid) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (pop) begin
+      if (retire) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      count <= count + 4'(push) - 4'(pop);
-      if (retire | ~current_valid) begin
-        snoop_taken_before <= 8'd0;
-        complete_taken_before <= 1'b0;
+      if (advance) begin
+        offer_pointer <= offer_pointer + 3'd1;
+      end
+      ahead <= advance | (ahead & ~retire);
+      count <= count + 4'(cmd_valid) - 4'(retire);
+    end
+  end
+
+  // record the copies written and departed for each parity, and clear the retiring head's
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    logic clear;
+    logic offered;
+
+    assign clear = retire & (head_parity == 1'(parity));
+    assign offered = current_parity == 1'(parity);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        snoop_written_before[parity] <= 8'd0;
+        complete_written_before[parity] <= 1'b0;
+        snoop_gone[parity] <= 8'd0;
+        complete_gone[parity] <= 1'b0;
       end
       else begin
-        snoop_taken_before <= snoop_targets & ~snoop_left;
-        complete_taken_before <= current[COMPLETE_BIT] & ~complete_left;
+        snoop_written_before[parity] <= (clear ? 8'd0 : snoop_written_before[parity])
+                                        | (offered ? snoop_written : 8'd0);
+        complete_written_before[parity] <= (~clear & complete_written_before[parity]) | (offered & complete_written);
+        snoop_gone[parity] <= clear ? 8'd0 : (snoop_gone[parity] | snoop_departed[parity]);
+        complete_gone[parity] <= ~clear & (complete_gone[parity] | complete_departed[parity]);
       end
     end
   end
 
-  // write every arriving command under the write pointer (one finished at once is never read)
+  // write every arriving command under the write pointer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic [RECORD_BITS-1:0] stored;
 
@@ -173,14 +214,14 @@ module sf_command_buffer
     end
     else begin
       credit_valid <= retire;
-      release_valid <= retire & (current_snoop == CMD_SNOOP_NONE);
-      delivered_valid <= retire & (current_snoop != CMD_SNOOP_NONE) & current[COMPLETE_BIT];
+      release_valid <= retire & (head[SNOOP_LSB +: 2] == CMD_SNOOP_NONE);
+      delivered_valid <= retire & (head[SNOOP_LSB +: 2] != CMD_SNOOP_NONE) & head[COMPLETE_BIT];
     end
   end
 
   always_ff @(posedge clk) begin
-    release_set <= current_set;
-    delivered_slot <= current_slot;
+    release_set <= head[SET_LSB +: 8];
+    delivered_slot <= head[SLOT_LSB +: 5];
   end
 
 endmodule

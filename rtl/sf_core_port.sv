@@ -29,10 +29,13 @@ module sf_core_port
   output logic [41:0] request_line,
   input  logic        request_take,
 
-  // snoop register write from the fan-out
+  // snoop register write from the fan-out, and the source of each message that leaves
   output logic        snoop_space,
   input  logic        snoop_write,
   input  logic [63:0] snoop_message,
+  input  logic [4:0]  snoop_source,
+  output logic        departed_valid,
+  output logic [4:0]  departed_source,
 
   // acknowledgement to the tracker
   output logic        ack_valid,
@@ -56,6 +59,7 @@ module sf_core_port
   logic        response_valid;
   logic        response_is_ack;
   logic        response_take;
+  logic [68:0] snoop_head;
 
   // request ingress
   assign request_in = {req_data[47:6], req_data[1:0]};
@@ -111,19 +115,35 @@ module sf_core_port
   assign set_line_line_valid = response_head[3];
   assign set_line_line = response_head[45:4];
 
-  // snoop egress
+  // snoop egress, each message with its source
   sf_egress_buffer #(
-    .WIDTH (64)
+    .WIDTH (69)
   ) u_snoop (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_enable (test_enable),
     .in_write    (snoop_write),
-    .in_data     (snoop_message),
+    .in_data     ({snoop_source, snoop_message}),
     .space       (snoop_space),
     .out_valid   (snp_valid),
     .out_ready   (snp_ready),
-    .out_data    (snp_data)
+    .out_data    (snoop_head)
   );
+
+  assign snp_data = snoop_head[63:0];
+
+  // report each message that crossed the snoop pins, registered here because snp_ready comes from the core
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      departed_valid <= 1'b0;
+    end
+    else begin
+      departed_valid <= snp_valid & snp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    departed_source <= snoop_head[68:64];
+  end
 
 endmodule

@@ -31,20 +31,27 @@ module sf_snoop_fanout
   input  logic [1:0]                complete_valid,
   input  logic [1:0][2:0]           complete_core,
   input  logic [1:0][63:0]          complete_message,
-  output logic [1:0]                complete_taken,
+  input  logic [1:0]                complete_parity,
+  output logic [1:0]                complete_sent,
+  output logic [1:0][1:0]           complete_departed,
 
   // set invalidation of the recovery sequencer
   input  logic [CORES-1:0]          invalidate_pending,
   input  logic [63:0]               invalidate_message,
   output logic [CORES-1:0]          invalidate_taken,
 
-  // snoop registers of the core ports
+  // snoop registers of the core ports, with the source of each message
   input  logic [CORES-1:0]          snoop_space,
   output logic [CORES-1:0]          snoop_write,
-  output logic [CORES-1:0][63:0]    snoop_message
+  output logic [CORES-1:0][63:0]    snoop_message,
+  output logic [CORES-1:0][4:0]     snoop_source,
+  input  logic [CORES-1:0]          departed_valid,
+  input  logic [CORES-1:0][4:0]     departed_source
 );
 
-  // sources of each snoop register: slice snoops, slice Completes, tracker banks, recovery
+  // sources of each snoop register: slice snoops, slice Completes, tracker banks, recovery.
+  // Each message carries its source number and a parity bit that tells apart the two
+  // messages of one source that can be in flight at once.
   localparam int SOURCES        = 11;
   localparam int SOURCE_SNOOP   = 0;
   localparam int SOURCE_DONE    = 4;
@@ -52,6 +59,7 @@ module sf_snoop_fanout
   localparam int SOURCE_RECOVER = 10;
 
   logic [SLICES-1:0]                current_valid;
+  logic [SLICES-1:0]                current_parity;
   logic [SLICES-1:0][1:0]           current_snoop;
   logic [SLICES-1:0][7:0]           current_snoop_remaining;
   logic [SLICES-1:0]                current_complete_remaining;
@@ -62,12 +70,15 @@ module sf_snoop_fanout
   logic [SLICES-1:0][31:0]          current_tag;
   logic [SLICES-1:0][7:0]           current_set;
   logic [SLICES-1:0][4:0]           current_slot;
-  logic [SLICES-1:0][7:0]           slice_snoop_taken;
-  logic [SLICES-1:0]                slice_complete_taken;
+  logic [SLICES-1:0][7:0]           slice_snoop_written;
+  logic [SLICES-1:0]                slice_complete_written;
+  logic [SLICES-1:0][1:0][7:0]      slice_snoop_departed;
+  logic [SLICES-1:0][1:0]           slice_complete_departed;
 
   logic [SLICES-1:0][63:0]          slice_snoop_message;
   logic [SLICES-1:0][63:0]          slice_complete_message;
   logic [SOURCES-1:0][63:0]         source_message;
+  logic [SOURCES-1:0]               source_parity;
   logic [CORES-1:0][SOURCES-1:0]    source_request;
   logic [CORES-1:0][SOURCES-1:0]    grant;
 
@@ -89,6 +100,7 @@ module sf_snoop_fanout
       .cmd_set                    (cmd_set[slice]),
       .cmd_slot                   (cmd_slot[slice]),
       .current_valid              (current_valid[slice]),
+      .current_parity             (current_parity[slice]),
       .current_snoop              (current_snoop[slice]),
       .current_snoop_remaining    (current_snoop_remaining[slice]),
       .current_complete_remaining (current_complete_remaining[slice]),
@@ -99,8 +111,10 @@ module sf_snoop_fanout
       .current_tag                (current_tag[slice]),
       .current_set                (current_set[slice]),
       .current_slot               (current_slot[slice]),
-      .snoop_taken                (slice_snoop_taken[slice]),
-      .complete_taken             (slice_complete_taken[slice]),
+      .snoop_written              (slice_snoop_written[slice]),
+      .complete_written           (slice_complete_written[slice]),
+      .snoop_departed             (slice_snoop_departed[slice]),
+      .complete_departed          (slice_complete_departed[slice]),
       .credit_valid               (credit_valid[slice]),
       .release_valid              (release_valid[slice]),
       .release_set                (release_set[slice]),
@@ -133,6 +147,7 @@ module sf_snoop_fanout
   end
 
   assign source_message = {invalidate_message, complete_message, slice_complete_message, slice_snoop_message};
+  assign source_parity = {1'b0, complete_parity, current_parity, current_parity};
 
   // one arbiter for each core's snoop register
   for (genvar core = 0; core < CORES; core++) begin : g_core
@@ -165,39 +180,67 @@ module sf_snoop_fanout
     assign snoop_write[core] = |source_request[core];
 
     logic [63:0] chosen;
+    logic [4:0]  chosen_source;
 
     always_comb begin
       chosen = '0;
+      chosen_source = '0;
       for (int source = 0; source < SOURCES; source++) begin
         if (grant[core][source]) begin
           chosen = chosen | source_message[source];
+          chosen_source = chosen_source | {source_parity[source], 4'(source)};
         end
       end
     end
 
     assign snoop_message[core] = chosen;
+    assign snoop_source[core] = chosen_source;
   end
 
-  // report what each source had taken
+  // report what each source wrote, and which of its messages left the snoop pins
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_taken
     logic [CORES-1:0] complete_by_core;
 
     for (genvar core = 0; core < CORES; core++) begin : g_core_taken
-      assign slice_snoop_taken[slice][core] = grant[core][SOURCE_SNOOP + slice];
+      assign slice_snoop_written[slice][core] = grant[core][SOURCE_SNOOP + slice];
       assign complete_by_core[core] = grant[core][SOURCE_DONE + slice];
     end
 
-    assign slice_complete_taken[slice] = |complete_by_core;
+    assign slice_complete_written[slice] = |complete_by_core;
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic [CORES-1:0] complete_gone_by_core;
+
+      for (genvar core = 0; core < CORES; core++) begin : g_core_departed
+        assign slice_snoop_departed[slice][parity][core] = departed_valid[core]
+                                                           & (departed_source[core] == {1'(parity), 4'(SOURCE_SNOOP + slice)});
+        assign complete_gone_by_core[core] = departed_valid[core]
+                                             & (departed_source[core] == {1'(parity), 4'(SOURCE_DONE + slice)});
+      end
+
+      assign slice_complete_departed[slice][parity] = |complete_gone_by_core;
+    end
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_taken
-    logic [CORES-1:0] taken_by_core;
+    logic [CORES-1:0] sent_by_core;
 
     for (genvar core = 0; core < CORES; core++) begin : g_core_taken
-      assign taken_by_core[core] = grant[core][SOURCE_TRACKER + bank];
+      assign sent_by_core[core] = grant[core][SOURCE_TRACKER + bank];
     end
 
-    assign complete_taken[bank] = |taken_by_core;
+    assign complete_sent[bank] = |sent_by_core;
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic [CORES-1:0] gone_by_core;
+
+      for (genvar core = 0; core < CORES; core++) begin : g_core_departed
+        assign gone_by_core[core] = departed_valid[core]
+                                    & (departed_source[core] == {1'(parity), 4'(SOURCE_TRACKER + bank)});
+      end
+
+      assign complete_departed[bank][parity] = |gone_by_core;
+    end
   end
 
   for (genvar core = 0; core < CORES; core++) begin : g_recovery_taken

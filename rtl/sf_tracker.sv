@@ -28,11 +28,13 @@ module sf_tracker
   input  logic [SLICES-1:0]        delivered_valid,
   input  logic [SLICES-1:0][4:0]   delivered_slot,
 
-  // owed Completes to the fan-out
+  // owed Completes to the fan-out, written to the requester's port and then taken there
   output logic [1:0]               complete_valid,
   output logic [1:0][2:0]          complete_core,
   output logic [1:0][63:0]         complete_message,
-  input  logic [1:0]               complete_taken,
+  output logic [1:0]               complete_parity,
+  input  logic [1:0]               complete_sent,
+  input  logic [1:0][1:0]          complete_departed,
 
   // RecallNotices to the home port
   output logic [1:0]               notice_valid,
@@ -94,7 +96,9 @@ module sf_tracker
       .complete_valid     (complete_valid[bank]),
       .complete_core      (complete_core[bank]),
       .complete_message   (complete_message[bank]),
-      .complete_taken     (complete_taken[bank]),
+      .complete_parity    (complete_parity[bank]),
+      .complete_sent      (complete_sent[bank]),
+      .complete_departed  (complete_departed[bank]),
       .notice_valid       (notice_valid[bank]),
       .notice_message     (notice_message[bank]),
       .notice_index       (notice_index[bank]),

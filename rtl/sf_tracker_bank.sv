@@ -30,11 +30,13 @@ module sf_tracker_bank
   input  logic [1:0]              delivered_valid,
   input  logic [1:0][4:0]         delivered_slot,
 
-  // owed Complete to the fan-out
+  // owed Complete to the fan-out, written to the requester's port and then taken there
   output logic                    complete_valid,
   output logic [2:0]              complete_core,
   output logic [63:0]             complete_message,
-  input  logic                    complete_taken,
+  output logic                    complete_parity,
+  input  logic                    complete_sent,
+  input  logic [1:0]              complete_departed,
 
   // RecallNotice to the home port
   output logic                    notice_valid,
@@ -134,6 +136,10 @@ module sf_tracker_bank
   logic [51:0]                  complete_head;
   logic                         complete_head_ready;
   logic [5:0]                   complete_index;
+  logic                         complete_held;
+  logic [1:0]                   flight_valid;
+  logic [1:0][5:0]              flight_index;
+  logic [1:0]                   flight_done;
   logic [OUTPUT_DEPTH-1:0][48:0] notice_queue;
   logic [OUTPUT_DEPTH-1:0]       notice_queue_clk;
   logic [1:0]                   notice_write_pointer;
@@ -213,7 +219,8 @@ module sf_tracker_bank
     assign open_entry[entry] = open_valid[HALF_INDEX] & (cmd_slot[HALF_INDEX] == 5'(SLOT));
     assign delivered_entry[entry] = delivered_valid[HALF_INDEX] & (delivered_slot[HALF_INDEX] == 5'(SLOT));
     assign accepted_entry[entry] = accepted_valid & (accepted_index == 6'(entry));
-    assign complete_entry[entry] = complete_valid & complete_taken & (complete_index == 6'(entry));
+    assign complete_entry[entry] = (flight_done[0] & (flight_index[0] == 6'(entry)))
+                                   | (flight_done[1] & (flight_index[1] == 6'(entry)));
     assign retire_entry[entry] = retire_grant[HALF_INDEX][SLOT];
 
     for (genvar core = 0; core < CORES; core++) begin : g_core
@@ -381,7 +388,7 @@ module sf_tracker_bank
   assign complete_push = read_q_valid & read_q_owed;
   assign complete_head = complete_queue[complete_read_pointer];
   assign complete_head_ready = (complete_count != 2'd0) & ~dirty[complete_head[5:0]];
-  assign complete_pop = complete_head_ready & (~complete_valid | complete_taken);
+  assign complete_pop = complete_head_ready & (~complete_held | complete_sent);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -425,10 +432,35 @@ module sf_tracker_bank
   // hold the Complete until its RecallNotice is accepted, then offer it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      complete_valid <= 1'b0;
+      complete_held <= 1'b0;
     end
     else begin
-      complete_valid <= complete_pop | (complete_valid & ~complete_taken);
+      complete_held <= complete_pop | (complete_held & ~complete_sent);
+    end
+  end
+
+  // Keep at most two Completes in flight, in alternate parities, so that the parity
+  // of a departure names its entry. The owed flag clears when the Complete has left.
+  // A parity is offered again only from its registered flag, to keep the departure
+  // off the fan-out's arbitration path.
+  assign flight_done = flight_valid & complete_departed;
+  assign complete_valid = complete_held & ~flight_valid[complete_parity];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      complete_parity <= 1'b0;
+      flight_valid <= 2'b00;
+    end
+    else begin
+      complete_parity <= complete_parity ^ complete_sent;
+      flight_valid[0] <= (complete_sent & ~complete_parity) | (flight_valid[0] & ~complete_departed[0]);
+      flight_valid[1] <= (complete_sent & complete_parity) | (flight_valid[1] & ~complete_departed[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_sent) begin
+      flight_index[complete_parity] <= complete_index;
     end
   end
 

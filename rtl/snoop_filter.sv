@@ -128,6 +128,9 @@ module snoop_filter
   logic [CORES-1:0]             snoop_space;
   logic [CORES-1:0]             snoop_write;
   logic [CORES-1:0][63:0]       snoop_message;
+  logic [CORES-1:0][4:0]        snoop_source;
+  logic [CORES-1:0]             departed_valid;
+  logic [CORES-1:0][4:0]        departed_source;
   logic [CORES-1:0]             ack_valid;
   logic [CORES-1:0][6:0]        ack_id;
   logic [CORES-1:0]             ack_dirty;
@@ -177,7 +180,9 @@ module snoop_filter
   logic [1:0]                   complete_valid;
   logic [1:0][2:0]              complete_core;
   logic [1:0][63:0]             complete_message;
-  logic [1:0]                   complete_taken;
+  logic [1:0]                   complete_parity;
+  logic [1:0]                   complete_sent;
+  logic [1:0][1:0]              complete_departed;
   logic [1:0]                   tracker_notice_valid;
   logic [1:0][63:0]             tracker_notice_message;
   logic [1:0][5:0]              tracker_notice_index;
@@ -269,6 +274,9 @@ module snoop_filter
     .snoop_space         (snoop_space[0]),
     .snoop_write         (snoop_write[0]),
     .snoop_message       (snoop_message[0]),
+    .snoop_source        (snoop_source[0]),
+    .departed_valid      (departed_valid[0]),
+    .departed_source     (departed_source[0]),
     .ack_valid           (ack_valid[0]),
     .ack_id              (ack_id[0]),
     .ack_dirty           (ack_dirty[0]),
@@ -301,6 +309,9 @@ module snoop_filter
     .snoop_space         (snoop_space[1]),
     .snoop_write         (snoop_write[1]),
     .snoop_message       (snoop_message[1]),
+    .snoop_source        (snoop_source[1]),
+    .departed_valid      (departed_valid[1]),
+    .departed_source     (departed_source[1]),
     .ack_valid           (ack_valid[1]),
     .ack_id              (ack_id[1]),
     .ack_dirty           (ack_dirty[1]),
@@ -333,6 +344,9 @@ module snoop_filter
     .snoop_space         (snoop_space[2]),
     .snoop_write         (snoop_write[2]),
     .snoop_message       (snoop_message[2]),
+    .snoop_source        (snoop_source[2]),
+    .departed_valid      (departed_valid[2]),
+    .departed_source     (departed_source[2]),
     .ack_valid           (ack_valid[2]),
     .ack_id              (ack_id[2]),
     .ack_dirty           (ack_dirty[2]),
@@ -365,6 +379,9 @@ module snoop_filter
     .snoop_space         (snoop_space[3]),
     .snoop_write         (snoop_write[3]),
     .snoop_message       (snoop_message[3]),
+    .snoop_source        (snoop_source[3]),
+    .departed_valid      (departed_valid[3]),
+    .departed_source     (departed_source[3]),
     .ack_valid           (ack_valid[3]),
     .ack_id              (ack_id[3]),
     .ack_dirty           (ack_dirty[3]),
@@ -397,6 +414,9 @@ module snoop_filter
     .snoop_space         (snoop_space[4]),
     .snoop_write         (snoop_write[4]),
     .snoop_message       (snoop_message[4]),
+    .snoop_source        (snoop_source[4]),
+    .departed_valid      (departed_valid[4]),
+    .departed_source     (departed_source[4]),
     .ack_valid           (ack_valid[4]),
     .ack_id              (ack_id[4]),
     .ack_dirty           (ack_dirty[4]),
@@ -429,6 +449,9 @@ module snoop_filter
     .snoop_space         (snoop_space[5]),
     .snoop_write         (snoop_write[5]),
     .snoop_message       (snoop_message[5]),
+    .snoop_source        (snoop_source[5]),
+    .departed_valid      (departed_valid[5]),
+    .departed_source     (departed_source[5]),
     .ack_valid           (ack_valid[5]),
     .ack_id              (ack_id[5]),
     .ack_dirty           (ack_dirty[5]),
@@ -461,6 +484,9 @@ module snoop_filter
     .snoop_space         (snoop_space[6]),
     .snoop_write         (snoop_write[6]),
     .snoop_message       (snoop_message[6]),
+    .snoop_source        (snoop_source[6]),
+    .departed_valid      (departed_valid[6]),
+    .departed_source     (departed_source[6]),
     .ack_valid           (ack_valid[6]),
     .ack_id              (ack_id[6]),
     .ack_dirty           (ack_dirty[6]),
@@ -493,6 +519,9 @@ module snoop_filter
     .snoop_space         (snoop_space[7]),
     .snoop_write         (snoop_write[7]),
     .snoop_message       (snoop_message[7]),
+    .snoop_source        (snoop_source[7]),
+    .departed_valid      (departed_valid[7]),
+    .departed_source     (departed_source[7]),
     .ack_valid           (ack_valid[7]),
     .ack_id              (ack_id[7]),
     .ack_dirty           (ack_dirty[7]),
@@ -731,13 +760,18 @@ module snoop_filter
     .complete_valid     (complete_valid),
     .complete_core      (complete_core),
     .complete_message   (complete_message),
-    .complete_taken     (complete_taken),
+    .complete_parity    (complete_parity),
+    .complete_sent      (complete_sent),
+    .complete_departed  (complete_departed),
     .invalidate_pending (invalidate_pending),
     .invalidate_message (invalidate_message),
     .invalidate_taken   (invalidate_taken),
     .snoop_space        (snoop_space),
     .snoop_write        (snoop_write),
-    .snoop_message      (snoop_message)
+    .snoop_message      (snoop_message),
+    .snoop_source       (snoop_source),
+    .departed_valid     (departed_valid),
+    .departed_source    (departed_source)
   );
 
   // acknowledgement collection
@@ -763,7 +797,9 @@ module snoop_filter
     .complete_valid     (complete_valid),
     .complete_core      (complete_core),
     .complete_message   (complete_message),
-    .complete_taken     (complete_taken),
+    .complete_parity    (complete_parity),
+    .complete_sent      (complete_sent),
+    .complete_departed  (complete_departed),
     .notice_valid       (tracker_notice_valid),
     .notice_message     (tracker_notice_message),
     .notice_index       (tracker_notice_index),
