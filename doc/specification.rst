@@ -186,8 +186,8 @@ Each slice keeps a busy bit for each of its 256 sets. Issue sets the bit. Only a
 release on ``rel_`` clears it, apart from the recovery clear and a replay
 described under errors. The release comes from one of two places:
 
-- The fan-out releases a lookup without a tracker entry once the requester's
-  port has accepted the Complete.
+- The fan-out releases a lookup without a tracker entry once the requester has
+  taken the Complete at its snoop port.
 - The tracker releases a lookup with an entry once the Complete has been
   accepted, every Ack has arrived and every RecallNotice of the lookup has been
   accepted by the home port.
@@ -244,14 +244,22 @@ Command credits and the fan-out
 Every lookup sends at most one command to the top: a snoop with its target mask,
 a Complete, or both for a miss that back-invalidates. A slice issues only while
 it holds one of its 8 command credits. The fan-out keeps a command buffer of 8
-entries for each slice, bypassed when empty, and returns the credit when every
-target port has taken the command. A core that holds its snoop ready low
-therefore stalls only the slices that send to it, and no command is dropped.
+entries for each slice, bypassed when empty. A core that holds its snoop ready
+low therefore stalls only the slices that send to it, and no command is dropped.
 
-Without stalls a credit is out for about 9 cycles (issue at edge 3, the port
-takes the command at edge 10, and the return passes the slice's input register),
-so about five credits sustain one issue every two cycles. The other three absorb
-short stalls.
+Each message in a core's snoop egress buffer carries the number of the source
+that wrote it (a slice's buffer, a tracker bank or the recovery sequencer) and a
+parity bit of the buffer entry. When the core takes the message at its port, the
+core port reports that tag to the fan-out. A command retires only when every
+copy has left the ports. Its credit then returns, and a command without a snoop
+releases its set. The two oldest commands of a slice may be in delivery at once,
+told apart by their parity, so that a slice that loses a cycle to another slice
+at a shared core can catch up.
+
+Without stalls a credit is out for 9 to 11 cycles (issue at edge 3, the core
+takes the command at edge 10, and the departure and the return each pass a
+register), so six credits sustain one issue every two cycles. The other two
+absorb short stalls.
 
 A lookup that ends without a command returns both its command credit and its
 tracker credit inside the slice. This covers a lookup that meets an
