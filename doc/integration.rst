@@ -216,6 +216,11 @@ What the chip must guarantee
   its own home input. Completes and set releases wait for RecallNotices, so a
   held ``home_out_ready`` stalls the block's traffic on those sets.
 - The L2 treats data that arrives under a poisoned RecallNotice as poisoned.
+- Every core sends an eviction for each line that it drops other than on a
+  snoop.
+- The L2 serves a read of a line after the data of an earlier DirtyEvict of that
+  line. A core that has sent DirtyEvict answers a crossing snoop clean, so the
+  filter sends no RecallNotice and can't order the evicted data itself.
 - ``rst_n`` is synchronous to ``clk`` and held low for at least 4 cycles.
   ``test_mbist_en`` rises only with ``rst_n`` high and ``test_mode`` 0. In
   functional operation ``test_mode``, ``test_scan_en`` and ``test_mbist_en``

@@ -106,7 +106,8 @@ Request channel
 
 ReadShared asks for a shared copy, and ReadUnique for the only copy, which the
 core may then write. CleanEvict and DirtyEvict tell the filter that the core has
-dropped a line, clean or dirty. A core drops the line when it sends the eviction.
+dropped a line, clean or dirty. A core drops the line when it sends the eviction,
+and sends an eviction for every line that it drops other than on a snoop.
 The data of a dirty eviction goes to the L2 over the cluster's data path, which
 is outside this block.
 

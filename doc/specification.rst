@@ -549,5 +549,60 @@ about 260 mA at 0.7 V, 15 to 19 mA a VDD bump.
 Protocol model findings
 -----------------------
 
-The findings of the Murphi models of the message protocol and of the slice
-pipeline, and the choices made in writing them, are listed in this section.
+Two Murphi models check the protocol before and beside the RTL: one of the
+messages between the cores, the slice, the tracker, the fan-out and the home
+port, with each lookup taken as one step, and one of the slice pipeline edge by
+edge, with its queue, busy bits, read and write slots, pseudo-LRU, credits,
+tracker release and recovery clear. ``make model`` builds and runs both with
+rumur, and ``make -C model faults`` shows that each weakened variant of a rule
+gives a counterexample. Each counterexample is written up as a directed case in
+``tests/cases/model_counterexamples.rst``.
+
+The models check single writer, inclusion, no lost dirty data, the order of
+snoops behind an earlier Complete on a set, commit in queue order, and freedom
+from deadlock, including the credits and the recovery. The design as specified
+gave no counterexample at the sizes below.
+
+=========================  ==================================================
+Run                        Size
+=========================  ==================================================
+messages                   2 cores with 2 requests each, 1 set of 1 way,
+                           2 lines, 2 command and 2 tracker credits
+messages, three cores      3 cores with 1 request each, otherwise the same
+pipeline                   2 sets of 2 ways, queue of 2, 2 and 2 credits
+pipeline, errors           2 sets of 1 way, queue of 3, up to 2
+                           uncorrectable ways
+pipeline, credits          2 sets of 1 way, queue of 3, 1 and 1 credits
+pipeline, correction       2 sets of 2 ways, one correctable way
+=========================  ==================================================
+
+Writing the models settled these rules, which the sections above and the
+interface guide follow:
+
+- A back-invalidating miss releases its set only when the victim's Acks are in,
+  any RecallNotice is accepted, and the requester has taken the Complete that
+  left in the lookup's own command. Otherwise a recovery's SnpSetInvalidate can
+  overtake that Complete.
+- "Taken" means the transfer at the core's snoop port.
+- A lookup that meets an uncorrectable entry returns its command credit and
+  tracker slot inside the slice, whether it reports or replays.
+- A recovery clear writes every way of its set, so it takes an issue slot of its
+  own. It can't share a write slot with a lookup's write.
+- Requests to one set commit in the order in which the queue received them,
+  replays included, since a replayed request keeps its age.
+- A core sends an eviction for every line that it drops other than on a snoop.
+  The model's cores do so. The outcome of a ReadShared from a core that already
+  owns the line is defined for a core that re-requests a line it holds.
+- A slice cannot see when its one-cycle error report is taken, so it counts the
+  report as waiting until the clear of that set.
+
+The models also show a case that the filter can't order by itself: a core that
+has sent DirtyEvict answers a crossing snoop clean, and the requester's read may
+reach the L2 before the evicted data. The L2 must serve that read after the
+eviction's data, as the integration notes say.
+
+The models leave out several slices competing for the sequencer, the sweep after
+reset and BIST, the error log and counters, write-back disabled, the second slot
+phase, and any credit stall while lookups overlap. The message model has one
+slice and one set and takes each lookup as one step. The testbench covers these
+parts instead.
