@@ -6,20 +6,34 @@ SHELL := /bin/bash
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all lint model signoff clean
+.PHONY: all lint model model-faults signoff clean
 
 all: slice top
 
-# RTL lint
+# RTL lint, with the macro models and the kit's cell Verilog for the wrappers
+KIT_VERILOG := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Irtl --top-module snoop_filter rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv))
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Irtl --top-module snoop_filter \
+		rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(wildcard rtl/*.sv)) models/*.sv tb/sf_fault_pkg.sv $(KIT_VERILOG) 2>&1 \
+		| grep -v "/verilog/stdcell/" | tee $(BUILD)/lint.log | grep -E "^%Error" && exit 1 || true
 
 # protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# each weakened rule must give a counterexample
+model-faults:
+	$(MAKE) -C model faults
 
 include flow/sf_slice.mk
 include flow/snoop_filter.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# continuous integration: functional sign-off with mutants at both levels,
+# the slice through placement with its checks, and the top's early sign-off
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh
