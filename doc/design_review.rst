@@ -6,7 +6,8 @@ concrete cases through it, at limits, on errors and across mode changes, and by
 recomputing its budgets. Cases 1 to 13 come from the review of the first plan,
 and cases 14 to 18 from a second review of the revised plan. Every case has a
 fix in the specification and a test or run that covers it. Runs marked planned
-have not yet been run. Bench runs are named as in the top-level testbench.
+have not yet been run. Bench runs are named as in the top-level testbench, and
+the run table names the records of the physical runs.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - The busy bit is cleared only by a release, sent once the requester's
        port has accepted the Complete and every Ack is in. The tracker is a
        source of the fan-out.
-     - sharing, errors (planned)
+     - bench runs sharing and errors
    * - 2
      - With every input and output register counted, an idle lookup reached the
        snoop port at edge 12. The issue path, with its buffer tree to eight
@@ -36,7 +37,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - The crossbar writes the queue entry by the slice's pin, issue ends in an
        address register beside it, and the fan-out writes straight into the
        snoop register. Idle latency is 9 or 10 cycles.
-     - latency, placed timing of the issue path (planned)
+     - bench run latency (9 edges); placed timing of the slice's issue path (slice placement record)
    * - 3
      - A ReadShared misses into a full set whose victim is unique in another
        core. The tracker entry would need the victim's address and the new
@@ -45,7 +46,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - The slice sends the requester's Complete at once and the entry holds only
        the victim. The busy set holds off both lines until the victim's Acks
        are in.
-     - victim (planned)
+     - bench run allocation
    * - 4
      - A core holds its snoop ready low for 40 cycles while its own misses
        issue every two cycles. Twenty Completes wait where three fit, so one is
@@ -54,7 +55,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - A slice issues only with one of 8 command credits. The fan-out holds a
        command buffer of that depth for each slice and returns the credit when
        every target has taken the command.
-     - backpressure (planned)
+     - bench run backpressure
    * - 5
      - Slices 0 and 1 leave reset together, so their commands that need a
        tracker entry fall on the same edge. The bank SRAM has one write port and
@@ -62,7 +63,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - serious
      - Slices 1 and 3 run the opposite slot phase. The tracker serializes its
        retirement reads.
-     - victim (planned)
+     - bench run allocation
    * - 6
      - While the sequencer serves slice 0, slice 1 reports an error and its
        report waits. A later lookup in another set of slice 1 also fails,
@@ -71,7 +72,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - A lookup that fails while its slice's report waits releases its set
        without a write, returns its credits and replays. The sequencer serves
        the slices in turn.
-     - errors (planned)
+     - bench run errors
    * - 7
      - With synchronous resets BIST cannot run in reset, and out of reset it
        overwrites the sweep. The ports open after 256 cycles while March C-
@@ -81,7 +82,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - While ``test_mbist_en`` is 1 the functional logic is held in reset with
        every ready low. The BIST controllers are reset by ``rst_n`` alone. The
        sweep runs again when ``test_mbist_en`` falls.
-     - mbist, mbist_fail (planned)
+     - bench runs mbist and mbist_fail
    * - 8
      - The reserved M6 band over the north third of a slice lay over the north
        SRAM row. Without slice M6 straps there the drop along 34.7 um of M5 is
@@ -110,13 +111,13 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - minor
      - Injection is a one-shot pulse to one chosen slice, which clears it when
        used and applies it to lookup writes only.
-     - errors, config (planned)
+     - bench runs errors and config
    * - 11
      - The top leaves reset one cycle before the slices, so a core's request
        ready can accept a transfer in that cycle.
      - minor
      - Every ready stays low until all four slices have finished their sweep.
-     - reset (planned)
+     - bench run reset
    * - 12
      - At 53%, a 156 x 104 um slice leaves 2,981 um2 for 26,000 cells. About
        3,000 scan flip-flops take 1,099 um2, and the rest would have to average
@@ -124,13 +125,13 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - minor
      - The slice is about 161 x 107 um and the die about 352 x 228 um, derived
        again from the first synthesis.
-     - first synthesis count, floorplan check (planned)
+     - first synthesis count and floorplan check (slice records)
    * - 13
      - About 361 of the 792 pins of a core edge would land on M5 over the
        slices, which is a slice layer.
      - minor
      - Pins stand on M7 only over the slices, and on M5 and M7 over the arm.
-     - floorplan check (planned)
+     - floorplan check of pin layers (top placement record)
    * - 14
      - A snooped core answers dirty and its RecallNotice waits while the L2
        holds ``home_out_ready`` low. The set is released and the Complete sent
@@ -140,7 +141,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - An owed Complete and the release wait until the home port has accepted
        the notice. A recovery clears its set only after every poisoned notice
        has been accepted.
-     - backpressure with ``home_out_ready`` low (planned)
+     - bench run backpressure, with ``home_out_ready`` low
    * - 15
      - The sweep after a reset or a BIST run forgets lines that the cores still
        hold, so a later request misses and no snoop reaches the holder.
@@ -148,15 +149,15 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - The specification requires the caches to be emptied before a planned
        reset or BIST run and invalidated after any other reset. The
        testbench's core models do so.
-     - reset, mbist (planned)
+     - bench runs reset and mbist, whose core models empty their caches
    * - 16
      - A lookup that meets an uncorrectable entry spends a command credit but
        sends no command. Every recovery loses one credit until the slice hangs.
      - serious
      - A lookup that ends without a command restores both its command and its
        tracker credit.
-     - errors, with more recoveries in one slice than its 8 command credits
-       (planned)
+     - bench runs errors and config, with more recoveries in one slice than
+       its 8 command credits
    * - 17
      - A core with no line in the set had no defined answer to
        SnpSetInvalidate, so the sequencer could not tell when every core had
@@ -164,7 +165,7 @@ have not yet been run. Bench runs are named as in the top-level testbench.
      - serious
      - Every core sends exactly one final SetLine, with line valid 0 when it
        dropped nothing. A SetLine with line valid 0 is never forwarded.
-     - errors (planned)
+     - bench run errors
    * - 18
      - IR drop was signed off only as two separate levels, while the limit
        applies flat with all four slices in place. A slice fed at all its pins

@@ -35,12 +35,14 @@ define slice_stage
 	@mkdir -p $(SLICE_DIR)/logs
 	@echo "== sf_slice $(1)"
 	SLICE_DIR=$(SLICE_DIR) THREADS=$(THREADS) /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(SLICE_DIR)/logs/$(1).time \
-		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(SLICE_DIR)/logs/$(1).log $(SLICE_FLOW)/$(1).tcl > /dev/null
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(SLICE_DIR)/logs/$(1).log $(SLICE_FLOW)/$(1).tcl > /dev/null \
+		|| { tail -20 $(SLICE_DIR)/logs/$(1).log; exit 1; }
 	@cat $(SLICE_DIR)/logs/$(1).time
 endef
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-image \
-	slice-checks slice-check-floorplan slice-check-floorplan-broken slice-early slice-ci
+	slice-checks slice-check-floorplan slice-check-floorplan-broken slice-early slice-ci \
+	slice-cts slice-route slice-final slice-views slice-timing slice-signoff
 
 slice: slice-place slice-image
 
@@ -133,3 +135,94 @@ slice-early: $(SLICE_DIR)/4_place.odb
 	signoff run signoff/sf_slice.toml --early $<
 
 slice-ci: slice-checks slice-check-floorplan slice-check-floorplan-broken slice-early
+
+# clock tree, with hold repaired in the functional mode and then along the scan chains
+SLICE_LATE := $(SLICE_COMMON) $(SLICE_FLOW)/slack.tcl $(SLICE_SDC)
+
+$(SLICE_DIR)/5_1_cts.odb: $(SLICE_DIR)/4_place.odb $(SLICE_FLOW)/cts.tcl $(SLICE_LATE)
+	$(call slice_stage,cts)
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_1_cts.odb $(SLICE_FLOW)/cts_shift.tcl $(SLICE_LATE)
+	$(call slice_stage,cts_shift)
+
+slice-cts: $(SLICE_DIR)/5_cts.odb
+
+# routing
+$(SLICE_DIR)/6_1_grt.odb: $(SLICE_DIR)/5_cts.odb $(SLICE_FLOW)/global_route.tcl $(SLICE_LATE)
+	@mkdir -p $(SLICE_DIR)/reports
+	$(call slice_stage,global_route)
+
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_1_grt.odb $(SLICE_FLOW)/route.tcl $(SLICE_COMMON)
+	$(call slice_stage,route)
+
+slice-route: $(SLICE_DIR)/6_route.odb
+
+# fill, final database, DEF, netlist and parasitics
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_route.odb $(SLICE_FLOW)/final.tcl $(SLICE_LATE)
+	$(call slice_stage,final)
+
+$(SLICE_DIR)/6_final.def $(SLICE_DIR)/views/sf_slice.v $(SLICE_DIR)/views/sf_slice_SS.spef \
+	$(SLICE_DIR)/views/sf_slice_TT.spef $(SLICE_DIR)/views/sf_slice_FF.spef: $(SLICE_DIR)/6_final.odb
+
+# Stream the GDS from the DEF with the platform's layer map, the cells kept as instances. The
+# technology file finds its LEF files relative to the DEF's folder.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_PLATFORM)/lef/fakeram_256x64.lef
+SLICE_GDS_CELLS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def
+	@echo "== sf_slice GDS"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(SLICE_DIR)/klayout.lyt --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s, %M kB peak" -o $(SLICE_DIR)/logs/gds.time \
+		klayout -zz -rd design_name=sf_slice -rd in_def=$(SLICE_DIR)/6_final.def -rd in_files="$(SLICE_GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	@if grep -q "ERROR" $(SLICE_DIR)/logs/gds.log; then grep "ERROR" $(SLICE_DIR)/logs/gds.log; rm -f $@; exit 1; fi
+	@cat $(SLICE_DIR)/logs/gds.time
+
+$(SLICE_DIR)/route.png: $(SLICE_DIR)/6_final.odb $(SLICE_FLOW)/route_image.tcl
+	@echo "== sf_slice routed layout image"
+	SLICE_DIR=$(SLICE_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(SLICE_DIR)/logs/route_image.log \
+		$(SLICE_FLOW)/route_image.tcl > /dev/null 2>&1
+	@test -s $@
+
+slice-final: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/route.png
+
+# hand-off views: abstract, Liberty written in one session a corner, netlist and parasitics
+$(SLICE_DIR)/views/sf_slice.lef: $(SLICE_DIR)/6_final.odb $(SLICE_FLOW)/abstract.tcl
+	$(call slice_stage,abstract)
+
+$(SLICE_DIR)/views/sf_slice_%.lib: $(SLICE_DIR)/views/sf_slice_%.spef $(SLICE_DIR)/6_final.odb $(SLICE_FLOW)/views.tcl \
+		constraints/sf_slice_views.sdc $(SLICE_COMMON)
+	@echo "== sf_slice timing view $*"
+	SLICE_DIR=$(SLICE_DIR) THREADS=$(THREADS) SLICE_CORNER=$(word 2,$(subst :, ,$(filter $*:%,SS:slow TT:typical FF:fast))) \
+		/usr/bin/time -f "views $*: %e s, %M kB peak" -o $(SLICE_DIR)/logs/views_$*.time \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(SLICE_DIR)/logs/views_$*.log $(SLICE_FLOW)/views.tcl > /dev/null \
+		|| { tail -20 $(SLICE_DIR)/logs/views_$*.log; exit 1; }
+	@cat $(SLICE_DIR)/logs/views_$*.time
+
+SLICE_VIEW_FILES := $(SLICE_DIR)/views/sf_slice.lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/sf_slice_$(corner).lib) \
+	$(SLICE_DIR)/views/sf_slice.v
+
+slice-views: $(SLICE_VIEW_FILES)
+
+# Time every mode at both corners on each stage's database, from the placement estimate to extraction
+slice-timing:
+	@for entry in cts:5_cts:placement route_global:6_1_grt:global final:6_final:extracted; do \
+		stage=$${entry%%:*}; rest=$${entry#*:}; database=$(SLICE_DIR)/$${rest%%:*}.odb; parasitics=$${rest#*:}; \
+		test -f $$database || continue; \
+		for mode in func shift mbist; do \
+			SLICE_DIR=$(SLICE_DIR) THREADS=$(THREADS) SLICE_MODE=$$mode SLICE_STAGE=$$stage SLICE_DB=$$database \
+				SLICE_PARASITICS=$$parasitics openroad -no_init -no_splash -exit -threads $(THREADS) \
+				-log $(SLICE_DIR)/logs/timing_$${stage}_$$mode.log $(SLICE_FLOW)/report.tcl > /dev/null || exit 1; \
+			grep "^slack" $(SLICE_DIR)/logs/timing_$${stage}_$$mode.log; \
+		done; \
+	done
+
+# whole sign-off of the slice
+SLICE_SIGNOFF_THREADS ?= 8
+
+slice-signoff: $(SLICE_DIR)/6_final.gds $(SLICE_VIEW_FILES)
+	signoff run signoff/sf_slice.toml -j $(SLICE_SIGNOFF_THREADS) --out $(BUILD)/signoff/sf_slice

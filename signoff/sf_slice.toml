@@ -4,7 +4,7 @@ design = "designs/sf_slice.json"
 
 [files]
 synth = "build/sf_slice/1_synth.v"
-odb = "build/sf_slice/4_place.odb"
+odb = "build/sf_slice/6_final.odb"
 gds = "build/sf_slice/6_final.gds"
 
 [[mode]]
@@ -37,3 +37,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after synthesis"
+
+# the top's memories, which the top's bench instantiates around the slice
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]

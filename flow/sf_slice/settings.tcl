@@ -26,6 +26,14 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
 
+# clock tree buffers, LVT like the flip-flops
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# SRAM clocks, each on a buffer of its own about this far ahead of the registers' mean (ps, slow)
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 20
+
 # M6 straps, and the stripes between them kept for the top's crossing buses
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
@@ -39,3 +47,9 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.62
+
+# fill, in each threshold so that a gap takes its neighbours' implant
+set fill_cells {}
+foreach threshold {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold
+}

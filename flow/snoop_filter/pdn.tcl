@@ -1,0 +1,43 @@
+# snoop_filter power grid
+
+source flow/snoop_filter/views.tcl
+set_thread_count $::env(THREADS)
+
+top_read_libs slow
+read_db $::env(TOP_DIR)/2_floorplan.odb
+asap7_parasitics
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine rails and straps, and the M7 to M9 mesh over the whole die
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Space the V6 and V7 cuts 80 nm apart and the V8 cuts 114 nm, as the deck's via spacing needs.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the slices' M6 supply straps to the M7 straps over them.
+define_pdn_grid -name slices -macro -cells sf_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Join the SRAMs' M4 supply pins to the spine's M5 straps over them.
+define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_64x28} -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+write_db $::env(TOP_DIR)/3_1_pdn.odb

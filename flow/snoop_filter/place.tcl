@@ -1,0 +1,35 @@
+# snoop_filter placement repair and legalization
+
+source flow/snoop_filter/views.tcl
+source flow/snoop_filter/fences.tcl
+set_thread_count $::env(THREADS)
+
+top_read_libs slow
+read_db $::env(TOP_DIR)/4_2_stitch.odb
+asap7_parasitics
+read_sdc constraints/snoop_filter_func.sdc
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+estimate_parasitics -placement
+
+# slew, capacitance and fanout, then setup at the slow corner
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 20
+
+fence_new_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Every cell's supply pins must reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+write_db $::env(TOP_DIR)/4_place.odb

@@ -1,0 +1,39 @@
+# snoop_filter scan stitching
+
+source flow/snoop_filter/views.tcl
+source flow/common/scan_stitch.tcl
+set_thread_count $::env(THREADS)
+
+top_read_libs slow
+read_db $::env(TOP_DIR)/4_1_global.odb
+asap7_parasitics
+
+# Chains 16 to 19 run through the shared logic; the slices own chains 0 to 15.
+set inputs {}
+set outputs {}
+for {set chain 16} {$chain < 20} {incr chain} {
+  lappend inputs "test_scan_in\[$chain\]"
+  lappend outputs "test_scan_out\[$chain\]"
+}
+
+# The stitcher brings both ends of each chain back to the east edge of its band. The top's scan pins
+# stand on the west edge, so mirror the scan flip-flops in x for the call and put them back after.
+set block [ord::get_db_block]
+set die_right [[$block getDieArea] xMax]
+proc mirror_scan_flops {} {
+  global block die_right
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$die_right - $x - [[$inst getMaster] getWidth]}] $y
+    }
+  }
+}
+mirror_scan_flops
+scan_stitch $inputs $outputs
+mirror_scan_flops
+foreach port [concat $inputs $outputs] {
+  scan_port_buffer [[ord::get_db_block] findBTerm $port] BUFx2_ASAP7_75t_R
+}
+
+write_db $::env(TOP_DIR)/4_2_stitch.odb
