@@ -37,3 +37,13 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci_steps.sh
+
+# SLVT share of each placed level, at most 32% of the cells
+.PHONY: slvt slvt-fault
+slvt:
+	SLVT_DB=$(BUILD)/sf_slice/4_place.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	SLVT_DB=$(BUILD)/snoop_filter/4_place.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+# The count must fail where the limit lies below the share.
+slvt-fault:
+	! SLVT_DB=$(BUILD)/snoop_filter/4_place.odb SLVT_LIMIT_PCT=10 openroad -no_init -no_splash -exit scripts/slvt_share.tcl
