@@ -555,8 +555,8 @@ port, with each lookup taken as one step, and one of the slice pipeline edge by
 edge, with its queue, busy bits, read and write slots, pseudo-LRU, credits,
 tracker release and recovery clear. ``make model`` builds and runs both with
 rumur, and ``make -C model faults`` shows that each weakened variant of a rule
-gives a counterexample. Each counterexample is written up as a directed case in
-``tests/cases/model_counterexamples.rst``.
+gives a counterexample. Each counterexample is written up as a directed case
+among the project's test cases.
 
 The models check single writer, inclusion, no lost dirty data, the order of
 snoops behind an earlier Complete on a set, commit in queue order, and freedom

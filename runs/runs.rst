@@ -28,7 +28,7 @@ the tree. The records beside this table give the cause and the fix.
      -
      -
      - 24,956 cells
-     - slice_first_synthesis
+     - Slice first synthesis
    * - nine ways
      - sf_slice
      - synthesis
@@ -38,7 +38,7 @@ the tree. The records beside this table give the cause and the fix.
      -
      -
      - 25,208 cells
-     - slice_first_synthesis
+     - Slice first synthesis
    * - slice placement
      - sf_slice
      - detailed placement
@@ -48,7 +48,7 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - not routed
      - 9,195 um2 on 163.2 x 108.8 um
-     - slice_placement
+     - Slice placement
    * - slice clock tree
      - sf_slice
      - global route
@@ -58,7 +58,7 @@ the tree. The records beside this table give the cause and the fix.
      - 0
      - not routed
      - 163.2 x 108.8 um
-     - slice_placement
+     - Slice placement
    * - top, first RTL
      - snoop_filter
      - global placement
@@ -68,7 +68,7 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - not routed
      - 50,607 cells
-     - top_placement
+     - Top synthesis and placement
    * - top placement
      - snoop_filter
      - detailed placement
@@ -78,14 +78,16 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - not routed
      - 50,490 cells on the die
-     - top_placement
+     - Top synthesis and placement
 
 
 Records
 -------
 
-- ``slice_first_synthesis.rst``: cell counts and the choice of eight ways
-- ``slice_placement.rst``: the slice's floorplan and placed timing
-- ``top_placement.rst``: the top's size and placed timing, which misses
-- ``bench_release_at_port.rst``: the release rule, the fix and the mutant scores
+- Slice first synthesis and the number of ways: cell counts and the choice of
+  eight ways
+- Slice placement: the slice's floorplan and placed timing
+- Top synthesis and placement: the top's size and placed timing, which misses
+- Bench, release of a set at the port: the release rule, the fix and the mutant
+  scores
 

@@ -45,3 +45,20 @@ The two worst paths are the issue path and the write path::
 The issue path, which the review feared, meets timing after placement with the
 busy check done per queue entry. Legalization cost about 25 ps in one run, so
 the margin for the clock tree is thin.
+
+Clock tree and global route
+---------------------------
+
+The clock tree and global route ran on this placement (``make slice-route``
+through its global-route stage). The tree's mean insertion delay at the
+registers is 309.8 ps at SS. Its skew report reads 217 ps across all sinks, from
+the port registers at about 148 ps to the BIST compare registers beside the SRAMs
+at about 365 ps. Global routing has no overflow on any layer (M2 28%, M3 26%,
+M4 19%, M6 13% used). Before repair it read -35.9 ps of setup (TNS -626 ps);
+after repair at global route::
+
+    slack route_global func slow: setup 5.5 ps (total 0.0), hold 27.7 ps (total 0.0)
+    slack route_global func fast: setup 252.3 ps (total 0.0), hold 10.0 ps (total 0.0)
+
+Detailed routing was still running when this record was written, so no routed
+figure, DRC count or GDS exists yet.

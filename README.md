@@ -19,17 +19,17 @@ Routing, GDS and a whole sign-off run follow.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | slice: +13.4 ps placed, +5.5 ps at global route; top: -166.2 ps placed (miss) | runs/slice_placement.rst, runs/top_placement.rst |
+| Fabric clock, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | slice: +13.4 ps placed, +5.5 ps at global route; top: -166.2 ps placed (miss) | run records Slice placement and Top synthesis and placement |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 9 edges, worse slot phase | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | SLVT share | at most 32% a level | slice 0.7%, top 16.8% of placed cells | `make slvt` on the placed databases |
 | Static IR drop, flat, 1.25 x power virus | at most 3% per rail | not measured yet | none |
-| Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | runs/slice_first_synthesis.rst |
-| Top cells | about 17,000 | 50,490 at synthesis | runs/top_placement.rst |
+| Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
+| Top cells | about 17,000 | 50,490 at synthesis | run record Top synthesis and placement |
 | SRAMs | 35 | 35 | synthesis of both levels |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench`, both levels |
-| Mutants | 26 of 30, and 14 of 20 in control | top 24 and 17, slice 22 and 15 (miss) | runs/bench_release_at_port.rst |
+| Mutants | 26 of 30, and 14 of 20 in control | top 24 and 17, slice 22 and 15 (miss) | run record Bench: release of a set at the port |
 | Coverage | 90% of lines and branches | not run | none |
 | Sign-off | SIGNOFF PASS at every level | not run | none |
 
@@ -52,7 +52,7 @@ Open, with their figures above and in `signoff/pending`:
   slice's command-buffer offer into the tracker and every core's arbiter, and
   through the tracker's retirement pick; the fix is RTL pipelining.
 - The top's own logic is three times the plan's 17,000 cells, because of the
-  buffer depths that the plan sets (runs/top_placement.rst).
+  buffer depths that the plan sets (run record Top synthesis and placement).
 - The bench catches 24 and 22 of 30 mutants at the two levels, against 26.
 - Routing, GDS, views from the routed slice, IR drop at every level and flat,
   coverage, gate-level simulation, scan shift simulation and a whole sign-off
