@@ -75,7 +75,9 @@ and the SRAM macros.
 | `make lint` | Verilator lint of the RTL |
 | `make slvt` | SLVT share of both placed levels; `make slvt-fault` shows that it fails below the share |
 
-`build/` is where every result goes; link it to a folder outside the checkout if
+`make ci` took 41 minutes from an empty build folder on 15 shared cores, above
+the 20 minutes aimed at, most of it in the two mutant runs (13 and 6 minutes) and
+the slice's placement (9 minutes). `build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
 
 ## Layout of the repository
