@@ -123,14 +123,16 @@ the run table names the records of the physical runs.
        3,000 scan flip-flops take 1,099 um2, and the rest would have to average
        the area of a NAND2.
      - minor
-     - The slice is about 161 x 107 um and the die about 352 x 228 um, derived
-       again from the first synthesis.
+     - The slice is 163.2 x 108.8 um, derived again from the first synthesis.
+       The die is 376.5 x 239.2 um, with spine arms of 50 and 20 um for the
+       top's measured 49,000 cells.
      - first synthesis count and floorplan check (slice records)
    * - 13
      - About 361 of the 792 pins of a core edge would land on M5 over the
        slices, which is a slice layer.
      - minor
-     - Pins stand on M7 only over the slices, and on M5 and M7 over the arm.
+     - All core pins stand on M5 and M7 over the 50 um arm, none over the
+       slices.
      - floorplan check of pin layers (top placement record)
    * - 14
      - A snooped core answers dirty and its RecallNotice waits while the L2

@@ -1,8 +1,8 @@
 Catfish-SF integration notes
 ============================
 
-Catfish-SF (``snoop_filter``) is delivered as one hard block of about
-352 x 228 um in ASAP7, clocked at 1.1 GHz. The server processor carries eight
+Catfish-SF (``snoop_filter``) is delivered as one hard block of
+376.5 x 239.2 um in ASAP7, clocked at 1.1 GHz. The server processor carries eight
 copies, one for each 8-core cluster. Each copy connects to the eight cores of
 its cluster on its north and south edges and to the cluster L2 on its east edge,
 and is fed by the chip's supply bumps over its whole area. The interface guide
@@ -55,12 +55,12 @@ Pins
      - ``coreN_req_*``, ``coreN_snp_*``, ``coreN_rsp_*``, 198 for each core
      - 792
      - north
-     - M5 and M7 over the vertical arm, M7 over the slices
+     - M5 and M7 over the vertical arm
    * - Cores 4 to 7
      - The same
      - 792
      - south
-     - M5 and M7 over the vertical arm, M7 over the slices
+     - M5 and M7 over the vertical arm
    * - Home port
      - ``home_out_*``, ``home_in_*``
      - 132
@@ -79,8 +79,8 @@ Pins
      - area
      - M9, under the bumps
 
-The core pins stand at every other track, about 546 of each edge over the 30 um
-vertical arm and the rest next to it over the slices. The order of the pins
+The core pins stand at every other track of M5 and M7, all 792 of each edge over
+the 50 um vertical arm. The order of the pins
 along each edge is given in the LEF.
 
 The port budgets below are the outside share of the cycle, counted from the

@@ -238,6 +238,16 @@ cycle, and the two slices of a pair run opposite slot phases, so their commands
 fall on alternate cycles and a bank takes at most one payload write a cycle. The
 bank's single read port serves retirements one at a time.
 
+A bank picks one payload read a cycle into a read address register and reads
+the payload in the next cycle. It offers the owed Complete at the head of its
+queue, withdraws the offer when a core's arbiter takes it and pops the queue a
+cycle later, so a bank sends at most one owed Complete every second cycle.
+The bank picks ready entries round robin by entry number and sends them to any
+core, one at a time. An owed Complete can therefore wait in its bank behind
+Completes for other cores that became ready after it. Once at the head of the
+queue, it is offered to its core's arbiter, which serves it within one round of
+the other sources.
+
 Command credits and the fan-out
 -------------------------------
 
@@ -247,19 +257,24 @@ it holds one of its 8 command credits. The fan-out keeps a command buffer of 8
 entries for each slice, bypassed when empty. A core that holds its snoop ready
 low therefore stalls only the slices that send to it, and no command is dropped.
 
-Each message in a core's snoop egress buffer carries the number of the source
-that wrote it (a slice's buffer, a tracker bank or the recovery sequencer) and a
-parity bit of the buffer entry. When the core takes the message at its port, the
-core port reports that tag to the fan-out. A command retires only when every
-copy has left the ports. Its credit then returns, and a command without a snoop
-releases its set. The two oldest commands of a slice may be in delivery at once,
-told apart by their parity, so that a slice that loses a cycle to another slice
-at a shared core can catch up.
+Each Complete in a core's snoop egress buffer carries the number of the source
+that wrote it (a slice's command buffer or a tracker bank) and a sequence number.
+When the core takes the Complete at its port, the core port registers that tag,
+and the fan-out decodes it into flags of the source. A slice's command is offered
+from the older of two offer registers until every copy is written, then from the
+younger one, or straight from the slice's pins when both are empty. A grant only
+clears the core's flag for the command, and the offer moves on from registered
+flags, so no arbitration result reaches another arbiter in the same cycle. A
+written command waits in a retire record until its Complete has left the
+requester's port. Its credit then returns, and a command without a snoop
+releases its set. Up to three Completes of a slice can be in delivery at once,
+told apart by a two-bit sequence number, so that a slice that loses a cycle to
+another slice at a shared core can catch up.
 
-Without stalls a credit is out for 9 to 11 cycles (issue at edge 3, the core
-takes the command at edge 10, and the departure and the return each pass a
-register), so six credits sustain one issue every two cycles. The other two
-absorb short stalls.
+Without stalls a credit is out for 10 cycles (issue at edge 3, the command at the
+pins after edge 8, the core takes the Complete at edge 10, and the departure and
+the return each pass a register), so five credits sustain one issue every two
+cycles. The other three absorb short stalls.
 
 A lookup that ends without a command returns both its command credit and its
 tracker credit inside the slice. This covers a lookup that meets an
@@ -381,10 +396,10 @@ groups, the tracker entries and the pipeline registers with enables.
 Floorplan and clocking
 ----------------------
 
-Each slice is a 161 x 107 um landscape rectangle (1.5:1) at 53% starting
+Each slice is a 163.2 x 108.8 um landscape rectangle (1.5:1) at 53% starting
 utilization. The four slices sit in a 2x2 arrangement around a cross-shaped
-spine, a 30 um vertical arm and a 14 um horizontal arm, on a die of about
-352 x 228 um. The R0 master is slice 0 at the north-west. Slice 1 (north-east)
+spine, a 50 um vertical arm and a 20 um horizontal arm, on a die of
+376.5 x 239.2 um. The R0 master is slice 0 at the north-west. Slice 1 (north-east)
 is placed MY, slice 2 (south-west) MX and slice 3 (south-east) R180. The slice
 pins are on the east edge of the master, which faces the vertical arm in every
 orientation.
@@ -402,12 +417,12 @@ The vertical arm holds the core ports' registers at its ends, each tracker bank
 near its slice pair and the crossbar at the centre. The horizontal arm holds the
 home port, configuration, error log and recovery sequencer to the east, and the
 clock multiplexer, reset and test control to the west. The pins of cores 0 to 3
-are on the north edge and those of cores 4 to 7 on the south. About 546 pins of
-each edge stand over the vertical arm on M5 and M7 at every other track. The
-rest stand on M7 only, over the slices next to the arm, and reach the arm over
-the slices' reserved M6 tracks. The 132 home port pins are on the east edge and
-the 48 clock, reset and test pins on the west, on M4 and M6 over the 14 um
-horizontal arm, which has about 250 places at every other track.
+are on the north edge and those of cores 4 to 7 on the south. All 792 pins of
+each edge stand over the vertical arm on M5 and M7 at every other track. A pin
+placed over a slice would stand on M7 only and reach the arm over the slices'
+reserved M6 tracks. The 132 home port pins are on the east edge and
+the 48 clock, reset and test pins on the west, on M4 and M6 over the 20 um
+horizontal arm, which has 353 places at every other track.
 
 A third of each slice's M6 tracks is kept for the top's crossing buses, as
 routing blockages in stripes between the slice's M6 supply straps over the whole
@@ -453,20 +468,23 @@ decode registers (about 1,000). At 53% the core needs about 17,200 um2, which at
 1.5:1 gives 161 x 107 um (17,227 um2). The cell count is measured in the first
 synthesis and the outline is derived again from it.
 
-Two slices and the vertical arm give 2 x 161 + 30 = 352 um across, and two
-slices and the horizontal arm 2 x 107 + 14 = 228 um down, 0.080 mm2 in all. The
-plan leaves no channel between a slice and the die edge, and any channel added
-there must stay within the 10 um limit for plain channels. The spine covers
-about 11,350 um2. The top's 17,000 cells (about 2,300 um2 at the slices' average
-cell area) and its three SRAMs (556 um2) fill about a quarter of it, which leaves
-room for the crossing buses and the buffering along the arms.
+The first synthesis gave 23,292 cells, so the slice was derived again as
+163.2 x 108.8 um (run record "Slice first synthesis and the number of ways").
 
-The 30 um vertical arm takes 312 pins on M5 (0.096 um, every other track) and 234
-on M7 (0.128 um), 546 in all. Each core edge has 4 x 198 = 792 pins, so 246
-stand on M7 over the two slices, about 123 over each, within about 16 um of the
-arm. Each of those wires turns onto a reserved M6 track, and at one track in
-three they occupy about the 24 um of the slice nearest the die edge. A slice has
-1,672 M6 tracks over its 107 um height, of which about 557 are reserved.
+The top's own logic came out at about 49,000 cells, not the 17,000 of the first
+estimate, because the buffers that the plan sets hold about 11,000 flip-flops
+(run record "Top synthesis and placement"). With the first arms of 30 and 14 um
+the spine rows hold about 9,400 um2, which these cells fill to about 80% before
+scan and repair. The arms are therefore 50 um and 20 um wide. Two slices and the
+vertical arm give 2 x 163.2 + 50 = 376.5 um across, and two slices, the
+horizontal arm and a row pair at each edge give 239.2 um down, 0.090 mm2 in
+all. The spine rows then cover about 16,460 um2, and the placed cells and taps
+fill 42.5% of them. No channel lies between a slice and the die edge.
+
+Every other track of M5 and M7 over the 50 um vertical arm gives 911 pin places
+on each core edge, so all 792 pins of an edge (4 x 198) stand over the arm and
+none over the slices. The reserved M6 tracks over the slices (about a third of
+the 1,700 tracks over a slice's height) are left to the crossing buses.
 
 Issue cycle
 ~~~~~~~~~~~

@@ -11,15 +11,17 @@ module fakeram7_64x28 (
 
   logic [27:0] memory [0:63];
 
+  string instance_path;
+
+  initial instance_path = $sformatf("%m");
+
   // force the stuck bit on every read of the faulty word
   function automatic logic [27:0] with_fault(input logic [27:0] word, input logic [5:0] address);
     logic [27:0] result;
     logic [4:0] position;
     result = word;
     position = 5'(sf_fault_pkg::stuck_bit % 28);
-    if (sf_fault_pkg::stuck_enable
-        && (sf_fault_pkg::stuck_macro == "fakeram7_64x28")
-        && (sf_fault_pkg::stuck_address == 32'(address))) begin
+    if (sf_fault_pkg::stuck_here("fakeram7_64x28", instance_path, 32'(address))) begin
       result[position] = sf_fault_pkg::stuck_value;
     end
     return result;

@@ -11,15 +11,17 @@ module fakeram_256x64 (
 
   logic [63:0] memory [0:255];
 
+  string instance_path;
+
+  initial instance_path = $sformatf("%m");
+
   // force the stuck bit on every read of the faulty word
   function automatic logic [63:0] with_fault(input logic [63:0] word, input logic [7:0] address);
     logic [63:0] result;
     logic [5:0]  fault_bit;
     result = word;
     fault_bit = 6'(sf_fault_pkg::stuck_bit % 64);
-    if (sf_fault_pkg::stuck_enable
-        && (sf_fault_pkg::stuck_macro == "fakeram_256x64")
-        && (sf_fault_pkg::stuck_address == 32'(address))) begin
+    if (sf_fault_pkg::stuck_here("fakeram_256x64", instance_path, 32'(address))) begin
       result[fault_bit] = sf_fault_pkg::stuck_value;
     end
     return result;

@@ -14,15 +14,17 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [0:63];
 
+  string instance_path;
+
+  initial instance_path = $sformatf("%m");
+
   // force the stuck bit on every read of the faulty word
   function automatic logic [63:0] with_fault(input logic [63:0] word, input logic [5:0] address);
     logic [63:0] result;
     logic [5:0] position;
     result = word;
     position = 6'(sf_fault_pkg::stuck_bit % 64);
-    if (sf_fault_pkg::stuck_enable
-        && (sf_fault_pkg::stuck_macro == "fakeregfile_64x64")
-        && (sf_fault_pkg::stuck_address == 32'(address))) begin
+    if (sf_fault_pkg::stuck_here("fakeregfile_64x64", instance_path, 32'(address))) begin
       result[position] = sf_fault_pkg::stuck_value;
     end
     return result;

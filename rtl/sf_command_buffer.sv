@@ -20,27 +20,26 @@ module sf_command_buffer
   input  logic [7:0]  cmd_set,
   input  logic [4:0]  cmd_slot,
 
-  // command offered to the cores, and the parity of its entry that tags its copies
-  output logic        current_valid,
-  output logic        current_parity,
-  output logic [1:0]  current_snoop,
+  // cores that still need the offered command's snoop or Complete
   output logic [7:0]  current_snoop_remaining,
-  output logic        current_complete_remaining,
+  output logic [7:0]  current_complete_remaining,
+
+  // command offered to the cores, and the sequence number that tags its Complete
+  output logic [1:0]  current_sequence,
+  output logic [1:0]  current_snoop,
   output logic [31:0] current_snoop_tag,
   output logic        current_grant_unique,
   output logic [1:0]  current_opcode,
-  output logic [2:0]  current_requester,
   output logic [31:0] current_tag,
   output logic [7:0]  current_set,
   output logic [4:0]  current_slot,
 
   // copies written into the cores' snoop egress this cycle
   input  logic [7:0]  snoop_written,
-  input  logic        complete_written,
+  input  logic [7:0]  complete_written,
 
-  // copies that crossed the snoop pins in the previous cycle, by entry parity
-  input  logic [1:0][7:0] snoop_departed,
-  input  logic [1:0]      complete_departed,
+  // Completes that crossed the snoop pins in the previous cycle, by sequence number
+  input  logic [3:0]  complete_departed,
 
   // results of a finished command
   output logic        credit_valid,
@@ -62,30 +61,69 @@ module sf_command_buffer
   localparam int TAG_LSB       = 49;
   localparam int SET_LSB       = 81;
   localparam int SLOT_LSB      = 89;
-  localparam int DEPTH         = COMMAND_CREDITS;
+
+  // Commands pass in order through the queue, the second and first offer registers and
+  // the retire record, which together hold every command that has a credit.
+  localparam int DEPTH         = COMMAND_CREDITS - 2;
 
   logic [RECORD_BITS-1:0]  incoming;
-  logic [RECORD_BITS-1:0]  fifo [DEPTH];
-  logic [DEPTH-1:0]        fifo_clk;
-  logic [DEPTH-1:0]        fifo_write_entry;
+  logic [7:0]              incoming_snoop;
+  logic [7:0]              incoming_complete;
+  logic [RECORD_BITS-1:0]  queue [DEPTH];
   logic [2:0]              write_pointer;
   logic [2:0]              read_pointer;
-  logic [2:0]              offer_pointer;
-  logic                    ahead;
-  logic [3:0]              count;
-  logic                    offer_stored;
-  logic [RECORD_BITS-1:0]  head;
+  logic [2:0]              queue_count;
+  logic [2:0]              write_following;
+  logic [2:0]              read_following;
+  logic                    queue_write;
+  logic                    queue_pop;
+
+  // offer registers
+  logic                    first_valid;
+  logic [RECORD_BITS-1:0]  first;
+  logic [7:0]              first_snoop_left;
+  logic [7:0]              first_complete_left;
+  logic                    first_clear;
+  logic                    first_done;
+  logic                    first_load;
+  logic                    first_clk;
+  logic [RECORD_BITS-1:0]  first_next;
+  logic [1:0]              first_sequence;
+  logic                    second_valid;
+  logic [RECORD_BITS-1:0]  second;
+  logic [7:0]              second_snoop_left;
+  logic [7:0]              second_complete_left;
+  logic                    second_load;
+  logic                    second_filled;
+  logic                    second_clk;
+  logic [RECORD_BITS-1:0]  second_next;
+  logic                    bypass;
+  logic                    shift;
   logic [RECORD_BITS-1:0]  current;
-  logic                    head_parity;
-  logic [7:0]              head_targets;
-  logic                    written_all;
-  logic                    advance;
+  logic [7:0]              second_snoop_after;
+  logic [7:0]              second_complete_after;
+
+  // retire record: sequence, Complete, snoop, slot, set
+  logic                    held_valid;
+  logic [1:0]              held_sequence;
+  logic                    held_complete;
+  logic                    held_snoop;
+  logic [4:0]              held_slot;
+  logic [7:0]              held_set;
   logic                    retire;
-  logic [7:0]              snoop_targets;
-  logic [1:0][7:0]         snoop_written_before;
-  logic [1:0]              complete_written_before;
-  logic [1:0][7:0]         snoop_gone;
-  logic [1:0]              complete_gone;
+  logic [3:0]              complete_gone;
+
+  // cores that a command needs
+  function automatic logic [7:0] snoop_cores(input logic [1:0] snoop, input logic [7:0] mask);
+    return (snoop != CMD_SNOOP_NONE) ? mask : 8'd0;
+  endfunction
+
+  function automatic logic [7:0] complete_cores(input logic complete, input logic [2:0] requester);
+    logic [7:0] result;
+    result = '0;
+    result[requester] = complete;
+    return result;
+  endfunction
 
   // pack the slice's command
   assign incoming[SNOOP_LSB +: 2] = cmd_snoop;
@@ -99,110 +137,196 @@ module sf_command_buffer
   assign incoming[SET_LSB +: 8] = cmd_set;
   assign incoming[SLOT_LSB +: 5] = cmd_slot;
 
-  // The entry on offer is the head until every copy of it is written (ahead = 0), and
-  // then the entry behind it. Copies of the two are told apart by the entry's parity,
-  // so a slice can serve more than one command every two cycles and catch up after
-  // losing a cycle to another source at a core.
-  assign offer_stored = ahead ? (count > 4'd1) : (count != 4'd0);
-  assign current = offer_stored ? fifo[offer_pointer] : incoming;
-  assign current_valid = offer_stored | cmd_valid;
-  assign current_parity = offer_pointer[0];
+  // Offer the first register until its flags are clear, then the second. With both empty
+  // an arriving command is offered at once. Every select is a register or a few gates of
+  // registers, and a grant only clears a flag.
+  assign first_clear = (first_snoop_left == 8'd0) & (first_complete_left == 8'd0);
+  assign first_done = first_valid & first_clear;
+  assign bypass = cmd_valid & ~first_valid;
+  assign current = !first_valid ? incoming : (first_done ? second : first);
+  assign current_sequence = first_sequence + 2'(first_done);
 
   assign current_snoop = current[SNOOP_LSB +: 2];
   assign current_snoop_tag = current[SNOOP_TAG_LSB +: 32];
   assign current_grant_unique = current[GRANT_BIT];
   assign current_opcode = current[OPCODE_LSB +: 2];
-  assign current_requester = current[REQUESTER_LSB +: 3];
   assign current_tag = current[TAG_LSB +: 32];
   assign current_set = current[SET_LSB +: 8];
   assign current_slot = current[SLOT_LSB +: 5];
 
-  // what is left to write of the command on offer
-  assign snoop_targets = (current_snoop != CMD_SNOOP_NONE) ? current[MASK_LSB +: 8] : 8'd0;
-  assign current_snoop_remaining = snoop_targets & ~snoop_written_before[current_parity];
-  assign current_complete_remaining = current[COMPLETE_BIT] & ~complete_written_before[current_parity];
+  assign incoming_snoop = {8{bypass}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
+  assign incoming_complete = {8{bypass}} & complete_cores(cmd_complete, cmd_requester);
 
-  // move the offer on once the command is written, but never more than one entry past the head
-  assign written_all = current_valid
-                       & ((current_snoop_remaining & ~snoop_written) == 8'd0)
-                       & ~(current_complete_remaining & ~complete_written);
-  assign advance = written_all & (~ahead | retire);
+  // The second register's flags are clear unless the first is full, so the arbiters
+  // need only the first register's flags, and not the wide select.
+  assign current_snoop_remaining = first_snoop_left | ({8{first_clear}} & second_snoop_left) | incoming_snoop;
+  assign current_complete_remaining = first_complete_left | ({8{first_clear}} & second_complete_left) | incoming_complete;
 
-  // retire the head once every copy it wrote has left its core's snoop port
-  assign head = fifo[read_pointer];
-  assign head_parity = read_pointer[0];
-  assign head_targets = (head[SNOOP_LSB +: 2] != CMD_SNOOP_NONE) ? head[MASK_LSB +: 8] : 8'd0;
-  assign retire = ahead
-                  & ((head_targets & ~(snoop_gone[head_parity] | snoop_departed[head_parity])) == 8'd0)
-                  & (~head[COMPLETE_BIT] | complete_gone[head_parity] | complete_departed[head_parity]);
+  // A core is granted only what it wants, so a grant to a core without a flag in the
+  // first register belongs to the second.
+  assign second_snoop_after = second_snoop_left & ~(snoop_written & ~first_snoop_left);
+  assign second_complete_after = second_complete_left & ~(complete_written & ~first_complete_left);
 
-  // every command is kept until its copies have left, so one written at once is pushed too
+  // retire the record once its Complete, if it has one, has left the requester's snoop port
+  assign retire = held_valid
+                  & (~held_complete | complete_gone[held_sequence] | complete_departed[held_sequence]);
+
+  // A written first register moves into the retire record, the second into the first,
+  // and the queue head or an arrival into the second.
+  assign shift = first_done & (~held_valid | retire);
+  assign queue_pop = shift & (queue_count != 3'd0);
+  assign second_filled = ~shift | (queue_count != 3'd0) | cmd_valid;
+
+  // An arrival fills the first register when it is empty, else the second, else the queue.
+  // With a shift it goes one place further forward.
+  always_comb begin
+    first_load = 1'b0;
+    first_next = incoming;
+    second_load = 1'b0;
+    second_next = (queue_count != 3'd0) ? queue[read_pointer] : incoming;
+    queue_write = 1'b0;
+    if (!first_valid) begin
+      first_load = cmd_valid;
+    end
+    else if (shift) begin
+      first_load = 1'b1;
+      first_next = second_valid ? second : incoming;
+      second_load = second_valid;
+      queue_write = cmd_valid & second_valid & (queue_count != 3'd0);
+    end
+    else if (!second_valid) begin
+      second_load = cmd_valid;
+    end
+    else begin
+      queue_write = cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_valid <= 1'b0;
+      first_sequence <= 2'd0;
+      first_snoop_left <= 8'd0;
+      first_complete_left <= 8'd0;
+      second_valid <= 1'b0;
+      second_snoop_left <= 8'd0;
+      second_complete_left <= 8'd0;
+      held_valid <= 1'b0;
+      complete_gone <= 4'd0;
+    end
+    else begin
+      if (!first_valid) begin
+        first_valid <= cmd_valid;
+        first_snoop_left <= incoming_snoop & ~snoop_written;
+        first_complete_left <= incoming_complete & ~complete_written;
+      end
+      else if (shift) begin
+        first_valid <= second_valid | cmd_valid;
+        first_sequence <= first_sequence + 2'd1;
+        if (second_valid) begin
+          first_snoop_left <= second_snoop_after;
+          first_complete_left <= second_complete_after;
+        end
+        else begin
+          first_snoop_left <= {8{cmd_valid}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
+          first_complete_left <= {8{cmd_valid}} & complete_cores(cmd_complete, cmd_requester);
+        end
+      end
+      else begin
+        first_snoop_left <= first_snoop_left & ~snoop_written;
+        first_complete_left <= first_complete_left & ~complete_written;
+      end
+
+      if (second_load) begin
+        second_valid <= second_filled;
+        second_snoop_left <= {8{second_filled}} & snoop_cores(second_next[SNOOP_LSB +: 2], second_next[MASK_LSB +: 8]);
+        second_complete_left <= {8{second_filled}} & complete_cores(second_next[COMPLETE_BIT], second_next[REQUESTER_LSB +: 3]);
+      end
+      else begin
+        second_valid <= second_valid & ~shift;
+        second_snoop_left <= shift ? 8'd0 : second_snoop_after;
+        second_complete_left <= shift ? 8'd0 : second_complete_after;
+      end
+
+      held_valid <= shift | (held_valid & ~retire);
+      for (int number = 0; number < 4; number++) begin
+        complete_gone[number] <= ~(retire & (held_sequence == 2'(number)))
+                                   & (complete_gone[number] | complete_departed[number]);
+      end
+    end
+  end
+
+  // queue of commands behind the offer registers, written from the pins
+  assign write_following = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+  assign read_following = (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
-      offer_pointer <= 3'd0;
-      ahead <= 1'b0;
-      count <= 4'd0;
+      queue_count <= 3'd0;
     end
     else begin
-      if (cmd_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (queue_write) begin
+        write_pointer <= write_following;
       end
-      if (retire) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (queue_pop) begin
+        read_pointer <= read_following;
       end
-      if (advance) begin
-        offer_pointer <= offer_pointer + 3'd1;
-      end
-      ahead <= advance | (ahead & ~retire);
-      count <= count + 4'(cmd_valid) - 4'(retire);
+      queue_count <= queue_count + 3'(queue_write) - 3'(queue_pop);
     end
   end
 
-  // record the copies written and departed for each parity, and clear the retiring head's
-  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-    logic clear;
-    logic offered;
-
-    assign clear = retire & (head_parity == 1'(parity));
-    assign offered = current_parity == 1'(parity);
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        snoop_written_before[parity] <= 8'd0;
-        complete_written_before[parity] <= 1'b0;
-        snoop_gone[parity] <= 8'd0;
-        complete_gone[parity] <= 1'b0;
-      end
-      else begin
-        snoop_written_before[parity] <= (clear ? 8'd0 : snoop_written_before[parity])
-                                        | (offered ? snoop_written : 8'd0);
-        complete_written_before[parity] <= (~clear & complete_written_before[parity]) | (offered & complete_written);
-        snoop_gone[parity] <= clear ? 8'd0 : (snoop_gone[parity] | snoop_departed[parity]);
-        complete_gone[parity] <= ~clear & (complete_gone[parity] | complete_departed[parity]);
-      end
-    end
-  end
-
-  // write every arriving command under the write pointer
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic                   entry_clk;
     logic [RECORD_BITS-1:0] stored;
-
-    assign fifo_write_entry[entry] = cmd_valid & (write_pointer == 3'(entry));
 
     sf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fifo_write_entry[entry]),
+      .enable      (queue_write & (write_pointer == 3'(entry))),
       .test_enable (test_enable),
-      .gated_clk   (fifo_clk[entry])
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge fifo_clk[entry]) begin
+    always_ff @(posedge entry_clk) begin
       stored <= incoming;
     end
 
-    assign fifo[entry] = stored;
+    assign queue[entry] = stored;
+  end
+
+  // offer registers
+  sf_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first <= first_next;
+  end
+
+  sf_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second <= second_next;
+  end
+
+  // retire record
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      held_sequence <= first_sequence;
+      held_complete <= first[COMPLETE_BIT];
+      held_snoop <= first[SNOOP_LSB +: 2] != CMD_SNOOP_NONE;
+      held_slot <= first[SLOT_LSB +: 5];
+      held_set <= first[SET_LSB +: 8];
+    end
   end
 
   // return the credit, and release the set or tell the tracker
@@ -214,14 +338,14 @@ module sf_command_buffer
     end
     else begin
       credit_valid <= retire;
-      release_valid <= retire & (head[SNOOP_LSB +: 2] == CMD_SNOOP_NONE);
-      delivered_valid <= retire & (head[SNOOP_LSB +: 2] != CMD_SNOOP_NONE) & head[COMPLETE_BIT];
+      release_valid <= retire & ~held_snoop;
+      delivered_valid <= retire & held_snoop & held_complete;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_set <= head[SET_LSB +: 8];
-    delivered_slot <= head[SLOT_LSB +: 5];
+    release_set <= held_set;
+    delivered_slot <= held_slot;
   end
 
 endmodule

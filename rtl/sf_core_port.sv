@@ -33,9 +33,9 @@ module sf_core_port
   output logic        snoop_space,
   input  logic        snoop_write,
   input  logic [63:0] snoop_message,
-  input  logic [4:0]  snoop_source,
+  input  logic [5:0]  snoop_source,
   output logic        departed_valid,
-  output logic [4:0]  departed_source,
+  output logic [5:0]  departed_source,
 
   // acknowledgement to the tracker
   output logic        ack_valid,
@@ -59,7 +59,7 @@ module sf_core_port
   logic        response_valid;
   logic        response_is_ack;
   logic        response_take;
-  logic [68:0] snoop_head;
+  logic [69:0] snoop_head;
 
   // request ingress
   assign request_in = {req_data[47:6], req_data[1:0]};
@@ -117,7 +117,7 @@ module sf_core_port
 
   // snoop egress, each message with its source
   sf_egress_buffer #(
-    .WIDTH (69)
+    .WIDTH (70)
   ) u_snoop (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -143,7 +143,7 @@ module sf_core_port
   end
 
   always_ff @(posedge clk) begin
-    departed_source <= snoop_head[68:64];
+    departed_source <= snoop_head[69:64];
   end
 
 endmodule

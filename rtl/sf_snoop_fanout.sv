@@ -44,41 +44,39 @@ module sf_snoop_fanout
   input  logic [CORES-1:0]          snoop_space,
   output logic [CORES-1:0]          snoop_write,
   output logic [CORES-1:0][63:0]    snoop_message,
-  output logic [CORES-1:0][4:0]     snoop_source,
+  output logic [CORES-1:0][5:0]     snoop_source,
   input  logic [CORES-1:0]          departed_valid,
-  input  logic [CORES-1:0][4:0]     departed_source
+  input  logic [CORES-1:0][5:0]     departed_source
 );
 
   // sources of each snoop register: slice snoops, slice Completes, tracker banks, recovery.
-  // Each message carries its source number and a parity bit that tells apart the two
-  // messages of one source that can be in flight at once.
+  // Each Complete carries its source number and a sequence number that tells apart the
+  // Completes of one source that can be in flight at once: up to three of a slice, in
+  // two bits, and two of a tracker bank, in the lower bit.
   localparam int SOURCES        = 11;
   localparam int SOURCE_SNOOP   = 0;
   localparam int SOURCE_DONE    = 4;
   localparam int SOURCE_TRACKER = 8;
   localparam int SOURCE_RECOVER = 10;
 
-  logic [SLICES-1:0]                current_valid;
-  logic [SLICES-1:0]                current_parity;
-  logic [SLICES-1:0][1:0]           current_snoop;
   logic [SLICES-1:0][7:0]           current_snoop_remaining;
-  logic [SLICES-1:0]                current_complete_remaining;
+  logic [SLICES-1:0][7:0]           current_complete_remaining;
+  logic [SLICES-1:0][1:0]           current_sequence;
+  logic [SLICES-1:0][1:0]           current_snoop;
   logic [SLICES-1:0][31:0]          current_snoop_tag;
   logic [SLICES-1:0]                current_grant_unique;
   logic [SLICES-1:0][1:0]           current_opcode;
-  logic [SLICES-1:0][2:0]           current_requester;
   logic [SLICES-1:0][31:0]          current_tag;
   logic [SLICES-1:0][7:0]           current_set;
   logic [SLICES-1:0][4:0]           current_slot;
   logic [SLICES-1:0][7:0]           slice_snoop_written;
-  logic [SLICES-1:0]                slice_complete_written;
-  logic [SLICES-1:0][1:0][7:0]      slice_snoop_departed;
-  logic [SLICES-1:0][1:0]           slice_complete_departed;
+  logic [SLICES-1:0][7:0]           slice_complete_written;
+  logic [SLICES-1:0][3:0]           slice_complete_departed;
 
   logic [SLICES-1:0][63:0]          slice_snoop_message;
   logic [SLICES-1:0][63:0]          slice_complete_message;
   logic [SOURCES-1:0][63:0]         source_message;
-  logic [SOURCES-1:0]               source_parity;
+  logic [SOURCES-1:0][1:0]          source_sequence;
   logic [CORES-1:0][SOURCES-1:0]    source_request;
   logic [CORES-1:0][SOURCES-1:0]    grant;
 
@@ -99,21 +97,18 @@ module sf_snoop_fanout
       .cmd_tag                    (cmd_tag[slice]),
       .cmd_set                    (cmd_set[slice]),
       .cmd_slot                   (cmd_slot[slice]),
-      .current_valid              (current_valid[slice]),
-      .current_parity             (current_parity[slice]),
-      .current_snoop              (current_snoop[slice]),
       .current_snoop_remaining    (current_snoop_remaining[slice]),
       .current_complete_remaining (current_complete_remaining[slice]),
+      .current_sequence           (current_sequence[slice]),
+      .current_snoop              (current_snoop[slice]),
       .current_snoop_tag          (current_snoop_tag[slice]),
       .current_grant_unique       (current_grant_unique[slice]),
       .current_opcode             (current_opcode[slice]),
-      .current_requester          (current_requester[slice]),
       .current_tag                (current_tag[slice]),
       .current_set                (current_set[slice]),
       .current_slot               (current_slot[slice]),
       .snoop_written              (slice_snoop_written[slice]),
       .complete_written           (slice_complete_written[slice]),
-      .snoop_departed             (slice_snoop_departed[slice]),
       .complete_departed          (slice_complete_departed[slice]),
       .credit_valid               (credit_valid[slice]),
       .release_valid              (release_valid[slice]),
@@ -147,17 +142,15 @@ module sf_snoop_fanout
   end
 
   assign source_message = {invalidate_message, complete_message, slice_complete_message, slice_snoop_message};
-  assign source_parity = {1'b0, complete_parity, current_parity, current_parity};
+  assign source_sequence = {2'd0, 1'b0, complete_parity[1], 1'b0, complete_parity[0], current_sequence, 8'd0};
 
   // one arbiter for each core's snoop register
   for (genvar core = 0; core < CORES; core++) begin : g_core
     logic [SOURCES-1:0] wanted;
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_request
-      assign wanted[SOURCE_SNOOP + slice] = current_valid[slice] & current_snoop_remaining[slice][core];
-      assign wanted[SOURCE_DONE + slice] = current_valid[slice]
-                                           & current_complete_remaining[slice]
-                                           & (current_requester[slice] == 3'(core));
+      assign wanted[SOURCE_SNOOP + slice] = current_snoop_remaining[slice][core];
+      assign wanted[SOURCE_DONE + slice] = current_complete_remaining[slice][core];
     end
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank_request
@@ -180,7 +173,7 @@ module sf_snoop_fanout
     assign snoop_write[core] = |source_request[core];
 
     logic [63:0] chosen;
-    logic [4:0]  chosen_source;
+    logic [5:0]  chosen_source;
 
     always_comb begin
       chosen = '0;
@@ -188,7 +181,7 @@ module sf_snoop_fanout
       for (int source = 0; source < SOURCES; source++) begin
         if (grant[core][source]) begin
           chosen = chosen | source_message[source];
-          chosen_source = chosen_source | {source_parity[source], 4'(source)};
+          chosen_source = chosen_source | {source_sequence[source], 4'(source)};
         end
       end
     end
@@ -197,28 +190,11 @@ module sf_snoop_fanout
     assign snoop_source[core] = chosen_source;
   end
 
-  // report what each source wrote, and which of its messages left the snoop pins
+  // report what each source wrote
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_taken
-    logic [CORES-1:0] complete_by_core;
-
     for (genvar core = 0; core < CORES; core++) begin : g_core_taken
       assign slice_snoop_written[slice][core] = grant[core][SOURCE_SNOOP + slice];
-      assign complete_by_core[core] = grant[core][SOURCE_DONE + slice];
-    end
-
-    assign slice_complete_written[slice] = |complete_by_core;
-
-    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      logic [CORES-1:0] complete_gone_by_core;
-
-      for (genvar core = 0; core < CORES; core++) begin : g_core_departed
-        assign slice_snoop_departed[slice][parity][core] = departed_valid[core]
-                                                           & (departed_source[core] == {1'(parity), 4'(SOURCE_SNOOP + slice)});
-        assign complete_gone_by_core[core] = departed_valid[core]
-                                             & (departed_source[core] == {1'(parity), 4'(SOURCE_DONE + slice)});
-      end
-
-      assign slice_complete_departed[slice][parity] = |complete_gone_by_core;
+      assign slice_complete_written[slice][core] = grant[core][SOURCE_DONE + slice];
     end
   end
 
@@ -230,16 +206,24 @@ module sf_snoop_fanout
     end
 
     assign complete_sent[bank] = |sent_by_core;
+  end
 
-    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      logic [CORES-1:0] gone_by_core;
-
-      for (genvar core = 0; core < CORES; core++) begin : g_core_departed
-        assign gone_by_core[core] = departed_valid[core]
-                                    & (departed_source[core] == {1'(parity), 4'(SOURCE_TRACKER + bank)});
+  // Decode the Completes that left the snoop pins in the previous cycle, by source and
+  // sequence number. They end at the sources' registers and never reach an arbiter.
+  always_comb begin
+    slice_complete_departed = '0;
+    complete_departed = '0;
+    for (int core = 0; core < CORES; core++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (departed_valid[core] & (departed_source[core][3:0] == 4'(SOURCE_DONE + slice))) begin
+          slice_complete_departed[slice][departed_source[core][5:4]] = 1'b1;
+        end
       end
-
-      assign complete_departed[bank][parity] = |gone_by_core;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (departed_valid[core] & (departed_source[core][3:0] == 4'(SOURCE_TRACKER + bank))) begin
+          complete_departed[bank][departed_source[core][4]] = 1'b1;
+        end
+      end
     end
   end
 

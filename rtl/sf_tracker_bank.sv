@@ -109,34 +109,39 @@ module sf_tracker_bank
   logic                         write_enable;
   logic [5:0]                   write_address;
   logic [63:0]                  write_data;
-  logic                         read_fire;
-  logic [5:0]                   read_address;
   logic [63:0]                  read_data;
 
-  // read pipeline
-  logic                         read_owed;
-  logic                         read_dirty;
-  logic [2:0]                   read_core;
+  // read pipeline: pick, payload read, queue write
+  logic                         read_fire;
+  logic [ENTRIES-1:0]           after_last;
+  logic                         pick_valid;
+  logic [5:0]                   pick_index;
+  logic                         read_notice;
+  logic                         read_complete;
+  logic                         read_notice_taken;
+  logic                         pick_notice;
   logic                         read_q_valid;
   logic [5:0]                   read_q_index;
-  logic                         read_q_owed;
-  logic                         read_q_dirty;
+  logic                         read_q_notice;
   logic [2:0]                   read_q_core;
 
   // output queues
   logic [1:0]                   complete_credit;
   logic [1:0]                   notice_credit;
-  logic [OUTPUT_DEPTH-1:0][51:0] complete_queue;
+  logic                         complete_room;
+  logic                         notice_room;
+  logic [OUTPUT_DEPTH-1:0][48:0] complete_queue;
+  logic [OUTPUT_DEPTH-1:0][2:0]  complete_queue_core;
   logic [OUTPUT_DEPTH-1:0]       complete_queue_clk;
   logic [1:0]                   complete_write_pointer;
   logic [1:0]                   complete_read_pointer;
   logic [1:0]                   complete_count;
+  logic [1:0]                   complete_count_next;
   logic                         complete_push;
   logic                         complete_pop;
-  logic [51:0]                  complete_head;
-  logic                         complete_head_ready;
+  logic [1:0]                   complete_next_pointer;
+  logic [48:0]                  complete_head;
   logic [5:0]                   complete_index;
-  logic                         complete_held;
   logic [1:0]                   flight_valid;
   logic [1:0][5:0]              flight_index;
   logic [1:0]                   flight_done;
@@ -154,6 +159,15 @@ module sf_tracker_bank
     logic [HALF-1:0] result;
     result = value;
     for (int step = 1; step < HALF; step = step * 2) begin
+      result = result | (result << step);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] spread_up_all(input logic [ENTRIES-1:0] value);
+    logic [ENTRIES-1:0] result;
+    result = value;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
       result = result | (result << step);
     end
     return result;
@@ -241,6 +255,8 @@ module sf_tracker_bank
       end
     end
 
+    // A dirty entry is read first for its RecallNotice, and read again for its owed
+    // Complete once the notice is accepted, so that no queued Complete waits on a notice.
     always_ff @(posedge clk) begin
       if (open_entry[entry]) begin
         pending[entry] <= cmd_snoop_mask[HALF_INDEX];
@@ -265,6 +281,9 @@ module sf_tracker_bank
         end
         if (read_grant[entry]) begin
           in_read[entry] <= 1'b1;
+        end
+        else if (accepted_entry[entry]) begin
+          in_read[entry] <= 1'b0;
         end
       end
     end
@@ -303,39 +322,52 @@ module sf_tracker_bank
 
     assign entry_set[entry] = stored_set;
 
-    // read the payload only for an owed Complete or a RecallNotice
+    // read the payload for a RecallNotice, then for an owed Complete
     assign quiet[entry] = valid[entry] & (pending[entry] == 8'd0);
     assign read_candidate[entry] = quiet[entry]
                                    & ~in_read[entry]
-                                   & (owed[entry] | dirty[entry])
-                                   & (~owed[entry] | (complete_credit != 2'd0))
-                                   & (~dirty[entry] | (notice_credit != 2'd0));
+                                   & (dirty[entry] ? notice_room : (owed[entry] & complete_room));
     assign retire_candidate[entry] = quiet[entry] & ~owed[entry] & ~dirty[entry] & ~waiting[entry];
+
+    // round-robin priority starts after the last pick
+    if (entry == 0) begin : g_first
+      assign after_last[entry] = 1'b0;
+    end
+    else begin : g_later
+      assign after_last[entry] = pick_index < 6'(entry);
+    end
   end
 
-  // pick one payload read a cycle
-  sf_round_robin #(
-    .WIDTH (ENTRIES)
-  ) u_read_arbiter (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .request (read_candidate),
-    .advance (read_fire),
-    .grant   (read_grant)
-  );
+  // pick one payload read a cycle, round robin, into the read address register
+  logic [ENTRIES-1:0] masked;
+  logic [ENTRIES-1:0] masked_first;
+  logic [ENTRIES-1:0] plain_first;
 
+  assign masked = read_candidate & after_last;
+  assign masked_first = masked & ~(spread_up_all(masked) << 1);
+  assign plain_first = read_candidate & ~(spread_up_all(read_candidate) << 1);
+  assign read_grant = (|masked) ? masked_first : plain_first;
   assign read_fire = |read_candidate;
-  assign read_address = encode(read_grant);
 
-  always_comb begin
-    read_owed = 1'b0;
-    read_dirty = 1'b0;
-    read_core = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      read_owed = read_owed | (read_grant[entry] & owed[entry]);
-      read_dirty = read_dirty | (read_grant[entry] & dirty[entry]);
-      read_core = read_core | (read_grant[entry] ? dirty_core[entry] : 3'd0);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      pick_index <= '0;
     end
+    else begin
+      pick_valid <= read_fire;
+      if (read_fire) begin
+        pick_index <= encode(read_grant);
+      end
+    end
+  end
+
+  assign read_notice = |(read_grant & dirty);
+  assign read_complete = read_fire & ~read_notice;
+  assign read_notice_taken = read_fire & read_notice;
+
+  always_ff @(posedge clk) begin
+    pick_notice <= read_notice;
   end
 
   always_ff @(posedge clk) begin
@@ -343,21 +375,20 @@ module sf_tracker_bank
       read_q_valid <= 1'b0;
     end
     else begin
-      read_q_valid <= read_fire;
+      read_q_valid <= pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_q_index <= read_address;
-    read_q_owed <= read_owed;
-    read_q_dirty <= read_dirty;
-    read_q_core <= read_core;
+    read_q_index <= pick_index;
+    read_q_notice <= pick_notice;
+    read_q_core <= dirty_core[pick_index];
   end
 
   sf_sram_tracker u_payload (
     .clk                (clk),
-    .read_enable        (read_fire),
-    .read_address       (read_address),
+    .read_enable        (pick_valid),
+    .read_address       (pick_index),
     .read_data          (read_data),
     .write_enable       (write_enable),
     .write_address      (write_address),
@@ -372,23 +403,76 @@ module sf_tracker_bank
 
   assign bist_read_data = read_data;
 
-  // reserve a queue entry at the read, so that read data always finds room
+  // Reserve a queue entry for every pick, so that read data always finds room. The
+  // counters follow the pick register. The room flags are registered and leave out this
+  // cycle's pops, so that the candidates depend on flops alone.
+  logic       pick_complete_read;
+  logic       pick_notice_read;
+  logic [1:0] complete_reserved;
+  logic [1:0] notice_reserved;
+
+  assign pick_complete_read = pick_valid & ~pick_notice;
+  assign pick_notice_read = pick_valid & pick_notice;
+  assign complete_reserved = complete_credit - 2'(pick_complete_read);
+  assign notice_reserved = notice_credit - 2'(pick_notice_read);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       complete_credit <= 2'(OUTPUT_DEPTH);
       notice_credit <= 2'(OUTPUT_DEPTH);
+      complete_room <= 1'b0;
+      notice_room <= 1'b0;
     end
     else begin
-      complete_credit <= complete_credit - 2'(read_fire & read_owed) + 2'(complete_pop);
-      notice_credit <= notice_credit - 2'(read_fire & read_dirty) + 2'(notice_pop);
+      complete_credit <= complete_reserved + 2'(complete_pop);
+      notice_credit <= notice_reserved + 2'(notice_pop);
+      complete_room <= complete_reserved > 2'(read_complete);
+      notice_room <= notice_reserved > 2'(read_notice_taken);
     end
   end
 
-  // owed Complete queue: tag, set, requester, opcode, grant, entry
-  assign complete_push = read_q_valid & read_q_owed;
+  // owed Complete queue: grant, opcode, set, tag, entry, with the requester beside them
+  assign complete_push = read_q_valid & ~read_q_notice;
   assign complete_head = complete_queue[complete_read_pointer];
-  assign complete_head_ready = (complete_count != 2'd0) & ~dirty[complete_head[5:0]];
-  assign complete_pop = complete_head_ready & (~complete_held | complete_sent);
+
+  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_complete_slot
+    sf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (complete_push & (complete_write_pointer == 2'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (complete_queue_clk[slot])
+    );
+
+    logic [48:0] stored;
+    logic [2:0]  stored_core;
+
+    assign complete_queue[slot] = stored;
+    assign complete_queue_core[slot] = stored_core;
+
+    always_ff @(posedge complete_queue_clk[slot]) begin
+      stored <= {read_data[PAYLOAD_GRANT_BIT],
+                 read_data[PAYLOAD_OPCODE_LSB +: 2],
+                 read_data[PAYLOAD_SET_LSB +: 8],
+                 read_data[31:0],
+                 read_q_index};
+      stored_core <= read_data[PAYLOAD_REQUESTER_LSB +: 3];
+    end
+  end
+
+  // The arbiters' result arrives late and from every core, so it only withdraws the
+  // offer. The queue pops, and the next Complete is offered, from its registered copy a
+  // cycle later, so a bank sends at most one owed Complete every second cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      complete_pop <= 1'b0;
+    end
+    else begin
+      complete_pop <= complete_sent;
+    end
+  end
+
+  assign complete_count_next = complete_count + 2'(complete_push) - 2'(complete_pop);
+  assign complete_next_pointer = (complete_read_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : complete_read_pointer + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -401,87 +485,66 @@ module sf_tracker_bank
         complete_write_pointer <= (complete_write_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : complete_write_pointer + 2'd1;
       end
       if (complete_pop) begin
-        complete_read_pointer <= (complete_read_pointer == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : complete_read_pointer + 2'd1;
+        complete_read_pointer <= complete_next_pointer;
       end
-      complete_count <= complete_count + 2'(complete_push) - 2'(complete_pop);
+      complete_count <= complete_count_next;
     end
   end
 
-  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_complete_slot
-    sf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (complete_push & (complete_write_pointer == 2'(slot))),
-      .test_enable (test_enable),
-      .gated_clk   (complete_queue_clk[slot])
-    );
-
-    logic [51:0] stored;
-
-    assign complete_queue[slot] = stored;
-
-    always_ff @(posedge complete_queue_clk[slot]) begin
-      stored <= {read_data[PAYLOAD_GRANT_BIT],
-                 read_data[PAYLOAD_OPCODE_LSB +: 2],
-                 read_data[PAYLOAD_REQUESTER_LSB +: 3],
-                 read_data[PAYLOAD_SET_LSB +: 8],
-                 read_data[31:0],
-                 read_q_index};
-    end
-  end
-
-  // hold the Complete until its RecallNotice is accepted, then offer it
+  // Keep the head's requester, which every arbiter decodes, in its own register.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      complete_held <= 1'b0;
+    if (complete_pop & (complete_count > 2'd1)) begin
+      complete_core <= complete_queue_core[complete_next_pointer];
     end
-    else begin
-      complete_held <= complete_pop | (complete_held & ~complete_sent);
+    else if (complete_push & (complete_count == 2'(complete_pop))) begin
+      complete_core <= read_data[PAYLOAD_REQUESTER_LSB +: 3];
     end
   end
+
+  assign complete_index = complete_head[5:0];
+  assign complete_message = {16'd0,
+                             complete_head[37:6],
+                             complete_head[45:38],
+                             1'(BANK),
+                             complete_head[5],
+                             complete_head[47:46],
+                             1'b0,
+                             complete_head[48],
+                             SNP_COMPLETE};
 
   // Keep at most two Completes in flight, in alternate parities, so that the parity
   // of a departure names its entry. The owed flag clears when the Complete has left.
-  // A parity is offered again only from its registered flag, to keep the departure
-  // off the fan-out's arbitration path.
+  logic [1:0] flight_left;
+  logic [1:0] flight_next;
+  logic       parity_next;
+
   assign flight_done = flight_valid & complete_departed;
-  assign complete_valid = complete_held & ~flight_valid[complete_parity];
+  assign flight_left = flight_valid & ~complete_departed;
+  assign parity_next = complete_parity ^ complete_pop;
+  assign flight_next[0] = (complete_pop & ~complete_parity) | flight_left[0];
+  assign flight_next[1] = (complete_pop & complete_parity) | flight_left[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       complete_parity <= 1'b0;
       flight_valid <= 2'b00;
+      complete_valid <= 1'b0;
     end
     else begin
-      complete_parity <= complete_parity ^ complete_sent;
-      flight_valid[0] <= (complete_sent & ~complete_parity) | (flight_valid[0] & ~complete_departed[0]);
-      flight_valid[1] <= (complete_sent & complete_parity) | (flight_valid[1] & ~complete_departed[1]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (complete_sent) begin
-      flight_index[complete_parity] <= complete_index;
+      complete_parity <= parity_next;
+      flight_valid <= flight_next;
+      complete_valid <= ~complete_sent & (complete_count_next != 2'd0) & ~flight_next[parity_next];
     end
   end
 
   always_ff @(posedge clk) begin
     if (complete_pop) begin
-      complete_index <= complete_head[5:0];
-      complete_core <= complete_head[48:46];
-      complete_message <= {16'd0,
-                           complete_head[37:6],
-                           complete_head[45:38],
-                           1'(BANK),
-                           complete_head[5],
-                           complete_head[50:49],
-                           1'b0,
-                           complete_head[51],
-                           SNP_COMPLETE};
+      flight_index[complete_parity] <= complete_index;
     end
   end
 
   // RecallNotice queue: core, set, tag, entry
-  assign notice_push = read_q_valid & read_q_dirty;
+  assign notice_push = read_q_valid & read_q_notice;
   assign notice_head = notice_queue[notice_read_pointer];
   assign notice_valid = notice_count != 2'd0;
   assign notice_pop = notice_valid & notice_taken;

@@ -128,9 +128,9 @@ module snoop_filter
   logic [CORES-1:0]             snoop_space;
   logic [CORES-1:0]             snoop_write;
   logic [CORES-1:0][63:0]       snoop_message;
-  logic [CORES-1:0][4:0]        snoop_source;
+  logic [CORES-1:0][5:0]        snoop_source;
   logic [CORES-1:0]             departed_valid;
-  logic [CORES-1:0][4:0]        departed_source;
+  logic [CORES-1:0][5:0]        departed_source;
   logic [CORES-1:0]             ack_valid;
   logic [CORES-1:0][6:0]        ack_id;
   logic [CORES-1:0]             ack_dirty;

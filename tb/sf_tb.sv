@@ -111,8 +111,9 @@ module sf_tb;
 
   // directed requests and traffic generator
   typedef struct {
-    logic [1:0] opcode;
-    line_t      line;
+    logic [1:0]      opcode;
+    line_t           line;
+    longint unsigned not_before;
   } directed_t;
 
   directed_t       directed [CORES][$];
@@ -127,10 +128,11 @@ module sf_tb;
   int unsigned     gen_own_percent = 10;
   int unsigned     gen_config_percent = 0;
   logic [3:0]      gen_slice_mask = 4'hF;
-  bit              gen_rotate = 1'b0;
   int unsigned     gen_next_slice [CORES];
   line_t           pool [$];
   bit              reserved [SLICES*SETS];
+  bit              sweep_on = 1'b0;
+  longint unsigned inject_accept_cycle [SLICES];
 
   // readiness policy of the bench's receivers
   int unsigned     snp_ready_percent = 100;
@@ -173,9 +175,11 @@ module sf_tb;
     logic [CORES-1:0] last_seen;
     int unsigned     notices;
     longint unsigned opened;
+    longint unsigned acked_cycle;
   } track_t;
 
   track_t          tracks [SLICES*SETS];
+  longint unsigned owed_taken_cycle [2][CORES] = '{default: '{default: 0}};
   int unsigned     open_tracks = 0;
   int unsigned     expected_notices [logic [45:0]];
   int unsigned     expected_notice_count = 0;
@@ -410,9 +414,13 @@ module sf_tb;
       check_coherence(line, c, unique_grant);
     check_line(line, "a Complete");
     tracks[key].complete_taken = 1;
+    if (!tracks[key].outcome.complete_at_once)
+      owed_taken_cycle[line_slice(line) / 2][c] = cycle;
 
     count_completes++;
     count_completes_core[c]++;
+    if (sweep_on)
+      sweep_completed(line);
     if (window_active)
       window_completes++;
     if (latency_enable && tracks[key].outcome.complete_at_once) begin
@@ -506,6 +514,7 @@ module sf_tb;
       if (!tracks[key].open || tracks[key].recovery || !tracks[key].snooped[c] || tracks[key].acked[c])
         fail($sformatf("Ack of core %0d for line %s matches no lookup in flight", c, line_text(record.line)));
       tracks[key].acked[c] = 1;
+      tracks[key].acked_cycle = cycle;
       if (record.dirty) begin
         count_dirty_acks++;
         expect_notice(record.line, c, 0);
@@ -569,7 +578,11 @@ module sf_tb;
   // a home input packet was taken
   function automatic void on_home_in(home_request_t request);
     case (request.kind)
-      HOME_CONFIG_WRITE: directory.config_write(request.index, request.value);
+      HOME_CONFIG_WRITE: begin
+        directory.config_write(request.index, request.value);
+        if (request.index == REG_INJECT)
+          inject_accept_cycle[request.value[1:0]] = cycle;
+      end
       HOME_CONFIG_READ: begin
         home_request_t expected = request;
         expected.value = directory.config_value(request.index, status_recovery_expect);
@@ -609,23 +622,6 @@ module sf_tb;
   function automatic bit generate_request(int unsigned c, output logic [1:0] opcode, output line_t line);
     opcode = REQ_READ_SHARED;
     line = '0;
-
-    // each core visits the slices in turn, so that no slice waits behind another's full queue
-    if (gen_rotate) begin
-      int unsigned slice = gen_next_slice[c];
-      gen_next_slice[c] = (slice + 1) % SLICES;
-      if (random.chance(gen_evict_percent)) begin
-        for (int attempt = 0; attempt < 4; attempt++) begin
-          if (cores[c].pick_evictable(line) && line_slice(line) == slice && slice_allowed(line)) begin
-            opcode = evict_opcode(c, line);
-            return 1;
-          end
-        end
-      end
-      opcode = random.chance(gen_unique_percent) ? REQ_READ_UNIQUE : REQ_READ_SHARED;
-      line = fresh_line(slice, random.below(SETS));
-      return slice_allowed(line);
-    end
 
     if (random.chance(gen_evict_percent) && cores[c].pick_evictable(line) && slice_allowed(line)) begin
       opcode = evict_opcode(c, line);
@@ -682,7 +678,7 @@ module sf_tb;
       req_valid[c] = 1'b0;
       if (reset_asserted)
         continue;
-      if (directed[c].size() != 0) begin
+      if (directed[c].size() != 0 && directed[c][0].not_before <= cycle + 1) begin
         directed_t next = directed[c].pop_front();
         if (next.opcode == REQ_CLEAN_EVICT || next.opcode == REQ_DIRTY_EVICT) begin
           if (!cores[c].may_evict(next.line))
@@ -690,6 +686,15 @@ module sf_tb;
           next.opcode = evict_opcode(c, next.line);
         end
         present_request(c, next.opcode, next.line);
+      end
+      else if (directed[c].size() != 0) begin
+        continue;
+      end
+      else if (sweep_on && fabric_ready) begin
+        logic [1:0] opcode;
+        line_t line;
+        if (sweep_pick(c, opcode, line))
+          present_request(c, opcode, line);
       end
       else if (traffic_on && fabric_ready && gen_enable[c] && random.chance(gen_issue_percent)) begin
         logic [1:0] opcode;
@@ -919,6 +924,8 @@ module sf_tb;
             end
             default: on_snoop(c, data);
           endcase
+          if (wait_watch && c == wait_core)
+            wait_transfer(data);
         end
       end
       for (int c = 0; c < CORES; c++) begin
@@ -1080,10 +1087,11 @@ module sf_tb;
     return 1;
   endfunction
 
-  function automatic void request(int unsigned c, logic [1:0] opcode, line_t line);
+  function automatic void request(int unsigned c, logic [1:0] opcode, line_t line, longint unsigned not_before = 0);
     directed_t entry;
     entry.opcode = opcode;
     entry.line = line;
+    entry.not_before = not_before;
     directed[c].push_back(entry);
   endfunction
 

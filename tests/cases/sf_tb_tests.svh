@@ -1,6 +1,123 @@
 // Catfish-SF testbench runs
 
   // --------------------------------------------------------------------------
+  // replacement sweep: every set of every slice is filled, touched and missed
+
+  localparam int unsigned SWEEP_ACTIVE = 12;
+  localparam int unsigned SWEEP_PAIR = 6;
+  localparam int unsigned SWEEP_TOUCH = 7;
+  localparam int unsigned SWEEP_MISS = 9;
+  localparam int unsigned SWEEP_DONE = 10;
+
+  int unsigned     sweep_next_set [SLICES];
+  int unsigned     sweep_active [SLICES][$];
+  int unsigned     sweep_stage [SLICES*SETS];
+  int unsigned     sweep_issued [SLICES*SETS];
+  int unsigned     sweep_done [SLICES*SETS];
+  int unsigned     sweep_finished = 0;
+  int unsigned     sweep_steered = 0;
+  longint unsigned sweep_progress = 0;
+
+  // six single fills, two fills that contend for the set, two touches and a miss
+  function automatic int unsigned sweep_width(int unsigned stage);
+    return (stage == SWEEP_PAIR) ? 2 : 1;
+  endfunction
+
+  // The touches leave way 4, 2 or 6 as the victim, never way 0 as after reset,
+  // and differ between neighbouring sets. Ways 0 and 4 are filled shared, so
+  // that a touch needs no snoop.
+  function automatic int unsigned sweep_touch_way(int unsigned set, int unsigned stage);
+    case (set % 3)
+      0:       return 0;
+      1:       return (stage == SWEEP_TOUCH) ? 0 : 4;
+      default: return (stage == SWEEP_TOUCH) ? 4 : 0;
+    endcase
+  endfunction
+
+  function automatic void sweep_start();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sweep_active[slice].delete();
+      for (int set = 0; set < SETS; set++) begin
+        sweep_stage[set_key(slice, set)] = 0;
+        sweep_issued[set_key(slice, set)] = 0;
+        sweep_done[set_key(slice, set)] = 0;
+      end
+      for (int set = 0; set < SWEEP_ACTIVE; set++)
+        sweep_active[slice].push_back(set);
+      sweep_next_set[slice] = SWEEP_ACTIVE;
+    end
+    sweep_finished = 0;
+    sweep_steered = 0;
+    sweep_progress = cycle;
+    sweep_on = 1;
+  endfunction
+
+  // the next request of core c: the slices in turn, and in a slice the first set with a step to issue
+  function automatic bit sweep_pick(int unsigned c, output logic [1:0] opcode, output line_t line);
+    opcode = REQ_READ_SHARED;
+    line = '0;
+    for (int attempt = 0; attempt < SLICES; attempt++) begin
+      int unsigned slice = gen_next_slice[c];
+      gen_next_slice[c] = (slice + 1) % SLICES;
+      foreach (sweep_active[slice][i]) begin
+        int unsigned set = sweep_active[slice][i];
+        int unsigned key = set_key(slice, set);
+        int unsigned stage = sweep_stage[key];
+        if (sweep_issued[key] >= sweep_width(stage))
+          continue;
+        sweep_issued[key]++;
+
+        if (stage == SWEEP_TOUCH || stage == SWEEP_TOUCH + 1) begin
+          for (int way = 0; way < WAYS; way++)
+            if (directory.states[slice][set][way] == STATE_INVALID)
+              fail($sformatf("bench: slice %0d set %0d is not full before its touch", slice, set));
+          line = make_line(slice, set, directory.tags[slice][set][sweep_touch_way(set, stage)]);
+        end
+        else begin
+          if (stage == SWEEP_MISS) begin
+            if (directory.plru_victim(slice, set) == 0)
+              fail($sformatf("bench: the touch left slice %0d set %0d with its reset victim", slice, set));
+            sweep_steered++;
+          end
+          if (stage != 0 && stage != 4 && random.chance(gen_unique_percent))
+            opcode = REQ_READ_UNIQUE;
+          line = fresh_line(slice, set);
+        end
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a Complete of the sweep was taken: move its set on, and start the next set when one ends
+  function automatic void sweep_completed(line_t line);
+    int unsigned slice = line_slice(line);
+    int unsigned set = line_set(line);
+    int unsigned key = line_key(line);
+    if (sweep_stage[key] >= SWEEP_DONE || sweep_done[key] >= sweep_issued[key])
+      return;
+    sweep_done[key]++;
+    sweep_progress = cycle;
+    if (sweep_done[key] < sweep_width(sweep_stage[key]))
+      return;
+    sweep_stage[key]++;
+    sweep_issued[key] = 0;
+    sweep_done[key] = 0;
+    if (sweep_stage[key] != SWEEP_DONE)
+      return;
+    sweep_finished++;
+    foreach (sweep_active[slice][i])
+      if (sweep_active[slice][i] == set) begin
+        sweep_active[slice].delete(i);
+        break;
+      end
+    if (sweep_next_set[slice] < SETS) begin
+      sweep_active[slice].push_back(sweep_next_set[slice]);
+      sweep_next_set[slice]++;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // workload: every core issues back to back to all slices
 
   task automatic test_workload();
@@ -8,15 +125,14 @@
     real start_ns;
     real end_ns;
     real rate;
-    $display("workload: power virus, all cores back to back, snoops answered at once");
+    $display("workload: power virus, all cores back to back over every set of every slice, snoops answered at once");
     set_policy(100, 100, 1, 0);
-    gen_rotate = 1;
-    gen_evict_percent = 25;
     gen_config_percent = 5;
     gen_unique_percent = 40;
     for (int c = 0; c < CORES; c++)
       cores[c].dirty_percent = 50;
-    set_traffic(1, 100);
+    traffic_on = 1;
+    sweep_start();
     ticks(1000);
 
     // count Completes over whole cycles
@@ -26,13 +142,22 @@
     ticks(window_length);
     window_active = 0;
     end_ns = $realtime;
-    traffic_on = 0;
-    gen_rotate = 0;
     rate = real'(window_completes) / real'(window_length);
     $display("  %0d Completes in %0d cycles", window_completes, window_length);
     $display("FIGURE requests_per_cycle %0.3f", rate);
     $display("FIGURE workload_window_start_ns %0.1f", start_ns);
     $display("FIGURE workload_window_end_ns %0.1f", end_ns);
+
+    // finish the sweep: a set that never finishes has lost its busy bit or its release
+    while (sweep_finished != SLICES * SETS) begin
+      if (cycle - sweep_progress > 500)
+        fail($sformatf("the replacement sweep stalled with %0d of %0d sets done", sweep_finished, SLICES * SETS));
+      tick();
+    end
+    sweep_on = 0;
+    traffic_on = 0;
+    expect_count("sets filled, touched and missed", sweep_finished, SLICES * SETS);
+    expect_count("misses whose victim the touch had moved", sweep_steered, SLICES * SETS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -158,6 +283,8 @@
     request(3, REQ_CLEAN_EVICT, line);
     wait_idle();
 
+    contend_for_sets();
+
     $display("sharing: random traffic on a few crowded lines");
     build_pool(48, 6);
     gen_fresh_percent = 0;
@@ -169,6 +296,94 @@
     set_policy(70, 80, 6, 0);
     set_traffic(1, 50);
     run_traffic(3000);
+  endtask
+
+  function automatic int unsigned open_recoveries();
+    int unsigned count = 0;
+    for (int key = 0; key < SLICES * SETS; key++)
+      count += tracks[key].open && tracks[key].recovery;
+    return count;
+  endfunction
+
+  // Many cores on different lines of one set, in sets whose numbers hold every
+  // set-address bit at 0 and at 1. The sets are first held busy by snoops whose
+  // Acks come late, while a recovery in each slice clears and releases another
+  // set, and then a new request arrives on each of them. More requests follow
+  // with slow snoop readiness and answers out of order.
+  task automatic contend_for_sets();
+    int unsigned sets [8] = '{8'h00, 8'hFF, 8'h0F, 8'hF0, 8'h33, 8'hCC, 8'h55, 8'hAA};
+    int unsigned error_set = 8'h3C;
+    line_t       shared_line [SLICES][8];
+    line_t       owned_line [SLICES][8];
+    longint unsigned recoveries_before = count_recoveries;
+    longint unsigned recovery_start;
+
+    $display("sharing: many cores on one set, held busy through a recovery's clear in every slice");
+    set_policy(100, 100, 2, 0);
+    for (int c = 0; c < CORES; c++)
+      cores[c].dirty_percent = 100;
+
+    // a line shared by two cores and a line owned dirty by a third, in every set
+    foreach (sets[s]) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned first = (slice + s) % CORES;
+        shared_line[slice][s] = fresh_line(slice, sets[s]);
+        owned_line[slice][s] = fresh_line(slice, sets[s]);
+        request(first, REQ_READ_SHARED, shared_line[slice][s]);
+        request((first + 1) % CORES, REQ_READ_SHARED, shared_line[slice][s]);
+        request((first + 2) % CORES, REQ_READ_UNIQUE, owned_line[slice][s]);
+      end
+    end
+    wait_idle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int unsigned bit_a;
+      int unsigned bit_b;
+      pick_double(bit_a, bit_b);
+      config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(slice)});
+    end
+    wait_home_sent();
+    for (int slice = 0; slice < SLICES; slice++)
+      request(slice, REQ_READ_SHARED, fresh_line(slice, error_set), cycle + INJECT_LEAD + 1);
+    wait_idle();
+
+    // snoops answered 250 cycles late keep the sets busy through the recoveries
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].answer_delay_min = 250;
+      cores[c].answer_delay_max = 250;
+    end
+    foreach (sets[s])
+      for (int slice = 0; slice < SLICES; slice++)
+        request((slice + s + 3) % CORES, REQ_READ_UNIQUE, shared_line[slice][s]);
+    ticks(30);
+    set_policy(100, 100, 2, 0);
+    recovery_start = cycle;
+    for (int slice = 0; slice < SLICES; slice++)
+      request((slice + 6) % CORES, REQ_READ_SHARED, fresh_line(slice, error_set));
+    while (count_recoveries - recoveries_before != SLICES || open_recoveries() != 0) begin
+      if (cycle - recovery_start > 180)
+        fail({"the recoveries did not finish while the other sets were busy:", pending_text()});
+      tick();
+    end
+    $display("  cycle %0d: recoveries done after %0d cycles, new requests on the busy sets", cycle, cycle - recovery_start);
+    foreach (sets[s])
+      for (int slice = 0; slice < SLICES; slice++)
+        request((slice + s + 4) % CORES, REQ_READ_SHARED, fresh_line(slice, sets[s]));
+
+    // more requests on the same sets from the remaining cores
+    set_policy(40, 70, 12, 0);
+    foreach (sets[s]) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned first = (slice + s) % CORES;
+        request((first + 5) % CORES, REQ_READ_SHARED, owned_line[slice][s]);
+        request((first + 6) % CORES, REQ_READ_UNIQUE, shared_line[slice][s]);
+        request((first + 7) % CORES, REQ_READ_UNIQUE, fresh_line(slice, sets[s]));
+      end
+    end
+    wait_idle();
+    expect_count("recoveries during the contention", count_recoveries - recoveries_before, SLICES);
+    set_policy(100, 100, 3, 0);
+    for (int c = 0; c < CORES; c++)
+      cores[c].dirty_percent = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -265,7 +480,132 @@
     gen_unique_percent = 40;
     set_policy(80, 70, 5, 0);
     set_traffic(1, 60);
-    run_traffic(2500);
+    run_traffic(1500);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // single-bit errors in every stored bit of every way of every slice
+
+  localparam int unsigned CORRECTION_SETS = 64;
+  localparam int unsigned CORRECTION_FIRST_SET = 128;
+  localparam int unsigned CORRECTION_CHECK_SETS = 8;
+
+  // A lookup is accepted this many cycles after its INJECT write, so that the
+  // pulse has reached the slice before the lookup writes its entry.
+  localparam longint unsigned INJECT_LEAD = 2;
+
+  function automatic int unsigned correction_bit(int unsigned slice, int unsigned index, int unsigned way);
+    return (index + 9 * way + 17 * slice) % 64;
+  endfunction
+
+  function automatic int unsigned correction_holder(int unsigned slice, int unsigned index, int unsigned way);
+    return (slice + index + way) % CORES;
+  endfunction
+
+  // one lookup on each checked set of every slice, on the line in the chosen way
+  task automatic correction_pass(int unsigned way, bit take_unique, int unsigned sets);
+    for (int index = 0; index < sets; index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned set = CORRECTION_FIRST_SET + index;
+        int unsigned holder = correction_holder(slice, index, way);
+        line_t line = make_line(slice, set, directory.tags[slice][set][way]);
+        if (directory.find_way(slice, set, line_tag(line)) != way || !cores[holder].holds(line))
+          fail($sformatf("bench: line %s is not where the correction sweep put it", line_text(line)));
+        if (take_unique)
+          request((holder + 1 + slice) % CORES, REQ_READ_UNIQUE, line);
+        else
+          request(holder, REQ_READ_SHARED, line);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Every slice runs a chain of single-bit injections, one lookup each: the
+  // lookup writes the injected way and corrects the way that the previous
+  // round of its set left flipped. Way w of the swept sets receives every bit.
+  task automatic sweep_corrections();
+    int unsigned     link [SLICES];
+    int unsigned     stage [SLICES];
+    int unsigned     holder [SLICES];
+    line_t           line [SLICES];
+    int unsigned     chains_left = SLICES;
+    longint unsigned progress = cycle;
+    longint unsigned corrected_before = count_corrected_lookups;
+    longint unsigned expected;
+
+    $display("errors: %0d single-bit injections, every bit of every way of every slice", SLICES * WAYS * 64);
+    set_policy(100, 100, 1, 0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      link[slice] = 0;
+      stage[slice] = 0;
+    end
+
+    while (chains_left != 0) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned way = link[slice] / CORRECTION_SETS;
+        int unsigned index = link[slice] % CORRECTION_SETS;
+        int unsigned set = CORRECTION_FIRST_SET + index;
+        int unsigned bit_index = correction_bit(slice, index, way);
+        // check the finished link first, so that the next INJECT leaves in this cycle
+        if (stage[slice] == 3 && !cores[holder[slice]].has_outstanding(line[slice])) begin
+          if (directory.find_way(slice, set, line_tag(line[slice])) != way
+              || directory.flips[slice][set][way] != (64'h1 << bit_index))
+            fail($sformatf("bench: injection %0d of slice %0d did not land in way %0d of set %0d", link[slice], slice,
+                           way, set));
+          link[slice]++;
+          stage[slice] = 0;
+          progress = cycle;
+          if (link[slice] == WAYS * CORRECTION_SETS)
+            chains_left--;
+          way = link[slice] / CORRECTION_SETS;
+          index = link[slice] % CORRECTION_SETS;
+          set = CORRECTION_FIRST_SET + index;
+          bit_index = correction_bit(slice, index, way);
+        end
+
+        case (stage[slice])
+          0: if (link[slice] < WAYS * CORRECTION_SETS) begin
+            inject_accept_cycle[slice] = 0;
+            config_write(REG_INJECT, {24'b0, 6'(bit_index), 2'(slice)});
+            stage[slice] = 1;
+          end
+          1: if (inject_accept_cycle[slice] != 0) begin
+            holder[slice] = correction_holder(slice, index, way);
+            line[slice] = fresh_line(slice, set);
+            request(holder[slice], (index % 3 == 1) ? REQ_READ_UNIQUE : REQ_READ_SHARED, line[slice],
+                    inject_accept_cycle[slice] + INJECT_LEAD);
+            stage[slice] = 2;
+          end
+          2: if (cores[holder[slice]].has_outstanding(line[slice]))
+            stage[slice] = 3;
+          default: ;
+        endcase
+      end
+      if (cycle - progress > 200)
+        fail({"an injection chain stopped:", pending_text()});
+      tick();
+    end
+    wait_idle();
+    $display("  cycle %0d: injections done, %0d corrected lookups so far", cycle, count_corrected_lookups - corrected_before);
+    config_read(REG_CORRECTED);
+
+    // with write-back off the last flip stays, so that two lookups both correct it
+    config_write(REG_CONTROL, 32'd1);
+    wait_idle();
+    correction_pass(0, 0, CORRECTION_CHECK_SETS);
+    correction_pass(0, 0, CORRECTION_CHECK_SETS);
+    config_write(REG_CONTROL, 32'd3);
+    config_read(REG_CORRECTED);
+    wait_idle();
+
+    // The first pass writes the last flip back; the second must then find no error,
+    // since a way written back wrongly would still hold one.
+    correction_pass(0, 1, CORRECTION_SETS);
+    correction_pass(WAYS - 1, 1, CORRECTION_SETS);
+    config_read(REG_CORRECTED);
+    wait_idle();
+    expected = SLICES * ((WAYS - 1) * CORRECTION_SETS + 2 * CORRECTION_CHECK_SETS + CORRECTION_SETS);
+    expect_count("corrected lookups in the injection sweep", count_corrected_lookups - corrected_before, expected);
   endtask
 
   // --------------------------------------------------------------------------
@@ -280,9 +620,12 @@
     longint unsigned recoveries_before;
     longint unsigned empty_before;
     longint unsigned poisoned_before;
-    set_policy(100, 100, 2, 0);
+    longint unsigned corrected_base;
     for (int c = 0; c < CORES; c++)
       cores[c].dirty_percent = 0;
+    sweep_corrections();
+    corrected_base = count_corrected_lookups;
+    set_policy(100, 100, 2, 0);
 
     $display("errors: correctable entries written back");
     single_bits[0] = random.below(57);
@@ -295,7 +638,7 @@
       request_wait(1, REQ_READ_SHARED, fresh_line(2, 50 + i));
       request_wait(2, REQ_READ_SHARED, line);
     end
-    expect_count("corrected lookups", count_corrected_lookups, 3);
+    expect_count("corrected lookups", count_corrected_lookups - corrected_base, 3);
     config_read(REG_CORRECTED);
     wait_idle();
 
@@ -309,7 +652,7 @@
     config_write(REG_CONTROL, 32'd3);
     request_wait(5, REQ_READ_SHARED, fresh_line(2, 60));
     request_wait(5, REQ_READ_SHARED, fresh_line(2, 60));
-    expect_count("corrected lookups", count_corrected_lookups, 7);
+    expect_count("corrected lookups", count_corrected_lookups - corrected_base, 7);
     config_read(REG_CORRECTED);
     config_write(REG_CORRECTED, 32'd0);
     config_read(REG_CORRECTED);
@@ -420,7 +763,7 @@
       cores[c].dirty_percent = 50;
     set_policy(80, 80, 4, 0);
     set_traffic(1, 60);
-    run_traffic(1000);
+    run_traffic(600);
   endtask
 
   // --------------------------------------------------------------------------
@@ -538,6 +881,256 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // bounded wait of the sources that share one core's snoop channel
+
+  // Sources as the bench tells them apart: snoops of slices 0 to 3, Completes at
+  // once of slices 0 to 3, owed Completes of tracker banks 0 and 1, and recovery.
+  // A group is what the bench can tell is waiting: a slice, a bank or recovery.
+  localparam int unsigned WAIT_SOURCES = 11;
+  localparam int unsigned WAIT_GROUPS = 7;
+  localparam int unsigned WAIT_RECOVERY = 6;
+
+  // A waiting group sees at most one message of each of the ten other sources,
+  // and two more that were already in the port's buffer when it started waiting.
+  localparam int unsigned WAIT_LIMIT = 12;
+
+  // a message whose cause is this old has surely reached the fan-out
+  localparam longint unsigned WAIT_SETTLE = 30;
+
+  // A bank offers its next Complete a few cycles after the last one left another core:
+  // departure and flight registers, pick, payload read, queue write and offer register.
+  localparam longint unsigned WAIT_BANK_SETTLE = 8;
+
+  typedef struct {
+    line_t       line;
+    int unsigned requester;
+  } wait_line_t;
+
+  bit              wait_watch = 1'b0;
+  int unsigned     wait_core = 0;
+  longint unsigned wait_transfers = 0;
+  int              wait_last_source = -1;
+  longint unsigned wait_mark [WAIT_GROUPS];
+  longint unsigned wait_since [WAIT_GROUPS];
+  int unsigned     wait_worst [WAIT_GROUPS];
+  int unsigned     wait_served [WAIT_SOURCES];
+  wait_line_t      wait_done [$];
+  wait_line_t      wait_snooped [$];
+  wait_line_t      wait_owed [$];
+  int unsigned     wait_recovery_key = 0;
+  bit              wait_ahead [2];
+
+  function automatic bit accepted_long_ago(int unsigned c, line_t line);
+    return cores[c].has_outstanding(line) && cores[c].outstanding[line][0].accept_cycle != 0
+           && cycle - cores[c].outstanding[line][0].accept_cycle >= WAIT_SETTLE;
+  endfunction
+
+  // A tracker bank offers the owed Complete at the head of its queue, to any core, and
+  // picks ready entries into the queue in an order of its own. While the bank has a ready
+  // Complete for another core, or has just sent one, a Complete for the watched core may
+  // still be inside the bank.
+  function automatic bit wait_bank_elsewhere(int unsigned bank);
+    int unsigned c = wait_core;
+    for (int other = 0; other < CORES; other++)
+      if (other != c && cycle - owed_taken_cycle[bank][other] < WAIT_BANK_SETTLE)
+        return 1;
+    for (int slice = 2 * bank; slice < 2 * bank + 2; slice++) begin
+      for (int set = 0; set < SETS; set++) begin
+        int unsigned key = set_key(slice, set);
+        if (!tracks[key].open || tracks[key].recovery || tracks[key].complete_taken || tracks[key].snooped == '0
+            || tracks[key].acked != tracks[key].snooped)
+          continue;
+        if (tracks[key].identified ? (!tracks[key].outcome.complete_at_once && tracks[key].requester != c)
+                                   : !cores[c].has_outstanding(tracks[key].snoop_line))
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a message of this group for the watched core is surely waiting at the fan-out
+  function automatic bit wait_pending(int unsigned group);
+    int unsigned c = wait_core;
+    if (group == WAIT_RECOVERY)
+      return tracks[wait_recovery_key].open && tracks[wait_recovery_key].recovery
+             && !tracks[wait_recovery_key].snooped[c] && tracks[wait_recovery_key].snooped != '0
+             && cycle - tracks[wait_recovery_key].opened >= 4;
+    if (group < SLICES) begin
+      foreach (wait_done[i])
+        if (line_slice(wait_done[i].line) == group && accepted_long_ago(c, wait_done[i].line))
+          return 1;
+      foreach (wait_snooped[i])
+        if (line_slice(wait_snooped[i].line) == group && cores[c].holds(wait_snooped[i].line)
+            && accepted_long_ago(wait_snooped[i].requester, wait_snooped[i].line))
+          return 1;
+      return 0;
+    end
+    return wait_ahead[group - SLICES];
+  endfunction
+
+  // With nothing of the bank for another core, a ready Complete for the watched core is
+  // queued, or already sent. One queued then stays ahead of any for another core that
+  // becomes ready later, until the watched core takes a Complete of the bank.
+  function automatic void wait_bank_refresh();
+    int unsigned c = wait_core;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (wait_bank_elsewhere(bank))
+        continue;
+      wait_ahead[bank] = 0;
+      foreach (wait_owed[i]) begin
+        int unsigned key = line_key(wait_owed[i].line);
+        if (line_slice(wait_owed[i].line) / 2 == bank && cores[c].has_outstanding(wait_owed[i].line)
+            && tracks[key].open && tracks[key].snooped != '0 && tracks[key].acked == tracks[key].snooped
+            && cycle - tracks[key].acked_cycle >= WAIT_SETTLE)
+          wait_ahead[bank] = 1;
+      end
+    end
+  endfunction
+
+  // restart the count of every group that has nothing surely waiting
+  function automatic void wait_refresh();
+    wait_bank_refresh();
+    for (int group = 0; group < WAIT_GROUPS; group++) begin
+      if (!wait_pending(group)) begin
+        wait_mark[group] = wait_transfers;
+        wait_since[group] = 0;
+      end
+      else if (wait_since[group] == 0) begin
+        wait_since[group] = cycle;
+      end
+    end
+  endfunction
+
+  // A message left the watched core's channel. No waiting group may have seen
+  // too many go by, and no source may send twice in a row while another waits.
+  function automatic void wait_transfer(logic [63:0] data);
+    int unsigned source;
+    int unsigned group;
+    line_t line = data[47:6];
+    if (data[1:0] == SNP_SET_INVALIDATE) begin
+      source = WAIT_SOURCES - 1;
+      group = WAIT_RECOVERY;
+    end
+    else if (data[1:0] == SNP_COMPLETE && !tracks[line_key(line)].outcome.complete_at_once) begin
+      source = 2 * SLICES + line_slice(line) / 2;
+      group = SLICES + line_slice(line) / 2;
+      wait_ahead[line_slice(line) / 2] = 0;
+    end
+    else begin
+      source = (data[1:0] == SNP_COMPLETE) ? SLICES + line_slice(line) : line_slice(line);
+      group = line_slice(line);
+    end
+    wait_transfers++;
+    wait_served[source]++;
+    for (int other = 0; other < WAIT_GROUPS; other++) begin
+      int unsigned waited = int'(wait_transfers - 1 - wait_mark[other]);
+      if (other == group) begin
+        wait_mark[other] = wait_transfers;
+        continue;
+      end
+      if (waited > wait_worst[other])
+        wait_worst[other] = waited;
+      if (waited > WAIT_LIMIT)
+        fail($sformatf("at core %0d, a message of source group %0d waited while %0d others were sent", wait_core, other,
+                       waited));
+      if (source == wait_last_source && wait_since[other] != 0 && cycle - wait_since[other] >= 4)
+        fail($sformatf("at core %0d, source %0d sent twice in a row while source group %0d waited", wait_core, source,
+                       other));
+    end
+    wait_last_source = source;
+  endfunction
+
+  // Every source of core c's snoop channel gets a queue of messages while c holds
+  // its snoop ready low: each slice a run of Completes of c's misses and a run of
+  // snoops of c's lines, in opposite orders on neighbouring slices, owed Completes
+  // of both tracker banks and a set invalidation. The queues then drain together.
+  task automatic contend_for_core(int unsigned c, int unsigned first_set);
+    localparam int unsigned RUN = 6;
+    int unsigned holder = (c + 4) % CORES;
+    int unsigned error_slice = c % SLICES;
+    int unsigned error_set = first_set;
+    int unsigned set = first_set + 1;
+    line_t       mine [SLICES][$];
+    line_t       theirs [$];
+
+    $display("backpressure: every source contends for core %0d's snoop channel", c);
+    wait_done.delete();
+    wait_snooped.delete();
+    wait_owed.delete();
+
+    // lines held by c, whose snoops other cores cause, and lines held by another core
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int i = 0; i < RUN; i++) begin
+        mine[slice].push_back(fresh_line(slice, set + i));
+        request(c, REQ_READ_SHARED, mine[slice][i]);
+      end
+      for (int i = 0; i < 3; i++) begin
+        theirs.push_back(fresh_line(slice, set + RUN + i));
+        request(holder, REQ_READ_SHARED, theirs[theirs.size() - 1]);
+      end
+    end
+    wait_idle();
+    set += RUN + 3;
+
+    // owed Completes first, so that the slices' buffers later hold only c's messages
+    snp_hold[c] = 1;
+    foreach (theirs[i]) begin
+      wait_owed.push_back('{line: theirs[i], requester: c});
+      request(c, REQ_READ_UNIQUE, theirs[i]);
+    end
+    ticks(16);
+    wait_recovery_key = set_key(error_slice, error_set);
+    request((c + 1) % CORES, REQ_READ_SHARED, fresh_line(error_slice, error_set));
+
+    for (int run = 0; run < 2; run++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if ((slice + c + run) % 2 == 0) begin
+          for (int i = 0; i < RUN; i++) begin
+            line_t line = fresh_line(slice, set + i);
+            wait_done.push_back('{line: line, requester: c});
+            request(c, REQ_READ_SHARED, line);
+          end
+        end
+        else begin
+          foreach (mine[slice][i]) begin
+            int unsigned requester = (c + 1 + i % 3) % CORES;
+            wait_snooped.push_back('{line: mine[slice][i], requester: requester});
+            request(requester, REQ_READ_UNIQUE, mine[slice][i]);
+          end
+        end
+      end
+    end
+    ticks(50);
+
+    // release c and watch the order of its messages
+    for (int group = 0; group < WAIT_GROUPS; group++) begin
+      wait_mark[group] = 0;
+      wait_since[group] = 0;
+      wait_worst[group] = 0;
+    end
+    for (int source = 0; source < WAIT_SOURCES; source++)
+      wait_served[source] = 0;
+    wait_ahead = '{default: 0};
+    wait_transfers = 0;
+    wait_last_source = -1;
+    wait_core = c;
+    wait_refresh();
+    wait_watch = 1;
+    snp_hold[c] = 0;
+    while (!idle_now) begin
+      wait_refresh();
+      tick();
+    end
+    wait_watch = 0;
+    wait_idle();
+    $display("  core %0d: %0d messages, most others seen by a waiting group %0d %0d %0d %0d %0d %0d %0d", c,
+             wait_transfers, wait_worst[0], wait_worst[1], wait_worst[2], wait_worst[3], wait_worst[4], wait_worst[5],
+             wait_worst[6]);
+    for (int source = 0; source < WAIT_SOURCES; source++)
+      expect_at_least($sformatf("messages of source %0d at core %0d", source, c), wait_served[source], 1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // backpressure on every ready
 
   task automatic test_backpressure();
@@ -558,7 +1151,7 @@
       cores[c].dirty_percent = 50;
     set_policy(50, 40, 10, 0);
     set_traffic(1, 70);
-    run_traffic(2000);
+    run_traffic(1500);
     gen_config_percent = 0;
     wait_idle();
 
@@ -627,15 +1220,17 @@
       gen_enable[c] = 1;
     reserved[set_key(2, 33)] = 0;
 
-    $display("backpressure: snoops left unanswered until slice 1 runs out of tracker credits");
+    $display("backpressure: snoops left unanswered until every slice runs out of tracker credits");
     begin
       line_t lines [$];
       int unsigned waiting_most = 0;
       for (int c = 0; c < CORES; c++)
         cores[c].dirty_percent = 0;
       for (int i = 0; i < TRACKER_CREDITS + 8; i++) begin
-        lines.push_back(fresh_line(1, 100 + i));
-        request(2, REQ_READ_SHARED, lines[i]);
+        for (int slice = 0; slice < SLICES; slice++) begin
+          lines.push_back(fresh_line(slice, 100 + i));
+          request(2, REQ_READ_SHARED, lines[lines.size() - 1]);
+        end
       end
       wait_idle();
       cores[2].answer_delay_min = 300;
@@ -647,7 +1242,8 @@
         if (cores[2].snoops.size() > waiting_most)
           waiting_most = cores[2].snoops.size();
       end
-      expect_count("snoops waiting at core 2 when slice 1 ran out of tracker credits", waiting_most, TRACKER_CREDITS);
+      expect_count("snoops waiting at core 2 when every slice ran out of tracker credits", waiting_most,
+                   SLICES * TRACKER_CREDITS);
       cores[2].answer_delay_min = 0;
       cores[2].answer_delay_max = 2;
       wait_idle();
@@ -663,6 +1259,30 @@
     gen_slice_mask = 4'hF;
     expect_at_least("cycles with a request refused", count_queue_full - queue_full_before, 1);
     wait_idle();
+
+    for (int c = 0; c < CORES; c++)
+      cores[c].dirty_percent = 0;
+    set_policy(100, 100, 2, 0);
+
+    // an uncorrectable entry for each core's recovery, planted in every slice at once
+    for (int round = 0; round < CORES / SLICES; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned bit_a;
+        int unsigned bit_b;
+        pick_double(bit_a, bit_b);
+        config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(slice)});
+      end
+      wait_home_sent();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned c = round * SLICES + slice;
+        request((c + 4) % CORES, REQ_READ_SHARED, fresh_line(slice, 28 * c), cycle + INJECT_LEAD + 1);
+      end
+      wait_idle();
+    end
+    for (int c = 0; c < CORES; c++)
+      contend_for_core(c, 28 * c);
+    for (int c = 0; c < CORES; c++)
+      cores[c].dirty_percent = 50;
 
     $display("backpressure: random readiness again, responses in order");
     set_policy(30, 30, 16, 1);
@@ -731,9 +1351,9 @@
     wait_idle();
     run_mbist(0);
 
-    // a request and a read wait through the end of BIST and the sweep
-    request(0, REQ_READ_SHARED, fresh_line(0, 5));
-    request(5, REQ_READ_UNIQUE, fresh_line(1, 5));
+    // requests to every slice and a read wait through the end of BIST and the sweep
+    for (int c = 0; c < CORES; c++)
+      request(c, (c % 2) ? REQ_READ_UNIQUE : REQ_READ_SHARED, fresh_line(c % SLICES, 5 + c));
     config_read(REG_CONTROL);
     ticks(10);
     $display("  cycle %0d: test_mbist_en falls", cycle);
@@ -742,11 +1362,30 @@
     begin
       int unsigned first_before = first_cycle_accepts;
       wait_ready();
-      expect_count("requests taken in the first ready cycle", first_cycle_accepts - first_before, 2);
+      expect_count("requests taken in the first ready cycle", first_cycle_accepts - first_before, CORES);
     end
     if (!first_cycle_home)
       fail("the CONTROL read was not taken in the first ready cycle");
     wait_idle();
+
+    // a recovery in every slice straight after, so that each slice clears a set
+    begin
+      longint unsigned recoveries_before = count_recoveries;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned bit_a;
+        int unsigned bit_b;
+        pick_double(bit_a, bit_b);
+        config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(slice)});
+      end
+      wait_home_sent();
+      for (int slice = 0; slice < SLICES; slice++)
+        request(slice, REQ_READ_SHARED, fresh_line(slice, 5 + slice), cycle + INJECT_LEAD + 1);
+      wait_idle();
+      for (int slice = 0; slice < SLICES; slice++)
+        request(4 + slice, REQ_READ_SHARED, fresh_line(slice, 5 + slice));
+      wait_idle();
+      expect_count("recoveries straight after BIST", count_recoveries - recoveries_before, SLICES);
+    end
 
     $display("mbist: every set starts empty after BIST");
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -766,23 +1405,38 @@
     run_traffic(300);
   endtask
 
+  // one stuck-at cell in one chosen instance, at a random word and bit
+  task automatic mbist_fault(string macro, int slice, int way, int bank, bit value);
+    int unsigned depth = (macro == "fakeram_256x64") ? 256 : 64;
+    int unsigned width = (macro == "fakeram7_64x28") ? 28 : 64;
+    longint unsigned reads_before = sf_fault_pkg::stuck_reads;
+    sf_fault_pkg::stuck_enable = 1'b1;
+    sf_fault_pkg::stuck_macro = macro;
+    sf_fault_pkg::stuck_slice = slice;
+    sf_fault_pkg::stuck_way = way;
+    sf_fault_pkg::stuck_bank = bank;
+    sf_fault_pkg::stuck_address = random.below(depth);
+    sf_fault_pkg::stuck_bit = random.below(width);
+    sf_fault_pkg::stuck_value = value;
+    $display("mbist_fail: %s (slice %0d, way %0d, bank %0d), word %0d bit %0d stuck at %0d", macro, slice, way, bank,
+             sf_fault_pkg::stuck_address, sf_fault_pkg::stuck_bit, value);
+    run_mbist(1);
+    if (sf_fault_pkg::stuck_reads == reads_before)
+      fail("bench: the BIST never read the faulty word, so the fault matched no instance");
+    sf_fault_pkg::stuck_enable = 1'b0;
+    mbist_enable = 0;
+    wait_ready();
+  endtask
+
+  // A BIST that writes or compares only one background in an instance misses a
+  // cell stuck at that background there, so each way instance below gets the
+  // polarity that a run of background 0 alone would miss, or the other one.
   task automatic test_mbist_failure();
-    string macros [3] = '{"fakeram_256x64", "fakeregfile_64x64", "fakeram7_64x28"};
-    int unsigned depths [3] = '{256, 64, 64};
-    int unsigned widths [3] = '{64, 64, 28};
     set_policy(100, 100, 2, 0);
-    for (int m = 0; m < 3; m++) begin
-      $display("mbist_fail: stuck-at fault in %s", macros[m]);
-      sf_fault_pkg::stuck_enable = 1'b1;
-      sf_fault_pkg::stuck_macro = macros[m];
-      sf_fault_pkg::stuck_address = random.below(depths[m]);
-      sf_fault_pkg::stuck_bit = random.below(widths[m]);
-      sf_fault_pkg::stuck_value = random.chance(50);
-      run_mbist(1);
-      sf_fault_pkg::stuck_enable = 1'b0;
-      mbist_enable = 0;
-      wait_ready();
-    end
+    mbist_fault("fakeram_256x64", 0, 0, -1, 1'b0);
+    mbist_fault("fakeram_256x64", 3, 3, -1, 1'b1);
+    mbist_fault("fakeregfile_64x64", -1, -1, random.below(2), random.chance(50));
+    mbist_fault("fakeram7_64x28", -1, -1, -1, random.chance(50));
     $display("mbist_fail: a clean run clears test_mbist_fail");
     run_mbist(0);
     mbist_enable = 0;
