@@ -102,6 +102,7 @@ module sf_tb;
   bit              fabric_ready = 1'b0;
   int unsigned     quiet_edges = 0;
   longint unsigned release_cycle = 0;
+  longint unsigned reset_end_cycle = 0;
   longint unsigned ready_rise_cycle = 0;
   int unsigned     mbist_state = 0;
   longint unsigned mbist_start_cycle = 0;
@@ -215,6 +216,7 @@ module sf_tb;
   bit              latency_enable = 1'b0;
   int unsigned     latency_worst = 0;
   int unsigned     latency_seen [SLICES][2];
+  int unsigned     latency_by_phase [SLICES][2];
   bit              window_active = 1'b0;
   longint unsigned window_completes = 0;
   int unsigned     first_cycle_accepts = 0;
@@ -428,6 +430,12 @@ module sf_tb;
       $display("  latency: core %0d slice %0d accepted at edge %0d (parity %0d), Complete after %0d cycles",
                c, line_slice(line), accept_cycle, accept_cycle % 2, latency);
       latency_seen[line_slice(line)][accept_cycle % 2]++;
+      if (latency_by_phase[line_slice(line)][accept_cycle % 2] == 0)
+        latency_by_phase[line_slice(line)][accept_cycle % 2] = latency;
+      else if (latency_by_phase[line_slice(line)][accept_cycle % 2] != latency)
+        fail($sformatf("idle lookups of slice %0d accepted at edges of parity %0d took %0d and %0d cycles",
+                       line_slice(line), accept_cycle % 2, latency_by_phase[line_slice(line)][accept_cycle % 2],
+                       latency));
       if (latency > latency_worst)
         latency_worst = latency;
       if (latency > LATENCY_LIMIT)
@@ -1065,6 +1073,7 @@ module sf_tb;
     clear_models();
     ticks(length);
     reset_asserted = 0;
+    reset_end_cycle = cycle;
   endtask
 
   task automatic start_mbist();
@@ -1322,8 +1331,10 @@ module sf_tb;
       tracks[key].open = 0;
     end
     for (int slice = 0; slice < SLICES; slice++)
-      for (int parity = 0; parity < 2; parity++)
+      for (int parity = 0; parity < 2; parity++) begin
         latency_seen[slice][parity] = 0;
+        latency_by_phase[slice][parity] = 0;
+      end
     $display("sf_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     apply_reset(10);

@@ -171,6 +171,9 @@
     wait_idle(2000, 2);
   endtask
 
+  // latency of slice 0 for arrivals on the parity of the last reset edge, after the first reset
+  int unsigned first_phase_latency;
+
   task automatic test_latency();
     set_policy(100, 100, 1, 0);
     for (int c = 0; c < CORES; c++)
@@ -190,13 +193,58 @@
         latency_request(second, REQ_READ_UNIQUE, fresh_line(slice, random.below(SETS)), 1 - parity);
       end
     end
+    check_slot_phases();
+    first_phase_latency = latency_by_phase[0][reset_end_cycle % 2];
+
+    // the slot phase starts again at every reset, so measure once more after a reset
+    // that ends on the other parity
+    begin
+      longint unsigned first_end = reset_end_cycle;
+      wait_idle();
+      apply_reset(((cycle + 4 - first_end) % 2 == 0) ? 5 : 4);
+      if ((reset_end_cycle - first_end) % 2 == 0)
+        fail("bench: the second reset ended on the parity of the first");
+      wait_ready();
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int parity = 0; parity < 2; parity++) begin
+          latency_seen[slice][parity] = 0;
+          latency_by_phase[slice][parity] = 0;
+        end
+      $display("latency: every slice and arrival parity after a reset ended at edge parity %0d", reset_end_cycle % 2);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int parity = 0; parity < 2; parity++)
+          latency_request((slice + 2 * parity) % CORES, REQ_READ_SHARED, fresh_line(slice, random.below(SETS)), parity);
+      check_slot_phases();
+      if (latency_by_phase[0][reset_end_cycle % 2] != first_phase_latency)
+        fail($sformatf("idle lookups of slice 0 arriving on the parity of the reset's last edge took %0d cycles after the first reset and %0d after the second, so the slot phase does not start again at reset",
+                       first_phase_latency, latency_by_phase[0][reset_end_cycle % 2]));
+    end
     latency_enable = 0;
+    $display("FIGURE lookup_latency_cycles %0d", latency_worst);
+  endtask
+
+  // Slices 0 and 2 run one slot phase and slices 1 and 3 the other. An idle lookup
+  // that reaches its queue a cycle after the slot waits one edge, so its latency
+  // follows the parity of its arrival edge, in opposite senses on the two pairs.
+  function automatic void check_slot_phases();
+    int unsigned early = latency_by_phase[0][0];
+    int unsigned late = latency_by_phase[0][1];
     for (int slice = 0; slice < SLICES; slice++)
       for (int parity = 0; parity < 2; parity++)
         if (latency_seen[slice][parity] == 0)
           fail($sformatf("no lookup of slice %0d was accepted at an edge of parity %0d", slice, parity));
-    $display("FIGURE lookup_latency_cycles %0d", latency_worst);
-  endtask
+    if (early + 1 != late && late + 1 != early)
+      fail($sformatf("idle lookups of slice 0 took %0d and %0d cycles at the two arrival parities, not one edge apart",
+                     early, late));
+    for (int slice = 1; slice < SLICES; slice++)
+      for (int parity = 0; parity < 2; parity++)
+        if (latency_by_phase[slice][parity] != latency_by_phase[0][(parity + slice) % 2])
+          fail($sformatf("idle lookups of slice %0d took %0d cycles at arrival parity %0d, but slice 0 takes %0d at parity %0d, so the slices do not run the slot phases of their pairs",
+                         slice, latency_by_phase[slice][parity], parity, latency_by_phase[0][(parity + slice) % 2],
+                         (parity + slice) % 2));
+    $display("  slot phases: slices 0 and 2 take %0d and %0d cycles at arrival parities 0 and 1, slices 1 and 3 the reverse",
+             early, late);
+  endfunction
 
   // --------------------------------------------------------------------------
   // sharing and ownership
@@ -284,6 +332,7 @@
     wait_idle();
 
     contend_for_sets();
+    hold_every_set();
 
     $display("sharing: random traffic on a few crowded lines");
     build_pool(48, 6);
@@ -304,6 +353,119 @@
       count += tracks[key].open && tracks[key].recovery;
     return count;
   endfunction
+
+  // Every set of every slice in turn is held busy by a snoop whose Ack comes late,
+  // while a recovery in each slice clears and releases another set. A request that
+  // reaches a busy set after the clear must then wait for the snoop's lookup. A
+  // round holds eight sets of each slice, as many requests as a queue takes.
+  localparam int unsigned HOLD_SETS = 8;
+  localparam int unsigned HOLD_ROUNDS = SETS / HOLD_SETS;
+  localparam int unsigned HOLD_ACK_DELAY = 200;
+
+  task automatic hold_every_set();
+    longint unsigned start = cycle;
+    $display("sharing: every set of every slice held busy by a late Ack through a recovery's clear");
+    for (int c = 0; c < CORES; c++)
+      cores[c].dirty_percent = 0;
+    set_policy(100, 100, 2, 0);
+    empty_caches();
+    for (int round = 0; round < HOLD_ROUNDS; round++)
+      hold_round(round);
+    $display("  cycle %0d: %0d sets held in %0d cycles", cycle, SLICES * SETS, cycle - start);
+  endtask
+
+  // the sets of a round are round, round + 32, ... round + 224
+  function automatic int unsigned hold_set(int unsigned round, int unsigned index);
+    return round + HOLD_ROUNDS * index;
+  endfunction
+
+  task automatic hold_round(int unsigned round);
+    int unsigned     error_set = hold_set((round + HOLD_ROUNDS / 2) % HOLD_ROUNDS, round % HOLD_SETS);
+    line_t           shared_line [SLICES][HOLD_SETS];
+    line_t           late_line [SLICES][HOLD_SETS];
+    line_t           trigger [SLICES];
+    longint unsigned recoveries_before = count_recoveries;
+    longint unsigned start;
+    bit              waiting;
+
+    // an uncorrectable entry in a set of another round in every slice, and then a
+    // line in each held set, shared by one core
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int unsigned bit_a;
+      int unsigned bit_b;
+      pick_double(bit_a, bit_b);
+      config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(slice)});
+    end
+    wait_home_sent();
+    for (int slice = 0; slice < SLICES; slice++)
+      request(slice, REQ_READ_SHARED, fresh_line(slice, error_set), cycle + INJECT_LEAD + 1);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < HOLD_SETS; index++) begin
+        shared_line[slice][index] = fresh_line(slice, hold_set(round, index));
+        request((slice + index) % CORES, REQ_READ_SHARED, shared_line[slice][index], cycle + INJECT_LEAD + 6);
+      end
+    wait_idle(2000, 2);
+
+    // the next core reads each line unique, and the sharer answers the snoop late
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].answer_delay_min = HOLD_ACK_DELAY;
+      cores[c].answer_delay_max = HOLD_ACK_DELAY;
+    end
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < HOLD_SETS; index++)
+        request((slice + index + 1) % CORES, REQ_READ_UNIQUE, shared_line[slice][index]);
+    start = cycle;
+    do begin
+      tick();
+      waiting = 0;
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int index = 0; index < HOLD_SETS; index++)
+          waiting |= cores[(slice + index) % CORES].holds(shared_line[slice][index]);
+      if (cycle - start > 100)
+        fail({"bench: the snoops of the held sets did not arrive:", pending_text()});
+    end while (waiting);
+    set_policy(100, 100, 2, 0);
+
+    // a recovery in every slice, which clears and releases its set
+    for (int slice = 0; slice < SLICES; slice++) begin
+      trigger[slice] = fresh_line(slice, error_set);
+      request((slice + 4) % CORES, REQ_READ_SHARED, trigger[slice]);
+    end
+    do begin
+      tick();
+      waiting = count_recoveries - recoveries_before != SLICES || open_recoveries() != 0;
+      for (int slice = 0; slice < SLICES; slice++)
+        waiting |= cores[(slice + 4) % CORES].has_outstanding(trigger[slice]);
+      if (cycle - start > HOLD_ACK_DELAY - 60)
+        fail({"bench: the recoveries did not finish well ahead of the late Acks:", pending_text()});
+    end while (waiting);
+
+    // a new line in every held set; each request must wait in its queue
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < HOLD_SETS; index++) begin
+        late_line[slice][index] = fresh_line(slice, hold_set(round, index));
+        request((slice + index + 2) % CORES, REQ_READ_SHARED, late_line[slice][index]);
+      end
+    ticks(30);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < HOLD_SETS; index++) begin
+        int unsigned late = (slice + index + 2) % CORES;
+        if (!cores[(slice + index + 1) % CORES].has_outstanding(shared_line[slice][index]))
+          fail($sformatf("bench: the late Ack on slice %0d set %0d came before the check", slice, hold_set(round, index)));
+        if (!cores[late].has_outstanding(late_line[slice][index]))
+          fail($sformatf("a request on slice %0d set %0d completed while a snoop of an earlier lookup there waited for its Ack",
+                         slice, hold_set(round, index)));
+        if (cores[late].outstanding[late_line[slice][index]][0].accept_cycle == 0)
+          fail($sformatf("bench: the request on held slice %0d set %0d was not taken", slice, hold_set(round, index)));
+      end
+    end
+
+    // the sharers answer now
+    for (int c = 0; c < CORES; c++)
+      foreach (cores[c].answers[i])
+        cores[c].answers[i].ready_cycle = cycle;
+    wait_idle(2000, 2);
+  endtask
 
   // Many cores on different lines of one set, in sets whose numbers hold every
   // set-address bit at 0 and at 1. The sets are first held busy by snoops whose
@@ -1321,6 +1483,67 @@
       ticks(random.between(100, 400));
     end
     traffic_on = 0;
+    reset_during_recovery();
+  endtask
+
+  // A reset in each of the eight cycles after a recovery's last SetLine, while the
+  // order to clear the set is on its way, in every slice in turn. Two cores then
+  // read the recovered set in the first ready cycles, and the first leaves its
+  // Complete waiting at its port, so the set stays busy and the second request
+  // must wait.
+  localparam int unsigned RESET_RECOVERY_SET = 77;
+  localparam int unsigned RESET_RECOVERY_CYCLES = 8;
+
+  task automatic reset_during_recovery();
+    wait_idle();
+    for (int c = 0; c < CORES; c++)
+      cores[c].dirty_percent = 0;
+    set_policy(100, 100, 2, 0);
+    empty_caches();
+    for (int offset = 0; offset < RESET_RECOVERY_CYCLES; offset++)
+      reset_after_recovery(offset % SLICES, offset);
+  endtask
+
+  task automatic reset_after_recovery(int unsigned slice, int unsigned offset);
+    int unsigned     set = RESET_RECOVERY_SET;
+    int unsigned     bit_a;
+    int unsigned     bit_b;
+    int unsigned     first = (slice + 2) % CORES;
+    int unsigned     second = (slice + 5) % CORES;
+    line_t           first_line = fresh_line(slice, set);
+    line_t           second_line = fresh_line(slice, set);
+    longint unsigned recoveries_before = count_recoveries;
+    longint unsigned start;
+
+    // plant an uncorrectable entry and start its recovery
+    pick_double(bit_a, bit_b);
+    config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(slice)});
+    wait_home_sent();
+    request(slice, REQ_READ_SHARED, fresh_line(slice, set), cycle + INJECT_LEAD + 1);
+    wait_idle(2000, 2);
+    request((slice + 1) % CORES, REQ_READ_SHARED, fresh_line(slice, set));
+    start = cycle;
+    while (count_recoveries == recoveries_before || open_recoveries() != 0) begin
+      if (cycle - start > 200)
+        fail({"bench: the planted recovery did not run:", pending_text()});
+      tick();
+    end
+
+    ticks(offset);
+    $display("reset: slice %0d, %0d cycles after the last SetLine of its recovery", slice, offset);
+    apply_reset(4);
+    request(first, REQ_READ_SHARED, first_line);
+    snp_hold[first] = 1;
+    wait_ready();
+    request(second, REQ_READ_SHARED, second_line);
+    ticks(40);
+    if (!cores[first].has_outstanding(first_line) || cores[first].outstanding[first_line][0].accept_cycle == 0)
+      fail("bench: the first request after the reset was not taken, or its Complete was not held");
+    if (!cores[second].has_outstanding(second_line))
+      fail($sformatf("after a reset during a recovery, a request on slice %0d set %0d completed while the Complete of an earlier request there waited at its requester",
+                     slice, set));
+    snp_hold[first] = 0;
+    wait_idle(2000, 2);
   endtask
 
   // --------------------------------------------------------------------------
