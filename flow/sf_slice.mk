@@ -171,7 +171,7 @@ SLICE_GDS_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_PLATFORM)/lef/fakeram_256x64.lef
 SLICE_GDS_CELLS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
 	@echo "== sf_slice GDS"
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
 		--output $(SLICE_DIR)/klayout.lyt --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_DIR)

@@ -96,8 +96,14 @@ proc scan_port_buffer {port master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set name [$port getName]
   set chain_net [$port getNet]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+
+  # Give the port's own net the port's name. A chain net left with that name would read in the
+  # written netlist as the port itself, driven by the buffer, with the buffer's input undriven.
+  # The new names carry no brackets, which SPEF escapes and the netlist does not.
+  set base [string trim [regsub -all {[^A-Za-z0-9_]+} $name _] _]
+  $chain_net rename ${base}_chain
+  set port_net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $master ${base}_buffer]
   $port disconnect
   $port connect $port_net
   if {[$port getIoType] eq "INPUT"} {

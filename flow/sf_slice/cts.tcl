@@ -88,7 +88,7 @@ foreach iterm $sram_clocks {
   set location [list [expr {$sram_x / double($dbu) + 2.0 * $side}] [expr {$sram_y / double($dbu)}]]
   set name [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [get_full_name [get_cells [$sram getName]]]/clk] \
-    -location $location -buffer_name ${name}clock -net_name ${name}clock
+    -location $location -buffer_name ${name}clock_buffer -net_name ${name}clock
 }
 
 # Legalize the tree buffers

@@ -17,6 +17,7 @@ read_spef $build/views/sf_slice_$name.spef
 
 # Record the insertion delay at the registers, which the top balances its own tree to
 source /opt/signoff/sdc.tcl
+set mean [mean_clock_arrival clk]
 set early {}
 set late {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
@@ -25,7 +26,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
 }
 set record [open $build/views/sf_slice_${name}_clock.txt w]
 puts $record "corner $name"
-puts $record [format "insertion_mean_ps %.1f" [mean_clock_arrival clk]]
+puts $record [format "insertion_mean_ps %.1f" $mean]
 puts $record [format "insertion_earliest_ps %.1f" [tcl::mathfunc::min {*}$early]]
 puts $record [format "insertion_latest_ps %.1f" [tcl::mathfunc::max {*}$late]]
 close $record
