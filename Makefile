@@ -28,6 +28,23 @@ model-faults:
 
 include flow/sf_slice.mk
 include flow/snoop_filter.mk
+include flow/checks_sim.mk
+include flow/checks_sta.mk
+
+# Every level from the checkout to GDS, the sign-off command at both levels, then the project's own
+# checks on the final netlists. Keep going past a failure, so that every miss is reported.
+OWN_CHECKS := check-scan check-xprop check-bist-netlist check-flat-timing check-boundary check-utilization \
+	check-ir-flat check-slvt-final
+OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
+
+.PHONY: own-checks own-check-faults
+signoff:
+	$(MAKE) -k slice-signoff top-signoff own-checks
+
+own-checks: $(OWN_CHECKS)
+
+# each own check must fail on its deliberately broken input
+own-check-faults: $(OWN_CHECK_FAULTS)
 
 clean:
 	rm -rf $(BUILD)/*
