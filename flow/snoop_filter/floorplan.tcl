@@ -36,6 +36,7 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [lis
 source $asap7_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 
+# names of a master's instances
 proc instances_of {master} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {

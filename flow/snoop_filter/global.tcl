@@ -28,7 +28,7 @@ foreach port {test_mode test_scan_en test_mbist_en} {
 fence_port_buffers
 
 # Pack the cells towards the cross's centre, where the arms meet, rather than along the whole horizontal arm.
-global_placement -timing_driven -routability_driven -density 0.85
+global_placement -timing_driven -routability_driven -density 0.70
 estimate_parasitics -placement
 
 report_design_area

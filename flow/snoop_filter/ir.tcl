@@ -23,11 +23,14 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set supply 0.7
 file mkdir $::env(TOP_DIR)/ir
+set summary [open $::env(TOP_DIR)/ir/summary.txt w]
 
-# Cell area in um2 of a block's own standard cells; taps, endcaps and fill draw no planned power.
+# Standard cells draw planned power by area; taps, endcaps and fill draw none.
 proc powered {master} {
   expr {![$master isBlock] && ![$master isEndCap] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]}
 }
+
+# cell area of a block in um2
 proc cell_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -92,10 +95,12 @@ foreach net {VDD VSS} {
       }
     }
   }
-  set feeds {}
+  set lines {}
+  set count 0
   foreach bump [dict get $bumps $net] {
     lassign $bump x y
     puts $file "$x,$y,$pad,[expr {$net eq "VDD" ? $supply : 0.0}]"
+    set feeds {}
     foreach strap_x [lsort -real -unique $m9] {
       if {abs($strap_x - $x) > $pad / 2} continue
       foreach strap_y [lsort -real -unique $m8] {
@@ -104,18 +109,19 @@ foreach net {VDD VSS} {
         }
       }
     }
+    lappend lines "  [join $feeds {, }]"
+    incr count [llength $feeds]
   }
   close $file
-  puts $points "sources.$net = \[[join $feeds {, }]\]"
-  puts "ir: $net has [llength $feeds] feed points under its pads"
+  puts $points "sources.$net = \[\n[join $lines ",\n"]\n\]"
+  puts "ir: $net has $count feed points under its pads"
 }
 close $points
 
 # Give every instance its planned power at a scale, solve both nets, and keep the worst drop at an
 # instance pin from the solver's voltage file.
-set results {}
 proc solve {label} {
-  global block supply density sram_power slice_power results
+  global block supply density sram_power slice_power summary
   foreach scale {1.0 1.25} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -150,7 +156,8 @@ proc solve {label} {
       set line [format "%-5s %-4s %4.2f x: worst %5.2f mV, %4.2f%% of %.2f V, at %s" \
         $label $net $scale [expr {1e3 * $worst}] [expr {100 * $worst / $supply}] $supply $where]
       puts "ir: $line"
-      lappend results $line
+      puts $summary $line
+      flush $summary
     }
   }
 }
@@ -229,8 +236,4 @@ global_connect
 # all four slices in place
 solve flat
 
-set summary [open $::env(TOP_DIR)/ir/summary.txt w]
-foreach line $results {
-  puts $summary $line
-}
 close $summary

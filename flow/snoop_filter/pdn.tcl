@@ -35,9 +35,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name slices -macro -cells sf_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Join the SRAMs' M4 supply pins to the spine's M5 straps over them.
+# Feed each SRAM's M4 supply pins through M5 straps every 1.08 um over it, joined to the spine's M6
+# straps. The spine's own M5 pitch left two straps of a net over an SRAM, the worst drop of the first run.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_64x28} -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 write_db $::env(TOP_DIR)/3_1_pdn.odb

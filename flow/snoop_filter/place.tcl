@@ -13,8 +13,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 estimate_parasitics -placement
 
-# slew, capacitance and fanout, then setup at the slow corner
+# Repair slew, capacitance and fanout with the test enables free, so that the scan enable, held by
+# case analysis in this mode, is buffered to its 11,000 flip-flops too. Then repair setup at the slow
+# corner.
+set test_ports [get_ports {test_mode test_scan_en test_mbist_en}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns 100 -max_passes 20
 
 fence_new_cells

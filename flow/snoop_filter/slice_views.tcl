@@ -24,7 +24,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_load 5 [all_outputs]
 estimate_parasitics -placement
 
-set name [dict get {slow SS fast FF} $corner]
+set name [dict get {slow SS typical TT fast FF} $corner]
 write_timing_model -library_name sf_slice_$name -cell_name sf_slice $::env(TOP_DIR)/slice/views/sf_slice_$name.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_DIR)/slice/views/sf_slice.lef

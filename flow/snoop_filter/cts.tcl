@@ -1,0 +1,216 @@
+# snoop_filter clock tree
+
+source flow/snoop_filter/views.tcl
+set_thread_count $::env(THREADS)
+
+# The FF Liberty of the platform is a later release than the SS one, with arcs that SS lacks
+# on a few XOR and half-adder cells (STA-1111). Both corners are read as the platform ships them.
+suppress_message STA 1111
+top_read_libs {slow fast}
+read_db $::env(TOP_DIR)/4_place.odb
+asap7_parasitics
+read_sdc constraints/snoop_filter_func.sdc
+top_routing_layers
+
+# Drop the unit fences, which have served placement. The tree builder moves clock gates far out of
+# them, and hold buffers overfill them, both of which stop the legalizer (DPL-0017, DPL-0036).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Take the slices' and SRAMs' clock pins off the clock net. The tree builder would put them on a macro
+# tree of their own, balanced against the registers only coarsely, so they are hung on the tree by hand.
+set clock_pins {sf_slice {clk} fakeregfile_64x64 {rclk wclk} fakeram7_64x28 {clk}}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $clock_pins $master]} continue
+  foreach pin [dict get $clock_pins $master] {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins disconnected: [llength $macro_clocks]"
+
+# Build the register tree with strong LVT buffers
+set root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -root_buf $root_buffer -buf_list $tree_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Follow the tree from the clock multiplexer through its buffers, without entering a clock gate, and
+# note the late arrival at the slow corner on each net's driver
+proc tree_taps {root} {
+  set taps {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      # Dummy loads of the tree are buffers with their outputs open.
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend pending $output
+      set driver [get_pins [get_full_name [get_cells [$inst getName]]]/Y]
+      lappend taps [list $output [get_property $driver arrival_max_rise] $inst]
+    }
+  }
+  return $taps
+}
+set root [[[$block findInst u_clock_mux/u_select] findITerm Y] getNet]
+set root_pin [get_pins u_clock_mux/u_select/Y]
+set taps [concat [list [list $root [get_property $root_pin arrival_max_rise] [$block findInst u_clock_mux/u_select]]] [tree_taps $root]]
+set mean [mean_clock_arrival clk slow]
+puts [format "register tree: %.1f ps mean at the registers (slow), %d tree nets" $mean [llength $taps]]
+
+# the tree net nearest a pin among those that arrive within a window (ps, slow)
+proc nearest_tap {iterm low high} {
+  global taps
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach tap $taps {
+    lassign $tap net arrival driver
+    if {$arrival < $low || $arrival > $high} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Hang each slice on the tree net whose arrival, with the slice's own insertion delay, puts the slice's
+# registers level with the top's. The slice's pins are registered inside it, so the registers on both
+# sides of every slice pin then see the same clock. A buffer beside the clock pin and one beside the tap
+# carry the clock across the arm; the crossing allows for them.
+set slice_insertion [dict get [top_slice_clock slow] insertion_mean_ps]
+set crossing 40.0
+set slice_target [expr {$mean - $slice_insertion - $crossing}]
+set dbu [$block getDbUnitsPerMicron]
+set slice_buffers {}
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sf_slice"} continue
+  set tap [nearest_tap $iterm [expr {$slice_target - 30}] $slice_target]
+  if {$tap eq ""} {
+    set tap [lindex $taps 0]
+    puts [format "%s: no tree net arrives by %.1f ps, so the slice hangs on the root" [$inst getName] $slice_target]
+  }
+  lassign $tap net arrival driver
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$driver getLocation] tap_x tap_y
+  set side [expr {[$inst getOrient] in {R0 MX} ? 1.0 : -1.0}]
+  lappend slice_buffers [list [$inst getName] [expr {$pin_x / double($dbu) + 3.0 * $side}] [expr {$pin_y / double($dbu)}] \
+    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+  puts [format "%s clock from %s (%.1f ps), %.1f um away" [$inst getName] [$net getName] $arrival \
+    [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}]]
+}
+
+# Hang each SRAM on a buffer of its own beside its clock pin, fed from the nearest tree net that leaves
+# it a little ahead of the registers. An SRAM clocked early needs fewer hold buffers on its inputs.
+set sram_lead 20.0
+set sram_buffers {}
+foreach entry $macro_clocks {
+  set iterm [lindex $entry 0]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "sf_slice"} continue
+  set tap [nearest_tap $iterm [expr {$mean - $sram_lead - 50}] [expr {$mean - $sram_lead - 10}]]
+  if {$tap eq ""} {
+    utl::error FLW 20 "no tree net arrives in time for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign $tap net arrival driver
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set side [expr {[$inst getOrient] in {R0 MX} ? -1.0 : 1.0}]
+  lappend sram_buffers [list [$inst getName] [[$iterm getMTerm] getName] [expr {$pin_x / double($dbu) + 2.0 * $side}] [expr {$pin_y / double($dbu)}]]
+  puts [format "%s/%s clock from %s (%.1f ps)" [$inst getName] [[$iterm getMTerm] getName] [$net getName] $arrival]
+}
+
+# Put the buffers in, those beside the pins first
+estimate_parasitics -placement
+foreach entry $slice_buffers {
+  lassign $entry name pin_x pin_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] -location [list $pin_x $pin_y] \
+    -buffer_name ${name}_clock_pin -net_name ${name}_clock
+}
+foreach entry $sram_buffers {
+  lassign $entry name pin x y
+  set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/$pin] -location [list $x $y] \
+    -buffer_name ${label}_${pin}_buffer -net_name ${label}_$pin
+}
+estimate_parasitics -placement
+foreach entry $slice_buffers {
+  lassign $entry name pin_x pin_y tap_x tap_y
+  set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  set input [get_pins [get_full_name [get_cells [[$driver getInst] getName]]]/A]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $input -location [list $tap_x $tap_y] \
+    -buffer_name ${name}_clock_tap -net_name ${name}_clock_trunk
+}
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again, so that the port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/snoop_filter_func.sdc
+estimate_parasitics -placement
+
+# Compare the slices' registers, by their insertion delay, with the top's at both corners
+foreach corner {slow fast} {
+  set top_mean [mean_clock_arrival clk $corner]
+  set insertion [dict get [top_slice_clock $corner] insertion_mean_ps]
+  puts [format "insertion %s: top registers %.1f ps mean" $corner $top_mean]
+  foreach entry $macro_clocks {
+    set inst [[lindex $entry 0] getInst]
+    set pin [get_pins [$inst getName]/[[[lindex $entry 0] getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set arrival [sta::time_sta_ui [dict get $times clk $corner]]
+    if {[[$inst getMaster] getName] eq "sf_slice"} {
+      puts [format "  %s: pin %.1f ps, registers %.1f ps, %+.1f ps from the top's" [$inst getName] $arrival \
+        [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $top_mean}]]
+    } else {
+      puts [format "  %s: %.1f ps, %+.1f ps from the registers" [get_full_name $pin] $arrival [expr {$arrival - $top_mean}]]
+    }
+  }
+}
+set arrivals [lsort -real [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  get_property $pin arrival_max_rise
+}]]
+set count [llength $arrivals]
+puts [format "register clock arrivals (slow, late): %d flip-flops, least %.1f, 10%% %.1f, median %.1f, 90%% %.1f, most %.1f ps" \
+  $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 10}]] [lindex $arrivals [expr {$count / 2}]] \
+  [lindex $arrivals [expr {9 * $count / 10}]] [lindex $arrivals end]]
+report_clock_latency -clocks clk > $::env(TOP_DIR)/reports/clock_latency.rpt
+top_report_slack cts func {slow fast}
+
+# Repair hold at both corners, with a small margin for routing. Setup is left to the placement's
+# repair: after the tree each pass over the worst paths took minutes for a few ps.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+top_report_slack repaired func {slow fast}
+top_report_threshold_mix
+report_design_area
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+write_db $::env(TOP_DIR)/5_1_cts.odb

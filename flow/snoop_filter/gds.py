@@ -1,0 +1,70 @@
+# snoop_filter GDS
+
+import os
+import re
+import sys
+
+import pya
+
+# klayout -rd: design_name, in_def, tech_file, cell_gds, slice_gds, out_file
+allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "^$"))
+errors = 0
+
+# Read the DEF with the LEF abstracts that the technology file names.
+technology = pya.Technology()
+technology.load(tech_file)
+layout = pya.Layout()
+layout.read(in_def, technology.load_layout_options)
+top = layout.cell(design_name)
+print(f"gds: read {in_def}")
+
+# Empty every cell below the top but the vias, whose shapes come from the DEF, and fill the
+# kit's cells from the kit's GDS.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+kit_cells = set()
+for path in cell_gds.split():
+    kit = pya.Layout()
+    kit.read(path)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+    layout.read(path)
+    print(f"gds: merged {path}")
+
+# Take the slice's cell from its own GDS. The kit's cells in that file are already here, so they are
+# emptied before the merge rather than drawn twice. Its vias and other cells whose names clash with
+# the top's get the slice's name in front.
+slice_layout = pya.Layout()
+slice_layout.read(slice_gds)
+renamed = 0
+for cell in slice_layout.each_cell():
+    if cell.name == "sf_slice":
+        continue
+    if cell.name in kit_cells:
+        cell.clear()
+    elif layout.has_cell(cell.name) and not cell.is_empty():
+        cell.name = "sf_slice_" + cell.name
+        renamed += 1
+merged_slice = os.path.splitext(out_file)[0] + "_slice.gds"
+slice_layout.write(merged_slice)
+layout.read(merged_slice)
+os.remove(merged_slice)
+print(f"gds: merged {slice_gds}, {renamed} of its cells renamed")
+
+# Copy the top's tree alone into the output and check that every cell has a layout.
+output = pya.Layout()
+output.dbu = layout.dbu
+output.create_cell(design_name).copy_tree(top)
+for cell in output.each_cell():
+    if cell.is_empty():
+        if allow_empty.match(cell.name):
+            print(f"gds: {cell.name} has no layout, as allowed")
+        else:
+            print(f"ERROR: {cell.name} has no layout")
+            errors += 1
+    if cell.name != design_name and cell.parent_cells() == 0:
+        print(f"ERROR: orphan cell {cell.name}")
+        errors += 1
+output.write(out_file)
+print(f"gds: wrote {out_file}")
+sys.exit(1 if errors else 0)

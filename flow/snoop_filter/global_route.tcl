@@ -1,0 +1,46 @@
+# snoop_filter global routing and repair
+
+source flow/snoop_filter/views.tcl
+set_thread_count $::env(THREADS)
+
+# The FF Liberty of the platform is a later release than the SS one, with arcs that SS lacks
+# on a few XOR and half-adder cells (STA-1111). Both corners are read as the platform ships them.
+suppress_message STA 1111
+top_read_libs {slow fast}
+read_db $::env(TOP_DIR)/5_cts.odb
+asap7_parasitics
+
+set ::clock_tree_built 1
+read_sdc constraints/snoop_filter_func.sdc
+
+# Route M2 to M7. Over the slices only their open M6 stripes and M7 are free.
+top_routing_layers
+file mkdir $::env(TOP_DIR)/reports
+global_route -congestion_iterations 50 -congestion_report_file $::env(TOP_DIR)/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+top_report_slack global func {slow fast}
+
+# Repair slew and capacitance on the routed estimates, with the test enables free as in placement
+set test_ports [get_ports {test_mode test_scan_en test_mbist_en}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+
+# Repair hold at both corners, with a smaller margin than after the tree
+estimate_parasitics -global_routing
+repair_timing -hold -max_buffer_percent 10
+
+# Legalize the repairs and route the nets that moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+top_report_slack repaired func {slow fast}
+top_report_threshold_mix
+report_design_area
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+write_db $::env(TOP_DIR)/6_1_grt.odb
