@@ -34,10 +34,11 @@ the run table names the records of the physical runs.
        snoop port at edge 12. The issue path, with its buffer tree to eight
        SRAMs, took about 1,035 ps in LVT against 832 ps.
      - serious
-     - The crossbar writes the queue entry by the slice's pin, issue ends in an
-       address register beside it, and the fan-out writes straight into the
-       snoop register. Idle latency is 9 or 10 cycles.
-     - bench run latency (9 edges); placed timing of the slice's issue path (slice placement record)
+     - The crossbar writes the queue entry by the slice's pin, and issue ends in
+       an address register beside it. The fan-out registers each command before
+       it arbitrates. Idle latency is 9 or 10 cycles by phase.
+     - bench run latency (10 cycles, the worse phase); placed timing of the
+       slice's issue path (slice placement record)
    * - 3
      - A ReadShared misses into a full set whose victim is unique in another
        core. The tracker entry would need the victim's address and the new
@@ -90,10 +91,11 @@ the run table names the records of the physical runs.
        wires.
      - serious
      - The reserved third is kept in stripes between the slice's M6 straps over
-       the whole slice. About 546 core pins stand over the vertical arm, so far
-       fewer wires cross the slices.
-     - slice IR run, top global route with no overflow over the slices
-       (planned)
+       the whole slice. All 792 core pins of an edge stand over the 50 um
+       vertical arm, so far fewer wires cross the slices.
+     - slice IR run, fed at the top's M7 crossings: 0.65% and 0.68% against
+       0.4%, a miss (record Slice routing and sign-off); top global route with
+       no overflow over the slices (planned)
    * - 9
      - On the first outline the power virus draws about 1.9 W/mm2, 2.6 over an
        SRAM half. Scaling the kit's 1.3% at 1.6 W/mm2 and halving the bumps for
@@ -103,7 +105,10 @@ the run table names the records of the physical runs.
      - Each bump feeds over its pad, M8 and M9 are widened over the SRAM halves,
        and the first IR runs check the split, whose sum stays at 3%. The bump
        grid stays as required, so the fix is in the grid.
-     - slice IR run, flat IR run, before and after the hot-spot fixes (planned)
+     - flat IR estimate on the placed floorplan, 2.26% on VSS at 1.25 times,
+       with the top alone at 2.17% at 1.0 times against its 2.0% (record Early
+       IR estimate); slice IR run, 0.68% against 0.4% (record Slice routing and
+       sign-off); runs after the hot-spot fixes (planned)
    * - 10
      - A static injection setting reaches all four slices and corrupts an entry
        in each. It also corrupts the recovery's own clear writes, so the
@@ -176,4 +181,7 @@ the run table names the records of the physical runs.
      - A flat IR run of the top with all four slices and their power at 1.25
        times holds each rail to 3%, first on the placed floorplan. The slice
        run is fed only at the M7 crossings.
-     - flat IR run, slice IR run (planned)
+     - flat IR estimate with all four slices on the placed floorplan, 1.60% and
+       2.26% at 1.25 times (record Early IR estimate); slice IR run fed only at
+       the M7 crossings, 0.65% and 0.68% (record Slice routing and sign-off);
+       flat IR run on the routed top (planned)

@@ -150,9 +150,12 @@ request port accepts the request (edge 0).
      - ``sf_update``
    * - 9
      - SRAM write of the updated way and of every corrected way (write slot).
-       The fan-out arbitrates straight into the core's snoop register, and the
-       snoop is valid at the port.
-     - ``sf_way``, ``sf_snoop_fanout``, ``sf_core_port``
+       The fan-out registers the command in its slice's command buffer.
+     - ``sf_way``, ``sf_snoop_fanout``
+   * - 10
+     - The fan-out arbitrates the command into the core's snoop register, and
+       the snoop is valid at the port.
+     - ``sf_snoop_fanout``, ``sf_core_port``
 
 The way SRAMs have one port, so each slice alternates a read slot and a write
 slot. A lookup reads at edge 4 and writes at edge 9, five edges later, so its
@@ -164,13 +167,24 @@ their tracker bank in the same cycle.
 
 A request that reaches its queue in the cycle before an issue slot issues at
 once. One that arrives a cycle later waits one edge. An idle lookup therefore
-reaches the snoop port 9 or 10 cycles after acceptance, against the limit of 11
-cycles. The limit applies to the worse phase, which leaves one cycle of margin.
-The latency run of the testbench measures it. With the slice's input and output
-registers simply added in series the path would take 12 cycles. The crossbar
-therefore writes the queue entry by the slice's pin, the issue decision goes to
-an address register and reaches the SRAMs one cycle later, and the fan-out writes
-straight into the core's snoop register.
+reaches the snoop port one cycle later in one phase than in the other. The
+latency run of the testbench measures 9 and 10 cycles, against the limit of 11
+for the worse phase, which leaves one cycle of margin. With the slice's input and
+output registers simply added in series the path would take 12 cycles. The
+crossbar therefore writes the queue entry by the slice's pin, and the issue
+decision goes to an address register and reaches the SRAMs one cycle later. The
+fan-out does register each command before its arbiters, because a slice's
+outputs arrive about 200 ps into the cycle and the farthest core port is about
+290 um away.
+
+Each core port holds two requests, the oldest always in a head register that
+drives the crossbar directly. When the crossbar takes the head, the port
+withholds it for one cycle and pops it at the next edge, so the take, which
+comes from the crossbar at the spine's centre, ends at a single register by the
+port. A core port therefore passes at most one request every two cycles, and
+under steady load its ready is low in every other cycle. The eight ports can
+offer 4.0 requests a cycle against the 2.0 that the slices take, so the
+sustained rate is unchanged.
 
 The queue holds 8 requests and picks the oldest whose set is not busy, so
 requests of one core to one line keep their order, while requests to other sets
@@ -254,16 +268,16 @@ Command credits and the fan-out
 Every lookup sends at most one command to the top: a snoop with its target mask,
 a Complete, or both for a miss that back-invalidates. A slice issues only while
 it holds one of its 8 command credits. The fan-out keeps a command buffer of 8
-entries for each slice, bypassed when empty. A core that holds its snoop ready
-low therefore stalls only the slices that send to it, and no command is dropped.
+entries for each slice, and registers every command in it before the command is
+offered to the cores' arbiters. A core that holds its snoop ready low therefore
+stalls only the slices that send to it, and no command is dropped.
 
 Each Complete in a core's snoop egress buffer carries the number of the source
 that wrote it (a slice's command buffer or a tracker bank) and a sequence number.
 When the core takes the Complete at its port, the core port registers that tag,
 and the fan-out decodes it into flags of the source. A slice's command is offered
 from the older of two offer registers until every copy is written, then from the
-younger one, or straight from the slice's pins when both are empty. A grant only
-clears the core's flag for the command, and the offer moves on from registered
+younger one. A grant only clears the core's flag for the command, and the offer moves on from registered
 flags, so no arbitration result reaches another arbiter in the same cycle. A
 written command waits in a retire record until its Complete has left the
 requester's port. Its credit then returns, and a command without a snoop
@@ -271,10 +285,10 @@ releases its set. Up to three Completes of a slice can be in delivery at once,
 told apart by a two-bit sequence number, so that a slice that loses a cycle to
 another slice at a shared core can catch up.
 
-Without stalls a credit is out for 10 cycles (issue at edge 3, the command at the
-pins after edge 8, the core takes the Complete at edge 10, and the departure and
-the return each pass a register), so five credits sustain one issue every two
-cycles. The other three absorb short stalls.
+Without stalls a credit is out for 11 cycles (issue at edge 3, the command at the
+pins after edge 8, in the command buffer at edge 9, the core takes the Complete
+at edge 11, and the departure and the return each pass a register), so six
+credits sustain one issue every two cycles. The other two absorb short stalls.
 
 A lookup that ends without a command returns both its command credit and its
 tracker credit inside the slice. This covers a lookup that meets an

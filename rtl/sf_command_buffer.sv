@@ -67,8 +67,6 @@ module sf_command_buffer
   localparam int DEPTH         = COMMAND_CREDITS - 2;
 
   logic [RECORD_BITS-1:0]  incoming;
-  logic [7:0]              incoming_snoop;
-  logic [7:0]              incoming_complete;
   logic [RECORD_BITS-1:0]  queue [DEPTH];
   logic [2:0]              write_pointer;
   logic [2:0]              read_pointer;
@@ -97,7 +95,6 @@ module sf_command_buffer
   logic                    second_filled;
   logic                    second_clk;
   logic [RECORD_BITS-1:0]  second_next;
-  logic                    bypass;
   logic                    shift;
   logic [RECORD_BITS-1:0]  current;
   logic [7:0]              second_snoop_after;
@@ -137,13 +134,13 @@ module sf_command_buffer
   assign incoming[SET_LSB +: 8] = cmd_set;
   assign incoming[SLOT_LSB +: 5] = cmd_slot;
 
-  // Offer the first register until its flags are clear, then the second. With both empty
-  // an arriving command is offered at once. Every select is a register or a few gates of
-  // registers, and a grant only clears a flag.
+  // Offer the first register until its flags are clear, then the second. An arriving
+  // command is registered before it is offered, because the slice's outputs leave too
+  // little of the cycle for the arbiters and the long wires to the core ports. Every
+  // select is a register or a few gates of registers, and a grant only clears a flag.
   assign first_clear = (first_snoop_left == 8'd0) & (first_complete_left == 8'd0);
   assign first_done = first_valid & first_clear;
-  assign bypass = cmd_valid & ~first_valid;
-  assign current = !first_valid ? incoming : (first_done ? second : first);
+  assign current = first_done ? second : first;
   assign current_sequence = first_sequence + 2'(first_done);
 
   assign current_snoop = current[SNOOP_LSB +: 2];
@@ -154,13 +151,10 @@ module sf_command_buffer
   assign current_set = current[SET_LSB +: 8];
   assign current_slot = current[SLOT_LSB +: 5];
 
-  assign incoming_snoop = {8{bypass}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
-  assign incoming_complete = {8{bypass}} & complete_cores(cmd_complete, cmd_requester);
-
   // The second register's flags are clear unless the first is full, so the arbiters
   // need only the first register's flags, and not the wide select.
-  assign current_snoop_remaining = first_snoop_left | ({8{first_clear}} & second_snoop_left) | incoming_snoop;
-  assign current_complete_remaining = first_complete_left | ({8{first_clear}} & second_complete_left) | incoming_complete;
+  assign current_snoop_remaining = first_snoop_left | ({8{first_clear}} & second_snoop_left);
+  assign current_complete_remaining = first_complete_left | ({8{first_clear}} & second_complete_left);
 
   // A core is granted only what it wants, so a grant to a core without a flag in the
   // first register belongs to the second.
@@ -217,8 +211,8 @@ module sf_command_buffer
     else begin
       if (!first_valid) begin
         first_valid <= cmd_valid;
-        first_snoop_left <= incoming_snoop & ~snoop_written;
-        first_complete_left <= incoming_complete & ~complete_written;
+        first_snoop_left <= {8{cmd_valid}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
+        first_complete_left <= {8{cmd_valid}} & complete_cores(cmd_complete, cmd_requester);
       end
       else if (shift) begin
         first_valid <= second_valid | cmd_valid;

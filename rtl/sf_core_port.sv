@@ -53,6 +53,8 @@ module sf_core_port
 
   logic [43:0] request_in;
   logic [43:0] request_head;
+  logic        request_head_valid;
+  logic        request_taken;
   logic [41:0] response_field;
   logic [45:0] response_in;
   logic [45:0] response_head;
@@ -74,11 +76,24 @@ module sf_core_port
     .in_valid    (req_valid),
     .in_ready    (req_ready),
     .in_data     (request_in),
-    .out_valid   (request_valid),
+    .out_valid   (request_head_valid),
     .out_data    (request_head),
-    .out_take    (request_take)
+    .out_take    (request_taken)
   );
 
+  // Pop the head a cycle after the crossbar takes it, and withhold it meanwhile, so that
+  // the take from the spine's centre ends at one register here. A core then sends at most
+  // one request every two cycles.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_taken <= 1'b0;
+    end
+    else begin
+      request_taken <= request_take;
+    end
+  end
+
+  assign request_valid = request_head_valid & ~request_taken;
   assign request_opcode = request_head[1:0];
   assign request_line = request_head[43:2];
 

@@ -15,80 +15,70 @@ module sf_ingress_buffer #(
   input  logic             out_take
 );
 
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             write_pointer;
-  logic             read_pointer;
+  logic             head_valid;
+  logic             tail_valid;
+  logic             head_valid_next;
+  logic             tail_valid_next;
   logic             push;
   logic             pop;
-  logic             write_entry0;
-  logic             write_entry1;
-  logic             entry0_clk;
-  logic             entry1_clk;
-  logic [WIDTH-1:0] entry0;
-  logic [WIDTH-1:0] entry1;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clk;
+  logic             tail_clk;
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] tail;
+  logic [WIDTH-1:0] head_next;
 
-  // transfers on both sides
+  // The oldest entry always sits in the head register, so the output has no select
+  // behind it.
   assign push = in_valid & in_ready;
-  assign pop = out_take & out_valid;
-  assign out_valid = count != 2'd0;
-  assign out_data = read_pointer ? entry1 : entry0;
+  assign pop = out_take & head_valid;
+  assign out_valid = head_valid;
+  assign out_data = head;
 
-  // count the entries
-  always_comb begin
-    count_next = count;
-    if (push & ~pop) begin
-      count_next = count + 2'd1;
-    end
-    else if (pop & ~push) begin
-      count_next = count - 2'd1;
-    end
-  end
+  // move the tail forward on a pop, and fill the first free register
+  assign head_load = (pop & tail_valid) | (push & (~head_valid | pop));
+  assign head_next = tail_valid ? tail : in_data;
+  assign tail_load = push & head_valid & (tail_valid == pop);
+
+  assign head_valid_next = (head_valid & ~pop) | tail_valid | push;
+  assign tail_valid_next = tail_valid ? (~pop | push) : (head_valid & ~pop & push);
 
   // keep ready registered, so that the port sees no logic behind it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
       in_ready <= 1'b0;
     end
     else begin
-      count <= count_next;
-      in_ready <= enable & (count_next != 2'd2);
-      if (push) begin
-        write_pointer <= ~write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= ~read_pointer;
-      end
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      in_ready <= enable & ~tail_valid_next;
     end
   end
 
   // write the entries through their own clock gates
-  assign write_entry0 = push & ~write_pointer;
-  assign write_entry1 = push & write_pointer;
-
-  sf_clock_gate u_entry0_gate (
+  sf_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (write_entry0),
+    .enable      (head_load),
     .test_enable (test_enable),
-    .gated_clk   (entry0_clk)
+    .gated_clk   (head_clk)
   );
 
-  sf_clock_gate u_entry1_gate (
+  sf_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (write_entry1),
+    .enable      (tail_load),
     .test_enable (test_enable),
-    .gated_clk   (entry1_clk)
+    .gated_clk   (tail_clk)
   );
 
-  always_ff @(posedge entry0_clk) begin
-    entry0 <= in_data;
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
   end
 
-  always_ff @(posedge entry1_clk) begin
-    entry1 <= in_data;
+  always_ff @(posedge tail_clk) begin
+    tail <= in_data;
   end
 
 endmodule

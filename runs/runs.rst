@@ -80,6 +80,48 @@ the tree. The records beside this table give the cause and the fix.
      - 50,490 cells on the die
      - Top synthesis and placement
 
+   * - top pipelining trial
+     - snoop_filter
+     - detailed placement, provisional slice views
+     - -0.5 ps
+     - -0.002 ns
+     - not judged
+     - not routed
+     - not routed
+     - 49,046 cells
+     - Top pipelining for placed timing
+   * - slice sign-off
+     - sf_slice
+     - routed GDS, whole sign-off
+     - +6.9 ps
+     - 0
+     - +4.7 ps (FF)
+     - 0
+     - 0 router markers
+     - 57.2% of 17,470 um2
+     - Slice routing and sign-off
+   * - top on routed slice views
+     - snoop_filter
+     - clock tree; global route stopped
+     - -305.3 ps
+     - -206.0 ns
+     - +3.7 ps (FF)
+     - 48,504
+     - not routed
+     - 66,694 cells, spine rows 58.6%
+     - Top level on the routed slice's views
+
+   * - top boundary RTL trial
+     - snoop_filter
+     - detailed placement, density 0.62
+     - -127.3 ps
+     - -0.75 ns
+     - not judged
+     - not routed
+     - not routed
+     - 47,824 cells
+     - Top RTL for the routed slice's boundary
+
 
 Records
 -------
@@ -90,4 +132,15 @@ Records
 - Top synthesis and placement: the top's size and placed timing, which misses
 - Bench, release of a set at the port: the release rule, the fix and the mutant
   scores
+- Top pipelining for placed timing: the fan-out and tracker pipelining, and
+  the bench's fairness check
+- Mutant survivors: the tests added for survivors and the five that no
+  function test can see
+- Early IR estimate of the placed floorplan: the split between slice and top
+- Slice routing and sign-off: scan port names, the slice's feed points, its
+  whole sign-off run and IR miss
+- Top level on the routed slice's views: timing against the routed views, the
+  clock tree and the global route's overflow
+- Top RTL for the routed slice's boundary: the fan-out without a bypass and the
+  registered take at the core ports
 

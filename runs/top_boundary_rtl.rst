@@ -1,0 +1,71 @@
+Top RTL for the routed slice's boundary
+=======================================
+
+Against the routed slice's views the placed top missed by 167 ps (record "Top
+level on the routed slice's views"). Three families failed: a slice's command
+outputs through the fan-out's bypass and arbiter into every core's snoop
+register, a core's request buffer through the crossbar's round robin and back
+to the core's ready, and a core's request buffer through the crossbar to the
+slices' request pins. A slice's outputs arrive about 203 ps into the cycle and
+the farthest core port is about 290 um away, and the crossbar's take came back
+from the spine's centre into each port's ready in the same cycle.
+
+Changes
+-------
+
+- The command buffer has no bypass. Every command is registered in its slice's
+  buffer before the cores' arbiters see it. This adds one cycle to every snoop
+  and every immediate Complete. A command credit is out for 11 cycles, so six of
+  the eight credits cover one issue every two cycles.
+- The oldest request of a core always stands in a head register that drives
+  the crossbar. The core port registers the crossbar's take, withholds the head
+  for one cycle and pops it at the next edge, so the take ends at one register.
+  A port passes at most one request every two cycles. Eight ports can offer
+  4.0 requests a cycle against the 2.0 that the slices take.
+
+The specification's sections "Slice pipeline" and "Command credits and the
+fan-out" describe the result, and row 2 of the review table names the new idle
+latency.
+
+Results
+-------
+
+The trial synthesized and placed the top in a separate build folder on the
+routed slice's views, at four threads. Figures are func mode at SS. The
+project's global placement at a target density of 0.70 diverged on the new
+netlist (GPL-0305), as did 0.66 and 0.74, so the trial ran at 0.62. The
+"before" column is the committed run at 0.70, so the global placement rows do
+not compare like with like.
+
+===============================  ==================  ==================
+                                 Before              After (0.62)
+===============================  ==================  ==================
+Synthesis cells                  49,046              47,824
+Synthesis WNS, no wires          +104.6 ps           +210.3 ps
+Global placement WNS / TNS       -191.1 / -186.7 ns  -849.5 / -283.3 ns
+Detailed placement WNS / TNS     -167.1 / -102.2 ns  -127.3 / -0.75 ns
+===============================  ==================  ==================
+
+After detailed placement the snoop family and the request loop have no failing
+endpoint, and the paths into the slices' request pins reach -12.5 ps on 24
+endpoints. The remaining 16 failing endpoints, down to -127.3 ps, run from the
+unchanged egress buffers of cores 1, 2 and 6 to their snoop data pins over long
+buffered wires; the looser density may have placed those registers away from
+their pins, which a converged run at the project's density has to show.
+
+Bench and mutants
+-----------------
+
+Every bench run passes with both figures: 2.000 requests a cycle and an idle
+latency of 10 cycles in the worse phase (9 before), against the limit of 11.
+Random seeds 3 to 8 and workload seeds 2 to 4 also pass, each workload at
+2.000. Top mutants: 28 of 30 over all modules and 19 of 20 in control logic, one
+equivalent. The new control survivor is in the slice's BIST (the single-operation
+element test), drawn afresh because the control draw moved with the change.
+
+Open
+----
+
+Global placement of this netlist must converge at the project's density before
+the top can be placed again. A further register between the crossbar and the
+slices' pins, if it were needed, would bring the idle latency to exactly 11.
