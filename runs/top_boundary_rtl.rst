@@ -60,8 +60,14 @@ Every bench run passes with both figures: 2.000 requests a cycle and an idle
 latency of 10 cycles in the worse phase (9 before), against the limit of 11.
 Random seeds 3 to 8 and workload seeds 2 to 4 also pass, each workload at
 2.000. Top mutants: 28 of 30 over all modules and 19 of 20 in control logic, one
-equivalent. The new control survivor is in the slice's BIST (the single-operation
+equivalent. The new control survivor was in the slice's BIST (the single-operation
 element test), drawn afresh because the control draw moved with the change.
+It reduced slice 2's March C- to reads of 0 alone, so it missed every bit stuck
+at 0 in that slice, while the top's done still waited for the other three. The
+mbist_fail run now runs one BIST for each slice with one way bit stuck in that
+slice alone (at 0 in slices 0 and 2, at 1 in 1 and 3), which catches it: top
+mutants 28 of 30 and 20 of 20. Only one polarity is tested in each slice, to
+keep the bench within its time.
 
 Open
 ----

@@ -1651,13 +1651,15 @@
     wait_ready();
   endtask
 
-  // A BIST that writes or compares only one background in an instance misses a
-  // cell stuck at that background there, so each way instance below gets the
-  // polarity that a run of background 0 alone would miss, or the other one.
+  // Each slice has its own controller and the top ORs their fail signals, so a
+  // faulty way is placed in one slice per run. A controller that compares only
+  // one background misses a cell stuck at that background, so the even slices
+  // get a bit stuck at 0 (missed by background 0 alone) and the odd ones a bit
+  // stuck at 1.
   task automatic test_mbist_failure();
     set_policy(100, 100, 2, 0);
-    mbist_fault("fakeram_256x64", 0, 0, -1, 1'b0);
-    mbist_fault("fakeram_256x64", 3, 3, -1, 1'b1);
+    for (int slice = 0; slice < SLICES; slice++)
+      mbist_fault("fakeram_256x64", slice, slice % WAYS, -1, 1'(slice % 2));
     mbist_fault("fakeregfile_64x64", -1, -1, random.below(2), random.chance(50));
     mbist_fault("fakeram7_64x28", -1, -1, -1, random.chance(50));
     $display("mbist_fail: a clean run clears test_mbist_fail");
