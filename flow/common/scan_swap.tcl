@@ -24,6 +24,7 @@ proc scan_swap {enable_port} {
     set location [$inst getLocation]
     set orientation [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set scan [odb::dbInst_create $block $scan_master $name]
@@ -36,6 +37,11 @@ proc scan_swap {enable_port} {
     $scan setOrient $orientation
     $scan setLocation {*}$location
     $scan setPlacementStatus $status
+
+    # Keep the flop in its unit's fence group, which the destroyed instance held.
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     incr swapped
   }
 

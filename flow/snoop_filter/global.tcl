@@ -28,7 +28,8 @@ foreach port {test_mode test_scan_en test_mbist_en} {
 fence_port_buffers
 
 # Pack the cells towards the cross's centre, where the arms meet, rather than along the whole horizontal arm.
-global_placement -timing_driven -routability_driven -density 0.70
+# The netlist with the registered fan-out diverged (GPL-0305) at 0.66, 0.70 and 0.74 and converged at 0.62.
+global_placement -timing_driven -routability_driven -density 0.62
 estimate_parasitics -placement
 
 report_design_area
