@@ -122,6 +122,17 @@ the tree. The records beside this table give the cause and the fix.
      - 47,824 cells
      - Top RTL for the routed slice's boundary
 
+   * - top, new RTL, committed flow
+     - snoop_filter
+     - detailed placement, density 0.62
+     - -115.2 ps
+     - -1.5 ns
+     - not judged
+     - not routed
+     - not routed
+     - 47,824 cells
+     - Top RTL for the routed slice's boundary
+
 
 Records
 -------

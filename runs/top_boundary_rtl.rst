@@ -53,6 +53,23 @@ unchanged egress buffers of cores 1, 2 and 6 to their snoop data pins over long
 buffered wires; the looser density may have placed those registers away from
 their pins, which a converged run at the project's density has to show.
 
+Placement with the committed flow
+---------------------------------
+
+``make top-place top-timing THREADS=8`` at 0.62 in a separate build folder,
+with the routed slice's views, gave 47,824 cells and func WNS -115.2 ps, TNS
+-1.5 ns at SS (mbist the same, shift +5,385.8 ps). The worst paths ran from core
+6's snoop read pointer, placed at (203, 199) um in the north half, to core 6's
+snoop data pins on the south edge, 206 um away. The scan swap rebuilt every
+flip-flop and so dropped it from its unit's fence group: 40% of each core port's
+cells stood outside their fence, and 101 of core 6's cells in the north half.
+The swap now keeps the fence group. With that fix, global placement diverged
+again (GPL-0305) in a fence group's stage with its overflow stuck at 0.996. The
+fences are sized at the floorplan from the cells before the swap, and the scan
+flip-flops are larger, so the fences are now too full. Sizing them for the scan
+flip-flops is the next step, and until then ``make top-place`` stops in global
+placement.
+
 Bench and mutants
 -----------------
 
@@ -72,6 +89,6 @@ keep the bench within its time.
 Open
 ----
 
-Global placement of this netlist must converge at the project's density before
-the top can be placed again. A further register between the crossbar and the
+The fences must be sized for the scan flip-flops before the top can be placed
+again with the committed flow. A further register between the crossbar and the
 slices' pins, if it were needed, would bring the idle latency to exactly 11.

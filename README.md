@@ -9,54 +9,81 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![placed top with its four slices](runs/snoop_filter_place.png)
+![routed slice](runs/sf_slice_route.png)
 
-The design is **not signed off**. This is the trial netlist: RTL, testbench,
-protocol models, constraints by mode, and both levels taken through placement.
-Routing, GDS and a whole sign-off run follow.
+The design is **not signed off**. The slice is routed and passes every check of
+its whole sign-off run except IR drop. The top has run through placement and
+its clock tree on the routed slice's views, where it missed timing and its
+global route overflowed. Its RTL has since been changed for that timing, and a
+placement trial of the new RTL leaves egress output paths to close.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | slice: +13.4 ps placed, +5.5 ps at global route; top: -166.2 ps placed (miss) | run records Slice placement and Top synthesis and placement |
+| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +6.9 ps, hold +4.7 ps (FF), every mode and corner | run record Slice routing and sign-off |
+| Fabric clock, top, SS corner | the same | against the routed slice's views: -167.1 ps placed, -305.3 ps after the clock tree, hold +3.7 ps (FF) (miss); new RTL -115.2 ps placed (miss); -0.5 ps placed on the earlier provisional views | run records Top level on the routed slice's views, Top pipelining for placed timing |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
-| Idle latency, request port to snoop port | at most 11 cycles | 9 edges, worse slot phase | bench run latency |
+| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
-| SLVT share | at most 32% a level | slice 0.7%, top 16.8% of placed cells | `make slvt` on the placed databases |
-| Static IR drop, flat, 1.25 x power virus | at most 3% per rail | not measured yet | none |
+| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.65% VDD, 0.68% VSS (miss) | run record Slice routing and sign-off |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.99% VDD, 2.17% VSS, estimate with planned power (miss) | run record Early IR estimate |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
+| SLVT share | at most 32% a level | slice 1.1% routed; top 22.4% placed | `make check-slvt-final`; top placement timing report |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
-| Top cells | about 17,000 | 50,490 at synthesis | run record Top synthesis and placement |
-| SRAMs | 35 | 35 | synthesis of both levels |
-| Bench | every run passes | 12 of 12 | `signoff run --only bench`, both levels |
-| Mutants | 26 of 30, and 14 of 20 in control | top 24 and 17, slice 22 and 15 (miss) | run record Bench: release of a set at the port |
-| Coverage | 90% of lines and branches | not run | none |
-| Sign-off | SIGNOFF PASS at every level | not run | none |
+| Top cells | about 17,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
+| SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
+| Bench | every run passes | 12 of 12 at both levels | `signoff run --only bench` |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
+| Sign-off | SIGNOFF PASS at every level | slice: 26 checks pass, IR fails; top: not run | run record Slice routing and sign-off |
 
-Timing figures at placement rest on the platform's typical-only SRAM views,
-derated by 10%, and on estimated wires, so they are estimates.
+Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
+so they are estimates. The IR figures of the top rest on the plan's power, not
+on a simulated power-virus run.
 
 ## What is closed and what is open
 
-Closed in this trial: the specification, interface guide, integration notes
-and review table; both Murphi models with a counterexample for each weakened
-rule; the whole RTL at full size; the self-checking bench with its reference
-model, which passes every run and prints both figures; constraints for the func,
-shift and mbist modes at both levels; the slice through detailed placement with
-its floorplan checks, and through clock tree and global route; the top through
-detailed placement on its cross-shaped spine.
+Closed: the specification, interface guide, integration notes and review table;
+both Murphi models; the whole RTL at full size; the self-checking bench with its
+reference model, which passes every run at both levels, prints both figures and
+meets both mutant bars; coverage at both levels; constraints for the func,
+shift and mbist modes; the slice from synthesis to routed GDS, its hand-off
+views (LEF abstract with the top's M6 stripes open, Liberty one corner a
+session, netlist, SPEF, clock insertion record) and its whole sign-off run
+except IR; the project's own checks, each shown to fail on a broken input.
 
-Open, with their figures above and in `signoff/pending`:
+Open, with their figures in `signoff/pending` where sign-off has judged them:
 
-- The top misses the placed timing goal by 166 ps. Its worst paths run from a
-  slice's command-buffer offer into the tracker and every core's arbiter, and
-  through the tracker's retirement pick; the fix is RTL pipelining.
-- The top's own logic is three times the plan's 17,000 cells, because of the
-  buffer depths that the plan sets (run record Top synthesis and placement).
-- The bench catches 24 and 22 of 30 mutants at the two levels, against 26.
-- Routing, GDS, views from the routed slice, IR drop at every level and flat,
-  coverage, gate-level simulation, scan shift simulation and a whole sign-off
-  run have not been run.
+- The top missed setup by 305 ps after its clock tree against the routed
+  slice's views, on a slice's command outputs through the fan-out into a core's
+  snoop register and a core's request through the crossbar, each about 800 ps.
+  The RTL now registers every command before the arbiters and the crossbar's
+  take at the core ports. Placed at a density of 0.62 it clears both families
+  and leaves -115.2 ps on a core's egress paths, whose registers the scan swap
+  had dropped from their fence. With the swap fixed, the fences are too full for
+  the larger scan flip-flops and global placement diverges (GPL-0305), so
+  `make top-place` stops there until the fences are sized for them.
+- The top's global route overflows by 48,504, nearly all horizontal, in the
+  20 um arm and over the slices beside the arms, so the top is not routed and
+  has had no whole sign-off run, no GDS and no flat IR or flat timing on a
+  routed database.
+- The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
+  against 2.0%, at the error-log SRAM.
+- The slice's IR drop is 0.65% and 0.68% against 0.4%, in the channels between
+  SRAM pairs, where each SRAM reaches M6 only through M5 straps 5.4 um apart.
+  Denser M5 straps over the SRAMs need a new grid and route.
+- A fresh detailed route of the slice takes about 4 h 45 min at four threads.
+  The routed slice signed off here is the previous session's route with its
+  eight scan port buffers and their nets renamed to the stitch stage's new
+  names; `make slice-final` from the committed flow routes it anew.
+- RTL freeze is not declared: the top's timing against the routed slice calls
+  for RTL changes.
+- Known weaknesses: a tracker bank picks ready entries round robin, so a ready
+  owed Complete can wait behind up to 63 others of its bank (specification,
+  section Tracker); five mutants survive that no function test can see (run
+  record Mutant survivors); the BIST check counts an SRAM as exercised from its
+  pins, not from the controller's compare.
 
 ## Building and testing
 
@@ -68,16 +95,21 @@ and the SRAM macros.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command that `.ci/run` calls: RTL lint, functional sign-off with mutants at both levels, the slice from synthesis through placement with its checks and early sign-off, and the top's early sign-off |
+| `make ci` | The test command that `.ci/run` calls: RTL lint, functional sign-off with coverage and mutants at both levels, the slice from synthesis through placement with its checks and early sign-off, and the top's early sign-off, in two lanes side by side |
+| `make signoff` | Both levels to GDS, the whole `signoff run` at each level, then the project's own checks |
+| `make own-checks` | Scan shift through every chain, four-state simulation, memory BIST of all 35 SRAMs on the netlist, flat timing, boundary skew, slice utilization, flat IR and the SLVT share; `make own-check-faults` shows each failing on a broken input |
+| `make slice-final slice-views` | The slice to routed GDS and its hand-off views |
+| `make top-place`, `make top-cts` | The top through detailed placement and its clock tree |
+| `make top-ir` | Early IR estimate of the placed top, alone and flat, with the planned power |
 | `make model` | Both Murphi models (about 14 minutes); `make model-faults` shows a counterexample for each weakened rule |
-| `make slice` | The slice from synthesis through detailed placement |
-| `make top` | The top through detailed placement |
 | `make lint` | Verilator lint of the RTL |
-| `make slvt` | SLVT share of both placed levels; `make slvt-fault` shows that it fails below the share |
 
-`make ci` took 41 minutes from an empty build folder on 15 shared cores, above
-the 20 minutes aimed at, most of it in the two mutant runs (13 and 6 minutes) and
-the slice's placement (9 minutes). `build/` is where every result goes; link it to a folder outside the checkout if
+`make ci` took 20 minutes from an empty build folder in a fresh clone of commit
+5d3954e, on 15 cores shared with other runs (functional sign-off of the top 9
+minutes and of the slice 5 minutes in one lane, the slice's placement 12
+minutes and the top's synthesis and early sign-off 6 minutes in the other).
+
+`build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
 
 ## Layout of the repository
@@ -87,10 +119,12 @@ you want results to survive a fresh checkout.
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | Behavioural models of the three SRAM macros |
 | `tb/`, `tests/cases/` | Self-checking testbench, reference model, directed cases |
+| `tests/netlist/` | Benches of the own checks on the netlists |
 | `model/` | Murphi models of the protocol and the slice pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Synthesis settings and the flow's own Tcl stages |
-| `signoff/` | Sign-off configurations and the specification's locked limits |
+| `flow/` | Synthesis settings, the flow's own Tcl stages and the own checks' make rules |
+| `scripts/` | CI steps and the own checks |
+| `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Specification, interface guide, integration notes, review table |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records, sign-off figures and layout pictures |
