@@ -133,6 +133,17 @@ the tree. The records beside this table give the cause and the fix.
      - 47,824 cells
      - Top RTL for the routed slice's boundary
 
+   * - top, fence fixes
+     - snoop_filter
+     - detailed placement, density 0.62
+     - -6.7 ps
+     - -0.08 ns
+     - not judged
+     - 10,692 (trial, previous RTL)
+     - not routed
+     - 51,865 cells, spine rows 41.9%
+     - Top fences and congestion
+
 
 Records
 -------
@@ -154,4 +165,6 @@ Records
   clock tree and the global route's overflow
 - Top RTL for the routed slice's boundary: the fan-out without a bypass and the
   registered take at the core ports
+- Top fences and congestion: the flip-flops lost from their fences, the west
+  fence, and the top placed within the goal
 

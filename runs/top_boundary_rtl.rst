@@ -66,9 +66,9 @@ cells stood outside their fence, and 101 of core 6's cells in the north half.
 The swap now keeps the fence group. With that fix, global placement diverged
 again (GPL-0305) in a fence group's stage with its overflow stuck at 0.996. The
 fences are sized at the floorplan from the cells before the swap, and the scan
-flip-flops are larger, so the fences are now too full. Sizing them for the scan
-flip-flops is the next step, and until then ``make top-place`` stops in global
-placement.
+flip-flops are larger, which may leave them too full; this was not measured.
+With the west fence widened as well (record "Top fences and congestion"),
+global placement converges at 0.62 and the placed top reaches -6.7 ps.
 
 Bench and mutants
 -----------------
@@ -89,6 +89,5 @@ keep the bench within its time.
 Open
 ----
 
-The fences must be sized for the scan flip-flops before the top can be placed
-again with the committed flow. A further register between the crossbar and the
-slices' pins, if it were needed, would bring the idle latency to exactly 11.
+The clock tree and routing of the new placement have not run. A further
+register between the crossbar and the slices' pins, if it were needed, would bring the idle latency to exactly 11.

@@ -191,7 +191,10 @@ proc fence {name box prefixes} {
 fence north_ports [list $arm_west [expr {$core_top - $north_depth}] $arm_east $core_top] $north_units
 fence south_ports [list $arm_west $core_bottom $arm_east [expr {$core_bottom + $south_depth}]] $south_units
 fence east_units [list $east_inner $arm_south $die_width $arm_north] $east_units
-fence west_units [list 0 $arm_south $west_length $arm_north] $west_units
+# The west fence reaches to within 30 um of the vertical arm, so that it keeps the shared logic out of
+# the outer arm too. Wires from there run back to the centre on M2, M4 and M6 alone.
+set west_reach 30.0
+fence west_units [list 0 $arm_south [expr {max($west_length, $arm_west - $west_reach)}] $arm_north] $west_units
 
 # Keep cells out of the strips above and below the log SRAM, which are too narrow to route out of.
 set log_box [[$block findInst $log] getBBox]

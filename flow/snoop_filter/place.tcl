@@ -23,7 +23,9 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns 100 -max_passes 20
 
 fence_new_cells
-detailed_placement
+
+# Let repeaters that stand over a slice beside the west fence move as far as the crossing.
+detailed_placement -max_displacement {120 60}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

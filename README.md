@@ -14,22 +14,22 @@ sequencer, the home port and the configuration with its error log.
 The design is **not signed off**. The slice is routed and passes every check of
 its whole sign-off run except IR drop. The top has run through placement and
 its clock tree on the routed slice's views, where it missed timing and its
-global route overflowed. Its RTL has since been changed for that timing, and a
-placement trial of the new RTL leaves egress output paths to close.
+global route overflowed. With its RTL and fences changed for that, it now
+places at -6.7 ps; its clock tree and routing have not run again.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +6.9 ps, hold +4.7 ps (FF), every mode and corner | run record Slice routing and sign-off |
-| Fabric clock, top, SS corner | the same | against the routed slice's views: -167.1 ps placed, -305.3 ps after the clock tree, hold +3.7 ps (FF) (miss); new RTL -115.2 ps placed (miss); -0.5 ps placed on the earlier provisional views | run records Top level on the routed slice's views, Top pipelining for placed timing |
+| Fabric clock, top, SS corner | the same | against the routed slice's views: -6.7 ps placed (current RTL and flow); -305.3 ps after the clock tree and hold +3.7 ps (FF) with the previous RTL and fences (miss) | run records Top fences and congestion, Top level on the routed slice's views |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.65% VDD, 0.68% VSS (miss) | run record Slice routing and sign-off |
 | Static IR drop, top alone, 1.0 x | at most 2.0% | 1.99% VDD, 2.17% VSS, estimate with planned power (miss) | run record Early IR estimate |
 | Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
-| SLVT share | at most 32% a level | slice 1.1% routed; top 22.4% placed | `make check-slvt-final`; top placement timing report |
+| SLVT share | at most 32% a level | slice 1.1% routed; top 18.2% placed | `make check-slvt-final`; top placement timing report |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
 | Top cells | about 17,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
 | SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
@@ -56,18 +56,17 @@ except IR; the project's own checks, each shown to fail on a broken input.
 Open, with their figures in `signoff/pending` where sign-off has judged them:
 
 - The top missed setup by 305 ps after its clock tree against the routed
-  slice's views, on a slice's command outputs through the fan-out into a core's
-  snoop register and a core's request through the crossbar, each about 800 ps.
-  The RTL now registers every command before the arbiters and the crossbar's
-  take at the core ports. Placed at a density of 0.62 it clears both families
-  and leaves -115.2 ps on a core's egress paths, whose registers the scan swap
-  had dropped from their fence. With the swap fixed, the fences are too full for
-  the larger scan flip-flops and global placement diverges (GPL-0305), so
-  `make top-place` stops there until the fences are sized for them.
-- The top's global route overflows by 48,504, nearly all horizontal, in the
-  20 um arm and over the slices beside the arms, so the top is not routed and
-  has had no whole sign-off run, no GDS and no flat IR or flat timing on a
-  routed database.
+  slice's views, and its global route overflowed by 48,504, nearly all
+  horizontal. The causes were a slice's command outputs through the fan-out and
+  a core's request through the crossbar (about 800 ps each), and flip-flops that
+  the scan swap had dropped from their fences. The RTL now registers every
+  command before the arbiters and the crossbar's take at the core ports, the
+  swap keeps each flip-flop in its fence, and the west fence keeps the shared
+  logic in the centre. The top now places at -6.7 ps (func, SS), and a trial
+  of the fence fixes cut the overflow after placement from 39,095 to 10,692.
+  The clock tree, global and detailed routing of this placement have not run,
+  so the top has had no whole sign-off run, no GDS and no flat IR or flat
+  timing on a routed database.
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
   against 2.0%, at the error-log SRAM.
 - The slice's IR drop is 0.65% and 0.68% against 0.4%, in the channels between
