@@ -108,7 +108,8 @@ the run table names the records of the physical runs.
      - flat IR estimate on the placed floorplan, 2.26% on VSS at 1.25 times,
        with the top alone at 2.17% at 1.0 times against its 2.0% (record Early
        IR estimate); slice IR run, 0.68% against 0.4% (record Slice routing and
-       sign-off); runs after the hot-spot fixes (planned)
+       sign-off), 0.35% with the M5 straps offset on an unrouted grid (record
+       Slice route time and IR drop, trial); runs after the fixes (planned)
    * - 10
      - A static injection setting reaches all four slices and corrupts an entry
        in each. It also corrupts the recovery's own clear writes, so the

@@ -167,4 +167,6 @@ Records
   registered take at the core ports
 - Top fences and congestion: the flip-flops lost from their fences, the west
   fence, and the top placed within the goal
+- Slice route time and IR drop, trial: the M5 offset that fixes the drop, and
+  the padding and layer adjustments that shorten the route
 

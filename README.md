@@ -69,10 +69,13 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   timing on a routed database.
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
   against 2.0%, at the error-log SRAM.
-- The slice's IR drop is 0.65% and 0.68% against 0.4%, in the channels between
-  SRAM pairs, where each SRAM reaches M6 only through M5 straps 5.4 um apart.
-  Denser M5 straps over the SRAMs need a new grid and route.
-- A fresh detailed route of the slice takes about 4 h 45 min at four threads.
+- The slice's IR drop is 0.65% and 0.68% against 0.4%, in the channel between
+  ways 2 and 3 (and 6 and 7), where the core M5 straps fall inside the SRAM
+  halos. A trial with the straps offset reads 0.33% and 0.35% on a grid that has
+  not been routed (run record Slice route time and IR drop, trial).
+- A fresh detailed route of the slice takes about 4 h 45 min at four threads;
+  cell padding and layer adjustments cut the first iteration from 68 to 51
+  minutes in the same trial.
   The routed slice signed off here is the previous session's route with its
   eight scan port buffers and their nets renamed to the stitch stage's new
   names; `make slice-final` from the committed flow routes it anew.
