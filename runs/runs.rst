@@ -144,6 +144,17 @@ the tree. The records beside this table give the cause and the fix.
      - 51,865 cells, spine rows 41.9%
      - Top fences and congestion
 
+   * - top, fence fixes, clock tree
+     - snoop_filter
+     - clock tree
+     - -150.5 ps
+     - -47.4 ns
+     - +4.8 ps (FF)
+     - not routed
+     - not routed
+     - 63,436 cells
+     - Top fences and congestion
+
 
 Records
 -------

@@ -68,11 +68,34 @@ This meets the placement goal of -45 ps against the routed slice's views. The
 worst paths run from the recovery sequencer's active flag at the east end to
 core 3's snoop buffer, 228 um away. SLVT is 18.2% of 51,865 cells.
 
+Clock tree
+----------
+
+The committed clock-tree stages then ran on this placement in the same folder,
+eight threads (cts 871 s, memory BIST hold repair 145 s), with 8,849 hold
+buffers, 63,436 cells and SLVT at 15.3%. The top's registers have a mean
+insertion of 529.6 ps at SS and 330.2 ps at FF.
+
+==========  ====================  =============  ==========
+Mode        Setup WNS, SS         Setup TNS      Hold, SS / FF
+==========  ====================  =============  ==========
+func        -150.5 ps             -47.4 ns       +8.6 / +4.8 ps
+mbist       -150.5 ps             -47.4 ns       +8.6 / +4.8 ps
+shift       +3,091.9 ps           0              +8.6 / +4.8 ps
+==========  ====================  =============  ==========
+
+Against the previous run's -305.3 ps the miss is halved, and the scan enable,
+now buffered at placement, no longer fails shift. The worst endpoints are clock
+gate enables, for example a core's registered departure into a slice command
+buffer entry's gate. The tree clocks gated branches earlier than free ones, so a
+gate's enable loses that difference; this is the next thing to fix, by
+balancing the gates' branches or registering their enables earlier.
+
 Not run
 -------
 
-The clock tree, global routing with its congestion iterations, hold and
-detailed routing of this placement. About 1,800 overflow was left in the
+Global routing with its congestion iterations and detailed routing of this
+placement. About 1,800 overflow was left in the
 vertical arm beside the north tracker bank (the banks' BIST read data going to
 the memory BIST in the west fence) and about 800 from set_line_line routed over
 slices 1 and 3 to the recovery unit, in the trial with the previous RTL.

@@ -15,14 +15,15 @@ The design is **not signed off**. The slice is routed and passes every check of
 its whole sign-off run except IR drop. The top has run through placement and
 its clock tree on the routed slice's views, where it missed timing and its
 global route overflowed. With its RTL and fences changed for that, it now
-places at -6.7 ps; its clock tree and routing have not run again.
+places at -6.7 ps and misses by 150.5 ps after its clock tree; it has not been
+routed.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +6.9 ps, hold +4.7 ps (FF), every mode and corner | run record Slice routing and sign-off |
-| Fabric clock, top, SS corner | the same | against the routed slice's views: -6.7 ps placed (current RTL and flow); -305.3 ps after the clock tree and hold +3.7 ps (FF) with the previous RTL and fences (miss) | run records Top fences and congestion, Top level on the routed slice's views |
+| Fabric clock, top, SS corner | the same | against the routed slice's views, current RTL and flow: -6.7 ps placed, -150.5 ps after the clock tree, hold +4.8 ps (FF) (miss; -305.3 ps before the fence and RTL fixes) | run records Top fences and congestion, Top level on the routed slice's views |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
@@ -62,11 +63,12 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   the scan swap had dropped from their fences. The RTL now registers every
   command before the arbiters and the crossbar's take at the core ports, the
   swap keeps each flip-flop in its fence, and the west fence keeps the shared
-  logic in the centre. The top now places at -6.7 ps (func, SS), and a trial
-  of the fence fixes cut the overflow after placement from 39,095 to 10,692.
-  The clock tree, global and detailed routing of this placement have not run,
-  so the top has had no whole sign-off run, no GDS and no flat IR or flat
-  timing on a routed database.
+  logic in the centre. The top now places at -6.7 ps (func, SS) and misses by
+  150.5 ps after its clock tree, on clock-gate enables that the tree clocks
+  early. A trial of the fence fixes cut the overflow after placement from 39,095
+  to 10,692. Global and detailed routing of this placement have not run, so the
+  top has had no whole sign-off run, no GDS and no flat IR or flat timing on a
+  routed database.
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
   against 2.0%, at the error-log SRAM.
 - The slice's IR drop is 0.65% and 0.68% against 0.4%, in the channel between
@@ -106,10 +108,10 @@ and the SRAM macros.
 | `make model` | Both Murphi models (about 14 minutes); `make model-faults` shows a counterexample for each weakened rule |
 | `make lint` | Verilator lint of the RTL |
 
-`make ci` took 20 minutes from an empty build folder in a fresh clone of commit
-5d3954e, on 15 cores shared with other runs (functional sign-off of the top 9
-minutes and of the slice 5 minutes in one lane, the slice's placement 12
-minutes and the top's synthesis and early sign-off 6 minutes in the other).
+`make ci` took 16 minutes from an empty build folder in a fresh clone of commit
+17d53a0, on 15 cores shared with another run (functional sign-off of the top 8
+minutes and of the slice 5 minutes in one lane, the slice's placement 9 minutes
+and the top's synthesis and early sign-off 7 minutes in the other).
 
 `build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
