@@ -85,6 +85,8 @@ module sf_command_buffer
   logic                    first_done;
   logic                    first_load;
   logic                    first_clk;
+  logic                    first_gate_open;
+  logic                    second_gate_open;
   logic [RECORD_BITS-1:0]  first_next;
   logic [1:0]              first_sequence;
   logic                    second_valid;
@@ -275,9 +277,14 @@ module sf_command_buffer
     logic                   entry_clk;
     logic [RECORD_BITS-1:0] stored;
 
+    // An arriving command is written into the entry at the write pointer whether or not it
+    // stays in the queue. That entry is free whenever a command arrives, since the queue, the
+    // offer registers and the retire record hold every command with a credit and a full queue
+    // leaves no credit. The enable then comes from the pins and a register, and not through the
+    // retire and shift logic, which left the gate 150 ps short after the top's clock tree.
     sf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_write & (write_pointer == 3'(entry))),
+      .enable      (cmd_valid & (write_pointer == 3'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -289,27 +296,38 @@ module sf_command_buffer
     assign queue[entry] = stored;
   end
 
-  // offer registers
+  // Offer registers. Each gate opens on a superset of its register's load, formed from
+  // registers alone: first loads only while it is empty or done, and second only on a shift
+  // (which needs first done) or while it is empty. The exact load, which passes through the
+  // retire and shift logic, selects the data at the flip-flops, whose clock comes later in the
+  // cycle than the gate's.
+  assign first_gate_open = ~first_valid | first_clear;
+  assign second_gate_open = first_done | ~second_valid;
+
   sf_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (first_load),
+    .enable      (first_gate_open),
     .test_enable (test_enable),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    first <= first_next;
+    if (first_load) begin
+      first <= first_next;
+    end
   end
 
   sf_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (second_load),
+    .enable      (second_gate_open),
     .test_enable (test_enable),
     .gated_clk   (second_clk)
   );
 
   always_ff @(posedge second_clk) begin
-    second <= second_next;
+    if (second_load) begin
+      second <= second_next;
+    end
   end
 
   // retire record
