@@ -130,7 +130,7 @@ top-image: $(TOP_DIR)/place.png
 
 # Early IR drop of the placed floorplan with the planned power-virus power, the top alone with the
 # slices as current sinks and then flat with each slice's own cells and grid.
-$(TOP_DIR)/ir/summary.txt: $(TOP_DIR)/4_place.odb $(SLICE_DATABASE) $(TOP_FLOW)/ir.tcl $(TOP_COMMON)
+$(TOP_DIR)/ir/summary.txt: $(TOP_DIR)/4_place.odb $(SLICE_DATABASE) $(TOP_FLOW)/ir.tcl flow/common/ir_flat.tcl $(TOP_COMMON)
 	$(call top_stage,ir)
 	@cat $@
 

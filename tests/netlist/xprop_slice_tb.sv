@@ -4,14 +4,12 @@
 
 module xprop_slice_tb;
 
-  localparam integer RESET_CYCLES = 10;
+`include "tests/netlist/xprop_common.svh"
+
   localparam integer INIT_LIMIT = 1000;
   localparam integer DRAIN_LIMIT = 1000;
-  localparam integer REPORT_LIMIT = 10;
   localparam integer REQUESTS = 8;
 
-  reg         clk = 1'b0;
-  reg         rst_n = 1'b0;
   reg         req_valid = 1'b0;
   wire        req_ready;
   reg  [1:0]  req_opcode = 2'b0;
@@ -44,32 +42,7 @@ module xprop_slice_tb;
   wire        mbist_fail;
 
   sf_slice dut (
-    .clk                  (clk),
-    .rst_n                (rst_n),
     .slot_phase           (1'b0),
-    .req_valid            (req_valid),
-    .req_ready            (req_ready),
-    .req_opcode           (req_opcode),
-    .req_core             (req_core),
-    .req_line             (req_line),
-    .cmd_valid            (cmd_valid),
-    .cmd_snoop            (cmd_snoop),
-    .cmd_snoop_mask       (cmd_snoop_mask),
-    .cmd_snoop_tag        (cmd_snoop_tag),
-    .cmd_complete         (cmd_complete),
-    .cmd_grant_unique     (cmd_grant_unique),
-    .cmd_opcode           (cmd_opcode),
-    .cmd_requester        (cmd_requester),
-    .cmd_tag              (cmd_tag),
-    .cmd_set              (cmd_set),
-    .cmd_slot             (cmd_slot),
-    .rel_valid            (rel_valid),
-    .rel_set              (rel_set),
-    .err_valid            (err_valid),
-    .err_set              (err_set),
-    .err_way              (err_way),
-    .err_syndrome         (err_syndrome),
-    .err_corrected        (err_corrected),
     .clr_valid            (1'b0),
     .clr_set              (8'b0),
     .cfg_inject_valid     (1'b0),
@@ -77,27 +50,11 @@ module xprop_slice_tb;
     .cfg_inject_bit_a     (6'b0),
     .cfg_inject_bit_b     (6'b0),
     .cfg_writeback_enable (1'b1),
-    .credit_command_valid (credit_command_valid),
-    .credit_tracker_valid (credit_tracker_valid),
-    .credit_tracker_slot  (credit_tracker_slot),
-    .init_done            (init_done),
     .scan_en              (1'b0),
     .scan_in              (4'b0),
-    .scan_out             (scan_out),
     .mbist_en             (1'b0),
-    .mbist_done           (mbist_done),
-    .mbist_fail           (mbist_fail)
+    .*
   );
-
-  always #0.5 clk = ~clk;
-
-  integer cycle = 0;
-  integer unknown_control = 0;
-  integer unknown_payload = 0;
-  integer commands = 0;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
 
   task report_unknown(input [8*24-1:0] name, input [63:0] value, inout integer count);
     begin
@@ -138,6 +95,7 @@ module xprop_slice_tb;
   // Return each command's credit, and release its set, as the top would some cycles later
   reg [15:0] owed [0:63];
   integer    owed_count = 0;
+  integer    commands = 0;
   integer    slot;
 
   always @(posedge clk) begin : settle
@@ -178,28 +136,14 @@ module xprop_slice_tb;
       req_core = core;
       req_opcode = opcode;
       req_line = {tag, set};
-      @(posedge clk);
-      while (req_ready !== 1'b1)
-        @(posedge clk);
-      @(negedge clk);
-      req_valid = 1'b0;
+      `XPROP_HOLD(req_valid, req_ready)
     end
   endtask
 
-  integer wait_cycles;
-
   initial begin
-    $display("xprop: reset for %0d cycles", RESET_CYCLES);
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    $display("xprop: reset released at cycle %0d, inputs idle", cycle);
+    release_reset;
 
-    wait_cycles = 0;
-    while (init_done !== 1'b1 && wait_cycles < INIT_LIMIT) begin
-      @(posedge clk);
-      wait_cycles = wait_cycles + 1;
-    end
+    `XPROP_WAIT(init_done !== 1'b1, INIT_LIMIT)
     if (init_done !== 1'b1)
       $display("ERROR init_done did not rise within %0d cycles", INIT_LIMIT);
     else
@@ -218,27 +162,12 @@ module xprop_slice_tb;
     send_request(3'd3, 2'd3, 32'h9abc, 8'd200);
     send_request(3'd5, 2'd3, 32'h4444, 8'd9);
 
-    wait_cycles = 0;
-    while ((commands < REQUESTS || owed_count > 0) && wait_cycles < DRAIN_LIMIT) begin
-      @(posedge clk);
-      wait_cycles = wait_cycles + 1;
-    end
+    `XPROP_WAIT(commands < REQUESTS || owed_count > 0, DRAIN_LIMIT)
     repeat (50) @(posedge clk);
     $display("xprop: %0d commands by cycle %0d", commands, cycle);
     if (commands != REQUESTS)
       $display("ERROR expected %0d commands", REQUESTS);
-    if (unknown_control > 0)
-      $display("ERROR %0d unknown control output samples", unknown_control);
-    if (unknown_payload > 0)
-      $display("ERROR %0d unknown fields with valid high", unknown_payload);
-    $display("xprop: finished at cycle %0d", cycle);
-    $finish;
-  end
-
-  initial begin
-    #5000;
-    $display("ERROR watchdog at cycle %0d", cycle);
-    $finish;
+    finish_run("fields");
   end
 
 endmodule

@@ -15,14 +15,12 @@
 
 module xprop_tb;
 
+`include "tests/netlist/xprop_common.svh"
+
   localparam integer CORES = 8;
-  localparam integer RESET_CYCLES = 10;
   localparam integer OPEN_LIMIT = 1000;
   localparam integer DRAIN_LIMIT = 2000;
-  localparam integer REPORT_LIMIT = 10;
 
-  reg          clk = 1'b0;
-  reg          rst_n = 1'b0;
   reg  [7:0]   req_valid = 8'b0;
   wire [7:0]   req_ready;
   reg  [511:0] req_data = 512'b0;
@@ -51,36 +49,18 @@ module xprop_tb;
     `XPROP_CORE(5)
     `XPROP_CORE(6)
     `XPROP_CORE(7)
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .home_out_valid  (home_out_valid),
-    .home_out_ready  (home_out_ready),
-    .home_out_data   (home_out_data),
-    .home_in_valid   (home_in_valid),
-    .home_in_ready   (home_in_ready),
-    .home_in_data    (home_in_data),
-    .test_clk        (1'b0),
-    .test_mode       (1'b0),
-    .test_scan_en    (1'b0),
-    .test_scan_in    (20'b0),
-    .test_scan_out   (test_scan_out),
-    .test_mbist_en   (1'b0),
-    .test_mbist_done (test_mbist_done),
-    .test_mbist_fail (test_mbist_fail)
+    .test_clk      (1'b0),
+    .test_mode     (1'b0),
+    .test_scan_en  (1'b0),
+    .test_scan_in  (20'b0),
+    .test_mbist_en (1'b0),
+    .*
   );
 
-  always #0.5 clk = ~clk;
-
-  integer cycle = 0;
-  integer unknown_control = 0;
-  integer unknown_payload = 0;
   integer completes = 0;
   integer snoops = 0;
   integer home_messages = 0;
   integer core;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
 
   // Check the control outputs in the middle of every cycle once reset is released
   task report_unknown(input [8*24-1:0] name, input integer index, input [63:0] value, inout integer count);
@@ -168,11 +148,7 @@ module xprop_tb;
       @(negedge clk);
       req_valid[port] = 1'b1;
       req_data[port*64 +: 64] = {16'b0, line, 4'b0, opcode};
-      @(posedge clk);
-      while (req_ready[port] !== 1'b1)
-        @(posedge clk);
-      @(negedge clk);
-      req_valid[port] = 1'b0;
+      `XPROP_HOLD(req_valid[port], req_ready[port])
     end
   endtask
 
@@ -181,11 +157,7 @@ module xprop_tb;
       @(negedge clk);
       home_in_valid = 1'b1;
       home_in_data = {value, 22'b0, number, 2'b0, kind};
-      @(posedge clk);
-      while (home_in_ready !== 1'b1)
-        @(posedge clk);
-      @(negedge clk);
-      home_in_valid = 1'b0;
+      `XPROP_HOLD(home_in_valid, home_in_ready)
     end
   endtask
 
@@ -195,20 +167,10 @@ module xprop_tb;
   localparam [41:0] LINE_C = {32'h9abc, 8'd200, 2'd2};
   localparam [41:0] LINE_D = {32'h0def, 8'd77, 2'd3};
 
-  integer wait_cycles;
-
   initial begin
-    $display("xprop: reset for %0d cycles", RESET_CYCLES);
-    repeat (RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    $display("xprop: reset released at cycle %0d, inputs idle", cycle);
+    release_reset;
 
-    wait_cycles = 0;
-    while (req_ready !== 8'hff && wait_cycles < OPEN_LIMIT) begin
-      @(posedge clk);
-      wait_cycles = wait_cycles + 1;
-    end
+    `XPROP_WAIT(req_ready !== 8'hff, OPEN_LIMIT)
     if (req_ready !== 8'hff)
       $display("ERROR the request ports did not open within %0d cycles (req_ready %b)", OPEN_LIMIT, req_ready);
     else
@@ -251,28 +213,13 @@ module xprop_tb;
       end
     join
 
-    wait_cycles = 0;
-    while ((completes < 11 || home_messages < 2) && wait_cycles < DRAIN_LIMIT) begin
-      @(posedge clk);
-      wait_cycles = wait_cycles + 1;
-    end
+    `XPROP_WAIT(completes < 11 || home_messages < 2, DRAIN_LIMIT)
     repeat (50) @(posedge clk);
     $display("xprop: %0d Completes, %0d snoops answered, %0d home messages by cycle %0d", completes, snoops,
              home_messages, cycle);
     if (completes != 11 || home_messages != 2)
       $display("ERROR expected 11 Completes and 2 home messages");
-    if (unknown_control > 0)
-      $display("ERROR %0d unknown control output samples", unknown_control);
-    if (unknown_payload > 0)
-      $display("ERROR %0d unknown payloads with valid high", unknown_payload);
-    $display("xprop: finished at cycle %0d", cycle);
-    $finish;
-  end
-
-  initial begin
-    #5000;
-    $display("ERROR watchdog at cycle %0d", cycle);
-    $finish;
+    finish_run("payloads");
   end
 
 endmodule
