@@ -157,8 +157,12 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_1_grt.odb $(SLICE_FLOW)/route.tcl $(SLI
 
 slice-route: $(SLICE_DIR)/6_route.odb
 
+# threshold swaps on the routed database, chosen on extracted wires
+$(SLICE_DIR)/eco_swaps.txt: $(SLICE_DIR)/6_route.odb $(SLICE_FLOW)/eco.tcl flow/common/eco_vt.tcl $(SLICE_LATE)
+	$(call slice_stage,eco)
+
 # fill, final database, DEF, netlist and parasitics
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_route.odb $(SLICE_FLOW)/final.tcl $(SLICE_LATE)
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/eco_swaps.txt $(SLICE_FLOW)/final.tcl flow/common/eco_vt.tcl $(SLICE_LATE)
 	$(call slice_stage,final)
 
 $(SLICE_DIR)/6_final.def $(SLICE_DIR)/views/sf_slice.v $(SLICE_DIR)/views/sf_slice_SS.spef \

@@ -16,6 +16,7 @@ read_sdc constraints/sf_slice_func.sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Take the SRAM clock pins off the clock net. The tree builder would put the SRAMs on a macro
 # tree of their own, clocked apart from their registers, which costs hold buffers on every input.

@@ -15,6 +15,7 @@ asap7_parasitics
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 set ::clock_tree_built 1
 read_sdc constraints/sf_slice_shift.sdc

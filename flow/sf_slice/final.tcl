@@ -13,6 +13,10 @@ asap7_read_libs {slow fast} $sram_master
 read_db $build/6_route.odb
 asap7_parasitics
 
+# Apply the threshold swaps that the routed timing called for
+source flow/common/eco_vt.tcl
+eco_vt_apply [eco_vt_read $build/eco_swaps.txt]
+
 # Fill every gap in the rows with plain fillers. Decap cells carry M1 of their own, which
 # would meet the routed M1 wires.
 filler_placement $fill_cells

@@ -28,7 +28,8 @@ foreach port {scan_en mbist_en} {
 }
 
 # Place for timing and routability
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 
 report_design_area

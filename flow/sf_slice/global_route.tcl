@@ -18,7 +18,12 @@ read_sdc constraints/sf_slice_func.sdc
 
 # Route M2 to M6 around the reserved M6 stripes, which are obstructions in the database
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Derate M2 and M3 hardest, since the detailed router reaches every cell pin through them. A flat
+# 0.25 left M5 and M6 at 8% and 13% of their tracks and crowded M2 and M3 in the SRAM channels.
+foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -35,6 +40,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # Legalize the repairs and route the nets that moved
+set_placement_padding -global -left $cell_padding -right $cell_padding
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

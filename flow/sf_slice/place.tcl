@@ -12,6 +12,7 @@ read_sdc constraints/sf_slice_func.sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_placement_padding -global -left $cell_padding -right $cell_padding
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout. The scan and BIST enables are freed from case analysis

@@ -45,8 +45,10 @@ set m6_reserved_fraction [expr {1.0 / 3}]
 set scan_chains 4
 set scan_enable_port scan_en
 
-# placement
+# placement, with a site left free on each side of every cell. Without it, pin access of the
+# abutting cells took 8 minutes of each routing step.
 set place_density 0.62
+set cell_padding 1
 
 # fill, in each threshold so that a gap takes its neighbours' implant
 set fill_cells {}
