@@ -47,6 +47,95 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -root_buf $root_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder balances the branches behind the clock gates against the free registers only
+# coarsely. On the first tree of this floorplan the gated registers were clocked about 115 ps ahead of
+# the free ones, which cost setup into them, hold out of them, and a gate's enable check as much again.
+# Delay each gate's clock pin by buffers beside the gate until its registers' mean arrival lies within
+# a step of the free registers' mean, at the slow corner.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# the registers that a clock gate drives, through the tree's buffers
+proc gated_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[is_register $inst]} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_register_arrival {names} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set registers [gated_registers $inst]
+  if {[llength $registers] == 0} continue
+  dict set gates [$inst getName] $registers
+  foreach name $registers {
+    dict set gated $name 1
+  }
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && ![dict exists $gated [$inst getName]]} {
+    lappend free [$inst getName]
+  }
+}
+set free_mean [mean_register_arrival $free]
+set gate_delay_cell BUFx2_ASAP7_75t_R
+set gate_delay_step 12.0
+set gate_delay_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set late {}
+  dict for {name registers} $gates {
+    set shortfall [expr {$free_mean - [mean_register_arrival $registers]}]
+    if {$round == 0} {
+      puts [format "clock gate %s: %d registers, %.1f ps ahead of the free registers" $name [llength $registers] $shortfall]
+    }
+    if {$shortfall > $gate_delay_step} {
+      lappend late $name
+    }
+  }
+  if {[llength $late] == 0} break
+  foreach name $late {
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell $gate_delay_cell -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${label}_gate_delay_$round -net_name ${label}_gate_delay_$round
+    incr gate_delay_count
+  }
+  estimate_parasitics -placement
+}
+set worst_shortfall 0.0
+dict for {name registers} $gates {
+  set worst_shortfall [expr {max($worst_shortfall, abs($free_mean - [mean_register_arrival $registers]))}]
+}
+puts [format "clock gates: %d gates, %d delay buffers; free registers %.1f ps mean; worst gate %.1f ps from it" \
+  [dict size $gates] $gate_delay_count $free_mean $worst_shortfall]
+
 # Follow the tree from the clock multiplexer through its buffers, without entering a clock gate, and
 # note the late arrival at the slow corner on each net's driver
 proc tree_taps {root} {
@@ -57,6 +146,8 @@ proc tree_taps {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      # A clock gate's delay buffers belong to its branch alone.
+      if {[string match *_gate_delay_* [$inst getName]]} continue
       # Dummy loads of the tree are buffers with their outputs open.
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
@@ -70,8 +161,13 @@ proc tree_taps {root} {
 set root [[[$block findInst u_clock_mux/u_select] findITerm Y] getNet]
 set root_pin [get_pins u_clock_mux/u_select/Y]
 set taps [concat [list [list $root [get_property $root_pin arrival_max_rise] [$block findInst u_clock_mux/u_select]]] [tree_taps $root]]
-set mean [mean_clock_arrival clk slow]
-puts [format "register tree: %.1f ps mean at the registers (slow), %d tree nets" $mean [llength $taps]]
+# Level the slices with the registers' late arrival, which the tree nets' arrivals are too. The mean
+# that the port budgets use lies midway between early and late, 43 ps earlier on the first tree with
+# delayed gates, and left the slices' inputs that much short of setup.
+set mean [mean_register_arrival [concat $free [dict keys $gated]]]
+set budget_mean [mean_clock_arrival clk slow]
+puts [format "register tree: %.1f ps late mean at the registers (slow), %.1f ps midway, %d tree nets" $mean $budget_mean \
+  [llength $taps]]
 
 # the tree net nearest a pin among those that arrive within a window (ps, slow)
 proc nearest_tap {iterm low high} {
@@ -95,20 +191,30 @@ proc nearest_tap {iterm low high} {
 # Hang each slice on the tree net whose arrival, with the slice's own insertion delay, puts the slice's
 # registers level with the top's. The slice's pins are registered inside it, so the registers on both
 # sides of every slice pin then see the same clock. A buffer beside the clock pin and one beside the tap
-# carry the clock across the arm; the crossing allows for them.
+# carry the clock across the arm. Their delay grows with the distance: the first tree of this floorplan
+# measured 72 ps over 95 um and 96 ps over 145 um at the slow corner, which the crossing estimate follows.
 set slice_insertion [dict get [top_slice_clock slow] insertion_mean_ps]
-set crossing 40.0
-set slice_target [expr {$mean - $slice_insertion - $crossing}]
+proc slice_crossing {distance} {
+  return [expr {26.0 + 0.48 * $distance}]
+}
 set dbu [$block getDbUnitsPerMicron]
 set slice_buffers {}
 foreach entry $macro_clocks {
   set iterm [lindex $entry 0]
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne "sf_slice"} continue
-  set tap [nearest_tap $iterm [expr {$slice_target - 30}] $slice_target]
-  if {$tap eq ""} {
-    set tap [lindex $taps 0]
-    puts [format "%s: no tree net arrives by %.1f ps, so the slice hangs on the root" [$inst getName] $slice_target]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set tap ""
+  set best_error 1e18
+  foreach candidate $taps {
+    lassign $candidate net arrival driver
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set error [expr {abs($arrival + [slice_crossing $distance] + $slice_insertion - $mean)}]
+    if {$error < $best_error} {
+      set tap $candidate
+      set best_error $error
+    }
   }
   lassign $tap net arrival driver
   $iterm connect $net
@@ -129,7 +235,7 @@ foreach entry $macro_clocks {
   set iterm [lindex $entry 0]
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "sf_slice"} continue
-  set tap [nearest_tap $iterm [expr {$mean - $sram_lead - 50}] [expr {$mean - $sram_lead - 10}]]
+  set tap [nearest_tap $iterm [expr {$budget_mean - $sram_lead - 50}] [expr {$budget_mean - $sram_lead - 10}]]
   if {$tap eq ""} {
     utl::error FLW 20 "no tree net arrives in time for [$inst getName]/[[$iterm getMTerm] getName]"
   }
