@@ -175,8 +175,12 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_COMMO
 
 top-route: $(TOP_DIR)/6_route.odb
 
+# threshold swaps on the routed database, chosen on extracted wires
+$(TOP_DIR)/eco_swaps.txt: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/eco.tcl flow/common/eco_vt.tcl $(TOP_LATE)
+	$(call top_stage,eco)
+
 # fill, final database, DEF, netlist and parasitics
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/final.tcl $(TOP_LATE)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/eco_swaps.txt $(TOP_FLOW)/final.tcl flow/common/eco_vt.tcl $(TOP_LATE)
 	$(call top_stage,final)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/snoop_filter.v $(TOP_DIR)/snoop_filter.spef: $(TOP_DIR)/6_final.odb
