@@ -155,6 +155,66 @@ the tree. The records beside this table give the cause and the fix.
      - 63,436 cells
      - Top fences and congestion
 
+   * - slice route, offset straps and padding
+     - sf_slice
+     - sign-off, SIGNOFF PASS
+     - +23.2 ps (after 25 SLVT swaps; -6.1 ps routed)
+     - 0
+     - +5.1 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 31,085 cells, 58% of the core
+     - Slice route with offset straps and padded cells
+   * - top, gate delays on the previous RTL
+     - snoop_filter
+     - clock tree, before hold repair
+     - -121.5 ps
+     - -25.4 ns
+     - not repaired
+     - not routed
+     - not routed
+     - previous RTL
+     - Top clock tree, gated branches and the slices' level
+   * - top, new gate enables, gate delays
+     - snoop_filter
+     - clock tree
+     - -78.4 ps
+     - -13.2 ns
+     - +3.2 ps (FF)
+     - not routed
+     - not routed
+     - 66,255 cells
+     - Top clock tree, gated branches and the slices' level
+   * - top, slices level with the late mean
+     - snoop_filter
+     - clock tree
+     - -63.2 ps
+     - -9.9 ns
+     - +2.9 ps (FF)
+     - not routed
+     - not routed
+     - 66,175 cells
+     - Top clock tree, gated branches and the slices' level
+   * - top, global route, 15 congestion passes
+     - snoop_filter
+     - global route (stopped in repair)
+     - -246.2 ps
+     - -93.0 ns
+     - -350.7 ps (SS)
+     - 1,742
+     - not routed
+     - 66,175 cells
+     - Top route and sign-off
+   * - top, global route, 3 congestion passes
+     - snoop_filter
+     - global route and repair
+     - -104.8 ps
+     - -33.9 ns
+     - 0.0 ps (FF)
+     - 2,358 (2,351 over the slices)
+     - not routed
+     - 66,175 cells and repairs
+     - Top route and sign-off
 
 Records
 -------
@@ -180,4 +240,7 @@ Records
   fence, and the top placed within the goal
 - Slice route time and IR drop, trial: the M5 offset that fixes the drop, and
   the padding and layer adjustments that shorten the route
-
+- Slice route with offset straps and padded cells: the trial's fixes in the
+  flow, the threshold-swap ECO and the slice's SIGNOFF PASS
+- Top clock tree, gated branches and the slices' level: the clock-gate
+  enables, the gated branches' delay and the slices' clock level

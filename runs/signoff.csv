@@ -1,18 +1,18 @@
 name,figure,value
-sf_slice,bench_cycles,5995
-sf_slice,bench_lookup_latency_cycles,9
+sf_slice,bench_cycles,6004
+sf_slice,bench_lookup_latency_cycles,10
 sf_slice,bench_requests_per_cycle,2
 sf_slice,bench_workload_window_end_ns,3886.8
 sf_slice,bench_workload_window_start_ns,1156.8
-sf_slice,cell_area_um2,4299.55
+sf_slice,cell_area_um2,4431.53
 sf_slice,core_area_um2,17469.7
 sf_slice,die_area_um2,17762.4
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,6
-sf_slice,hold_slack_ns,0.004715
+sf_slice,hold_slack_ns,0.005138
 sf_slice,period_ns,0.909
-sf_slice,power_mw,33.5852
-sf_slice,setup_slack_ns,0.006855
+sf_slice,power_mw,33.5977
+sf_slice,setup_slack_ns,0.023176
 sf_slice,synth_cells,23284
 sf_slice,timed_endpoints,30694
-sf_slice,wire_length_um,175382
+sf_slice,wire_length_um,190971
