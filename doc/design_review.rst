@@ -93,9 +93,12 @@ the run table names the records of the physical runs.
      - The reserved third is kept in stripes between the slice's M6 straps over
        the whole slice. All 792 core pins of an edge stand over the 50 um
        vertical arm, so far fewer wires cross the slices.
-     - slice IR run, fed at the top's M7 crossings: 0.65% and 0.68% against
-       0.4%, a miss (record Slice routing and sign-off); top global route with
-       no overflow over the slices (planned)
+     - slice IR run, fed at the top's M7 crossings: 0.36% and 0.33% against
+       0.4% with the M5 straps offset (record Slice route with offset straps
+       and padded cells; 0.65% and 0.68% before, record Slice routing and
+       sign-off); top global route: 2,351 overflow over slices 1 and 3 after
+       three congestion passes, a miss left to the detailed router (record Top
+       route and sign-off)
    * - 9
      - On the first outline the power virus draws about 1.9 W/mm2, 2.6 over an
        SRAM half. Scaling the kit's 1.3% at 1.6 W/mm2 and halving the bumps for
@@ -108,8 +111,9 @@ the run table names the records of the physical runs.
      - flat IR estimate on the placed floorplan, 2.26% on VSS at 1.25 times,
        with the top alone at 2.17% at 1.0 times against its 2.0% (record Early
        IR estimate); slice IR run, 0.68% against 0.4% (record Slice routing and
-       sign-off), 0.35% with the M5 straps offset on an unrouted grid (record
-       Slice route time and IR drop, trial); runs after the fixes (planned)
+       sign-off), 0.36% and 0.33% with the M5 straps offset on the routed slice
+       (record Slice route with offset straps and padded cells); the top's own
+       share on a routed top (not run)
    * - 10
      - A static injection setting reaches all four slices and corrupts an entry
        in each. It also corrupts the recovery's own clear writes, so the
@@ -184,5 +188,6 @@ the run table names the records of the physical runs.
        run is fed only at the M7 crossings.
      - flat IR estimate with all four slices on the placed floorplan, 1.60% and
        2.26% at 1.25 times (record Early IR estimate); slice IR run fed only at
-       the M7 crossings, 0.65% and 0.68% (record Slice routing and sign-off);
-       flat IR run on the routed top (planned)
+       the M7 crossings, 0.36% and 0.33% (record Slice route with offset
+       straps and padded cells); flat IR run on the routed top (not run, the
+       top is not routed)

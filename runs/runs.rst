@@ -244,3 +244,5 @@ Records
   flow, the threshold-swap ECO and the slice's SIGNOFF PASS
 - Top clock tree, gated branches and the slices' level: the clock-gate
   enables, the gated branches' delay and the slices' clock level
+- Top route and sign-off: the clock nets' spacing rules, the graded derating
+  and the congestion passes of the top's global route, and its detailed route
