@@ -124,7 +124,7 @@ for {set round 0} {$round < 12} {incr round} {
     set label [regsub -all {[^A-Za-z0-9]+} $name _]
     insert_buffer -buffer_cell $gate_delay_cell -load_pins [get_pins $name/CLK] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${label}_gate_delay_$round -net_name ${label}_gate_delay_$round
+      -buffer_name ${label}_gate_delay_$round -net_name ${label}_gate_delay_net_$round
     incr gate_delay_count
   }
   estimate_parasitics -placement
