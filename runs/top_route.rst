@@ -43,7 +43,31 @@ the centre, and the slices leave only a third of M6 open beside it.
 Detailed route
 --------------
 
-The detailed router's first iteration ran 45 minutes and reported about 18,500
-markers at 80% of its tiles, against 7,057 for the whole first iteration of the
-slice. The route had not ended when this record was written, so the top has no
-routed database, GDS or whole sign-off run yet.
+The detailed router's first iteration ran 53 minutes and left 30,041 markers,
+against 7,057 for the slice's whole first iteration. The second iteration had
+reached 40% of its tiles with 22,963 markers after 27 minutes when this record
+was written, and the route had not ended, so the top has no routed database,
+GDS or whole sign-off run yet. The markers follow the global route's overflow
+over slices 1 and 3, which the router can only clear through the open M6
+stripes and M7.
+
+Checks on the global-routed netlist
+-----------------------------------
+
+The project's simulation checks ran on the netlist of the global-routed
+database, with the routed slice (``make check-scan-top check-xprop-top
+check-bist-netlist`` with ``CHECKS_TOP_DB`` set to a copy of that database).
+
+- They first refused the netlist: the clock-tree stage had given each gate's
+  delay buffer and its output net the same name, so 131 names stood twice in
+  one scope. The stage now names the nets apart; the checks ran on a copy with
+  the nets renamed.
+- Scan shift: PASS, 20 chains, 29,418 of 29,418 flip-flops shifted (the slices'
+  16 chains of 1,151 to 1,152 and the top's four of 2,749 to 2,750).
+- Four-state simulation: PASS, no control output unknown after reset.
+- Memory BIST: PASS, all 35 SRAMs exercised and passing, and a stuck bit raises
+  ``test_mbist_fail`` in way 5 of slice 2, in tracker bank 1 and in the error
+  log.
+
+Flat timing, boundary skew, flat IR and the SLVT count need the routed top and
+its extraction, and have not run on it.

@@ -73,9 +73,13 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   2,351 of it horizontal over slices 1 and 3 beside the east arm, for the
   detailed router to clear; more passes detoured nets so far that timing fell
   by 140 ps (record Top route and sign-off).
-- The top has had no whole sign-off run, no GDS, and no flat timing, boundary
-  skew or flat IR run on a routed database. The project's top-level checks ran
-  on earlier placed databases.
+- The top's detailed route had not ended at the end of this pass (30,041
+  markers after its first iteration, 22,963 at 40% of the second), so the top
+  has had no whole sign-off run, no GDS, and no flat timing, boundary skew, flat
+  IR or SLVT count on a routed database. Scan shift through all 20 chains,
+  four-state simulation and memory BIST of all 35 SRAMs pass on the netlist of
+  its global-routed database with the routed slice (record Top route and
+  sign-off).
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
   against 2.0%, at the error-log SRAM.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
