@@ -215,6 +215,16 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 66,175 cells and repairs
      - Top route and sign-off
+   * - top, detailed route
+     - snoop_filter
+     - detailed route, stopped in its second iteration
+     - -104.8 ps on the global routes
+     - -33.9 ns
+     - 0.0 ps (FF), global routes
+     - 2,358 at the start
+     - 30,041 markers after iteration 0; 17,460 at 60% of iteration 1
+     - 66,175 cells and repairs
+     - Top route and sign-off
 
 Records
 -------

@@ -45,9 +45,9 @@ Detailed route
 
 The detailed router's first iteration ran 53 minutes and left 30,041 markers,
 against 7,057 for the slice's whole first iteration. The second iteration had
-reached 40% of its tiles with 22,963 markers after 27 minutes when this record
-was written, and the route had not ended, so the top has no routed database,
-GDS or whole sign-off run yet. The markers follow the global route's overflow
+reached 60% of its tiles with 17,460 markers after 38 minutes when the run was
+stopped at the end of the session's working window, so the top has no routed
+database, GDS or whole sign-off run yet. The markers follow the global route's overflow
 over slices 1 and 3, which the router can only clear through the open M6
 stripes and M7.
 

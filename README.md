@@ -13,9 +13,9 @@ sequencer, the home port and the configuration with its error log.
 
 The design is **not signed off**. The slice passes its whole sign-off run
 (`SIGNOFF PASS sf_slice`, every mode and corner). The top has been through its
-clock tree and global routing on the routed slice's views and is in detailed
-routing; it misses setup by about 63 ps after the tree and 105 ps on the global
-routes, and has had no whole sign-off run yet.
+clock tree and global routing on the routed slice's views, and its detailed
+route was stopped unfinished. It misses setup by about 63 ps after the tree and
+105 ps on the global routes, and has had no whole sign-off run yet.
 
 ## Targets and measured results
 
@@ -36,7 +36,7 @@ routes, and has had no whole sign-off run yet.
 | Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top: not run (in detailed routing) | run record Slice route with offset straps and padded cells |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top: not run (detailed route unfinished) | run record Slice route with offset straps and padded cells |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates. The IR figures of the top rest on the plan's power, not
@@ -73,13 +73,12 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   2,351 of it horizontal over slices 1 and 3 beside the east arm, for the
   detailed router to clear; more passes detoured nets so far that timing fell
   by 140 ps (record Top route and sign-off).
-- The top's detailed route had not ended at the end of this pass (30,041
-  markers after its first iteration, 22,963 at 40% of the second), so the top
-  has had no whole sign-off run, no GDS, and no flat timing, boundary skew, flat
-  IR or SLVT count on a routed database. Scan shift through all 20 chains,
-  four-state simulation and memory BIST of all 35 SRAMs pass on the netlist of
-  its global-routed database with the routed slice (record Top route and
-  sign-off).
+- The top's detailed route was stopped unfinished (30,041 markers after its
+  first iteration, 17,460 at 60% of the second), so the top has had no whole
+  sign-off run, no GDS, and no flat timing, boundary skew, flat IR or SLVT count
+  on a routed database. Scan shift through all 20 chains, four-state simulation
+  and memory BIST of all 35 SRAMs pass on the netlist of its global-routed
+  database with the routed slice (record Top route and sign-off).
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
   against 2.0%, at the error-log SRAM.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
