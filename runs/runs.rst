@@ -225,6 +225,16 @@ the tree. The records beside this table give the cause and the fix.
      - 30,041 markers after iteration 0; 17,460 at 60% of iteration 1
      - 66,175 cells and repairs
      - Top route and sign-off
+   * - top, committed flow rebuilt in build/
+     - snoop_filter
+     - global route (before its repairs, when this table was written)
+     - -146.6 ps on the global routes (-68.6 ps after the tree)
+     - -37.2 ns
+     - -38.6 ps (FF) before repair
+     - 4,393
+     - not routed
+     - 8,856 hold buffers at the tree
+     - Top route and sign-off
 
 Records
 -------

@@ -51,6 +51,18 @@ database, GDS or whole sign-off run yet. The markers follow the global route's o
 over slices 1 and 3, which the router can only clear through the open M6
 stripes and M7.
 
+Rebuild from the committed flow
+-------------------------------
+
+The committed flow was then run in the build folder from synthesis (four
+threads), so that the next pass starts from a top whose clock gates' delay nets
+carry their own names. Its placement met setup, its tree read -68.6 ps (TNS
+-14.0 ns, 128 gate delay buffers, 8,856 hold buffers) and its global route,
+three passes, read 4,393 overflow and -146.6 ps before the repairs. The global
+route's layer resources are about 13% smaller than in the run above with the
+same derating, and the overflow nearly twice as large; the cause was not found
+before the end of this pass.
+
 Checks on the global-routed netlist
 -----------------------------------
 
