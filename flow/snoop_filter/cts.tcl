@@ -40,10 +40,15 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins disconnected: [llength $macro_clocks]"
 
-# Build the register tree with strong LVT buffers
+# Build the register tree with strong LVT buffers. The tree builder counts the clock gates as macro
+# sinks and, left to itself, grouped them four at a time over up to 326 um, one buffer driving gates
+# on opposite arms. Groups of up to eight within 50 um put each group's buffer among its gates: on a
+# trial placement the registers' late mean came 28 ps earlier, the gates needed 62 delay buffers in
+# place of 102, and hold repair 7,527 buffers in place of 8,473, with setup unchanged.
 set root_buffer BUFx16f_ASAP7_75t_L
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -root_buf $root_buffer -buf_list $tree_buffers
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -root_buf $root_buffer -buf_list $tree_buffers \
+  -macro_clustering_max_diameter 50 -macro_clustering_size 8
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
