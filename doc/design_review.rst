@@ -98,7 +98,10 @@ the run table names the records of the physical runs.
        and padded cells; 0.65% and 0.68% before, record Slice routing and
        sign-off); top global route: 2,351 overflow over slices 1 and 3 after
        three congestion passes, a miss left to the detailed router (record Top
-       route and sign-off)
+       route and sign-off), 3,855 on the first full pass, whose detailed route
+       left 55,615 markers after its first iteration (record Top first full
+       pass); with only the reserved stripes open over the slices, about 20,000
+       (record Top spine arrangement and clock-gate grouping trials)
    * - 9
      - On the first outline the power virus draws about 1.9 W/mm2, 2.6 over an
        SRAM half. Scaling the kit's 1.3% at 1.6 W/mm2 and halving the bumps for

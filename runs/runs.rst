@@ -105,7 +105,7 @@ the tree. The records beside this table give the cause and the fix.
      - clock tree; global route stopped
      - -305.3 ps
      - -206.0 ns
-     - +3.7 ps (FF)
+     - +5.1 ps (sign-off)
      - 48,504
      - not routed
      - 66,694 cells, spine rows 58.6%
@@ -235,6 +235,57 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 8,856 hold buffers at the tree
      - Top route and sign-off
+   * - slice, rebuilt in an empty build folder
+     - sf_slice
+     - signoff run, SIGNOFF PASS
+     - +23.2 ps
+     - 0.0 ns
+     - +5.1 ps (sign-off)
+     - 0
+     - 0
+     - 31,085 cells, 58.0%
+     - Top first full pass
+   * - spine trials A to E (provisional slice views)
+     - snoop_filter
+     - placement and a trial global route
+     - not comparable (placed on the placed slice's view)
+     -
+     -
+     - 20,385 (A, committed floorplan), 26,274 (E); B, C and D stopped in
+       placement
+     - not routed
+     -
+     - Top spine arrangement and clock-gate grouping trials
+   * - clock gates grouped within 50 um (trial F1)
+     - snoop_filter
+     - clock tree and hold repair
+     - -172.4 ps (placed on the placed slice's view)
+     - -45.5 ns
+     - +2.2 ps (FF)
+     -
+     -
+     - 7,527 hold buffers, against 8,473
+     - Top spine arrangement and clock-gate grouping trials
+   * - clock multiplexer at the centre (trial G)
+     - snoop_filter
+     - clock tree and hold repair
+     - -80.2 ps, against -74.2 ps
+     - -9.9 ns, against -14.9 ns
+     - +0.2 ps (FF)
+     -
+     -
+     - 8,540 hold buffers, against 8,054
+     - Top spine arrangement and clock-gate grouping trials
+   * - top, first full pass
+     - snoop_filter
+     - global route and repair; detailed route stopped after iteration 1
+     - -130.7 ps on the global routes (-74.2 ps after the tree)
+     - -36.6 ns
+     - -1.3 ps (FF)
+     - 3,855
+     - 55,615 markers after iteration 0
+     - 64,913 cells, SLVT 14.3%
+     - Top first full pass
 
 Records
 -------
@@ -266,3 +317,8 @@ Records
   enables, the gated branches' delay and the slices' clock level
 - Top route and sign-off: the clock nets' spacing rules, the graded derating
   and the congestion passes of the top's global route, and its detailed route
+- Top spine arrangement and clock-gate grouping trials: where the recovery
+  sequencer and the west fence could go, the clock gates' grouping and a
+  clock multiplexer at the centre
+- Top first full pass: both levels rebuilt in an empty build folder, the top's
+  tree, global and detailed route, and its sign-off

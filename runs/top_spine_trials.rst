@@ -103,3 +103,31 @@ placement, which puts the slices' command outputs about 130 ps late into the
 tracker, and so are not comparable with the committed flow's. The grouping went
 into the clock-tree stage for its earlier arrivals and its 946 fewer hold
 buffers.
+
+Clock multiplexer at the centre
+-------------------------------
+
+The multiplexer stands at the west end of the horizontal arm, beside the clock
+pins, so the whole tree past it spans the die, and launch and capture part at
+its output. Trial G took the committed flow's placement (the release build of
+this pass, with the routed slice's views), moved the multiplexer's two cells to
+the die's centre before the clock tree, and built the tree with the committed
+stage, four threads. The 188 um from the pins to the multiplexer then lie before
+the point where the paths part.
+
+=================================  ===============  ===============
+Clock-tree stage, func, SS         Multiplexer      Multiplexer at
+                                   west (release)   the centre (G)
+=================================  ===============  ===============
+Registers' late mean               538.3 ps         527.8 ps
+Gate delay buffers                 205              280
+Setup WNS after the tree           -74.1 ps         -78.5 ps
+Setup TNS after the tree           -14.2 ns         -8.5 ns
+Hold buffers                       8,054            8,540
+Setup after hold repair            -74.2 ps         -80.2 ps
+                                   (-14.9 ns)       (-9.9 ns)
+=================================  ===============  ===============
+
+The total fell by a third, but the worst paths, which cross the die from one
+end of an arm to the other, did not gain, and hold needed more buffers. Not
+adopted; the worst paths are wire-bound (see record "Top first full pass").

@@ -6,14 +6,14 @@ set_thread_count $::env(THREADS)
 read_db $::env(TOP_DIR)/6_1_grt.odb
 top_routing_layers
 
-# Route on the global routes, M2 to M7, for the number of iterations that make gives. The top's global
-# route leaves overflow over the slices beside the east arm, and the router's first iteration took
-# 53 minutes at eight threads and left 30,041 markers, the second 17,460 at 60% of its tiles. So that
-# the first full pass reaches GDS and sign-off within a working session, the route stops after
-# TOP_ROUTE_ITERATIONS iterations and its markers stand in the report and in sign-off's DRC.
-set iterations $::env(TOP_ROUTE_ITERATIONS)
-puts "detailed route: at most $iterations iterations"
-detailed_route -droute_end_iter $iterations -output_drc $::env(TOP_DIR)/reports/route_drc.rpt \
+# Route on the global routes, M2 to M7, up to the iteration that make gives, counted from 0. The top's
+# global route leaves overflow over the slices beside the east arm, and the router's first iteration
+# took 53 to 74 minutes at eight threads and left 30,041 to 55,615 markers. So that the first full
+# pass reaches GDS and sign-off within a working session, the route stops after iteration
+# TOP_ROUTE_ITERATIONS and its markers stand in the report and in sign-off's DRC.
+set last_iteration $::env(TOP_ROUTE_ITERATIONS)
+puts "detailed route: iterations 0 to $last_iteration"
+detailed_route -droute_end_iter $last_iteration -output_drc $::env(TOP_DIR)/reports/route_drc.rpt \
   -output_maze $::env(TOP_DIR)/reports/route_maze.log -verbose 1
 
 # Check antennas and repair what is found. ASAP7's technology LEF has no antenna rules and the kit no

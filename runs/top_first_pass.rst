@@ -1,0 +1,72 @@
+Top first full pass
+===================
+
+This pass rebuilt both levels in an empty build folder from the committed flow
+(commit "Group the top's clock gates within 50 um and cap the top's detailed
+route"): the slice at eight threads, the top at eight threads, with the slice's
+sign-off run beside the top's flow.
+
+Slice
+-----
+
+The slice came out as before, figure for figure: setup +23.2 ps after 25
+threshold swaps (-6.1 ps on the routed database), hold +24.2 ps at SS and
++3.7 ps at FF in the flow's own report, insertion 259.8 ps at SS and 160.9 ps
+at FF, 7,057 markers after the router's first iteration and none after its
+seventh. The route took 7,926 s at eight threads, on a machine shared with the
+top's trials. ``signoff run signoff/sf_slice.toml -j 6 --record`` printed
+``SIGNOFF PASS sf_slice: 27 passed`` in 1,447 s and left the recorded figures
+unchanged. The own checks on it pass: scan shift through 4 chains of 4,605
+flip-flops, four-state simulation, utilization 52.9% at the start and 58.0%
+final.
+
+Top, to the global route
+------------------------
+
+================================  ==========================================
+Stage                             Figures (func, SS unless named)
+================================  ==========================================
+Placement                         setup +0.6 ps, placement parasitics
+Clock tree                        232 gates, 205 gate delay buffers; register
+                                  late mean 538.3 ps, 10% to 90% of arrivals
+                                  544 to 565 ps; setup -74.1 ps (TNS
+                                  -14.2 ns)
+Hold repair after the tree        8,054 buffers; setup -74.2 ps (TNS
+                                  -14.9 ns), hold +5.6 ps SS, -1.2 ps FF;
+                                  64,593 cells, SLVT 14.3%
+Memory BIST mode after the tree   setup -74.2 ps, hold +1.0 ps FF
+Global route, three passes        overflow 3,855 (3,453 horizontal, nearly all
+                                  over slices 1 and 3 beside the east arm at
+                                  x = 200 to 340 um, y = 80 to 160 um);
+                                  setup -156.7 ps before repair
+Global route after its repairs    setup -130.7 ps (TNS -36.6 ns), hold
+                                  +0.9 ps SS, -1.3 ps FF; 64,913 cells,
+                                  SLVT 14.3%
+================================  ==========================================
+
+The worst endpoints after the tree, counted by kind on the tree's database with
+placement parasitics, all cross the spine:
+
+==============================================================  =====  ========
+Paths                                                           Count  Worst
+==============================================================  =====  ========
+tracker bank notice count to the home port's output entries     92     -74.2 ps
+fan-out's complete-left flags to the core snoop buffers' gates  11     -72.8 ps
+core 5's request registers to the slices' request pins          59     -63.2 ps
+the slices' scan outputs to the scan-out ports (func mode)      16     -58.1 ps
+core 5's departed flag to the fan-out's offer registers         370    -53.9 ps
+==============================================================  =====  ========
+
+Each runs from one end of an arm to the far side of the junction, 150 to
+200 um, so repeaters and wire take most of the cycle. Neither the clock-gate
+grouping nor a multiplexer at the centre (record "Top spine arrangement and
+clock-gate grouping trials") moved the worst of them.
+
+Detailed route
+--------------
+
+The route stage now stops after the iteration that ``TOP_ROUTE_ITERATIONS``
+gives (1, so iterations 0 and 1), so that the pass reaches GDS and sign-off in
+a working session. The first iteration took 73 minutes at eight threads and
+left 55,615 markers, against 30,041 in the earlier trial on the same flow with
+2,358 overflow.

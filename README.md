@@ -12,24 +12,25 @@ sequencer, the home port and the configuration with its error log.
 ![routed slice](runs/sf_slice_route.png)
 
 The design is **not signed off**. The slice passes its whole sign-off run
-(`SIGNOFF PASS sf_slice`, every mode and corner). The top has been through its
-clock tree and global routing on the routed slice's views, and its detailed
-route was stopped unfinished. It misses setup by about 63 ps after the tree and
-105 ps on the global routes, and has had no whole sign-off run yet.
+(`SIGNOFF PASS sf_slice`, every mode and corner), again on this pass's rebuild
+from an empty build folder. The top misses setup by 74 ps after its clock tree
+and by 131 ps on its global routes, and its global route overflows over slices 1
+and 3 beside the east arm, so its detailed route does not converge: the flow
+stops it after its second iteration (record Top first full pass).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | run record Slice route with offset straps and padded cells |
-| Fabric clock, top, SS corner | the same | +1.8 ps placed, -63.2 ps after the clock tree (TNS -9.9 ns), -104.8 ps on the global routes, hold met (miss) | run records Top clock tree, gated branches and the slices' level; Top route and sign-off |
+| Fabric clock, top, SS corner | the same | +0.6 ps placed, -74.2 ps after the clock tree (TNS -14.9 ns), -130.7 ps on the global routes (TNS -36.6 ns), hold met on the global routes at SS, -1.3 ps at FF (miss) | run record Top first full pass |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
 | Static IR drop, top alone, 1.0 x | at most 2.0% | 1.99% VDD, 2.17% VSS, estimate with planned power (miss) | run record Early IR estimate |
 | Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
-| SLVT share | at most 32% a level | slice 1.0% routed; top 14.0% after the clock tree | slice sign-off run; top clock-tree report |
+| SLVT share | at most 32% a level | slice 1.0% routed; top 14.3% on the global routes | slice sign-off run; run record Top first full pass |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
 | Top cells | about 17,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
 | SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
@@ -62,23 +63,32 @@ starting utilization, around a vertical arm of 50 um and a horizontal arm of
 
 Open, with their figures in `signoff/pending` where sign-off has judged them:
 
-- The top misses setup. It places at +1.8 ps (func, SS) and misses by 63.2 ps
-  after its clock tree (TNS -9.9 ns) and by 104.8 ps on the global routes. The
-  tree's insertion is about 560 ps at SS, 420 ps of it past the clock
-  multiplexer, where launch and capture part, so the 5% derate costs about
-  40 ps a path and the top needs about 9,700 hold buffers. The worst paths are
-  the core ports' requests into the slices and the fan-out's offer registers
-  (record Top clock tree, gated branches and the slices' level).
-- The top's global route leaves 2,358 overflow after three congestion passes,
-  2,351 of it horizontal over slices 1 and 3 beside the east arm, for the
-  detailed router to clear; more passes detoured nets so far that timing fell
-  by 140 ps (record Top route and sign-off).
-- The top's detailed route was stopped unfinished (30,041 markers after its
-  first iteration, 17,460 at 60% of the second), so the top has had no whole
-  sign-off run, no GDS, and no flat timing, boundary skew, flat IR or SLVT count
-  on a routed database. Scan shift through all 20 chains, four-state simulation
-  and memory BIST of all 35 SRAMs pass on the netlist of its global-routed
-  database with the routed slice (record Top route and sign-off).
+- The top misses setup. On this pass it places at +0.6 ps (func, SS) and
+  misses by 74.2 ps after its clock tree (TNS -14.9 ns) and by 130.7 ps on the
+  global routes (TNS -36.6 ns). The worst paths all cross the spine, 150 to
+  200 um from one end of an arm to the far side of the junction: the tracker's
+  notice counts to the home port, the fan-out's flags to the core snoop
+  buffers' clock gates, core 5's requests to the slices, and the slices' scan
+  outputs to their ports (record Top first full pass). Grouping the clock
+  gates within 50 um and a clock multiplexer at the centre did not move them
+  (record Top spine arrangement and clock-gate grouping trials).
+- The top's global route leaves 3,855 overflow after three congestion passes,
+  nearly all horizontal over slices 1 and 3 beside the east arm. The fan-out
+  and the tracker fill the vertical arm and spill into the east arm, and the
+  recovery sequencer's set-line buses from the eight core ports run its whole
+  length. Moving the recovery sequencer or opening the west arm made it worse or
+  stopped placement (record Top spine arrangement and clock-gate grouping
+  trials).
+- The top's detailed route does not converge: its first iteration took 73
+  minutes at eight threads and left 55,615 markers. The flow stops it after its
+  second iteration (`TOP_ROUTE_ITERATIONS`, default 1), so that the pass
+  reaches GDS and sign-off with the markers left in (record Top first full
+  pass).
+- The top's router uses openings in the slices' M3 to M6 that the as-drawn
+  abstract shows, beyond the reserved M6 stripes, where the specification
+  gives it only M7 and those stripes. With only the stripes open, a trial's
+  global route overflowed about 20,000 (record Top spine arrangement and
+  clock-gate grouping trials).
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
   against 2.0%, at the error-log SRAM.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
