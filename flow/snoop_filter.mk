@@ -23,8 +23,9 @@ SLICE_CLOCK_FAST ?= $(SLICE_VIEWS)/sf_slice_FF_clock.txt
 SLICE_GDS      ?= $(SLICE_DIR)/6_final.gds
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
-# The slice writes its clock insertion record with each corner's Liberty.
-$(SLICE_VIEWS)/sf_slice_%_clock.txt: $(SLICE_VIEWS)/sf_slice_%.lib ;
+# The slice writes its clock insertion record with each corner's Liberty, just before it. The
+# Liberty is an order-only prerequisite, since the record is always a little older than it.
+$(SLICE_VIEWS)/sf_slice_%_clock.txt: | $(SLICE_VIEWS)/sf_slice_%.lib ;
 
 # The platform assigns DONT_USE_CELLS itself, so extend it here, on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

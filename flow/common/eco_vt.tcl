@@ -10,6 +10,8 @@ proc eco_vt_swaps {corner margin} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      # A point on a hardened block's timing arc carries no pin of this level.
+      if {$pin eq "" || $pin eq "NULL"} continue
       if {[get_property $pin is_clock]} continue
       set inst [$pin instance]
       if {$inst eq "NULL" || ![$inst is_leaf]} continue
