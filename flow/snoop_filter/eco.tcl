@@ -23,8 +23,10 @@ foreach corner {slow fast} {
 }
 top_report_slack route func {slow fast}
 
-# Swap the cells of every path within 5 ps of setup at SS to SLVT, and time again
-set swaps [eco_vt_swaps slow 5]
+# The top takes no threshold swaps on this pass. Its routed paths miss by about 210 ps, beyond what a
+# swap recovers, and the search over its failing paths (eco_vt_swaps slow 5) stopped twice with a
+# segmentation fault inside get_property on a path point's pin, a fault not found yet.
+set swaps {}
 eco_vt_apply $swaps
 top_report_slack swapped func {slow fast}
 top_report_threshold_mix
