@@ -278,12 +278,13 @@ the tree. The records beside this table give the cause and the fix.
      - Top spine arrangement and clock-gate grouping trials
    * - top, first full pass
      - snoop_filter
-     - global route and repair; detailed route stopped after iteration 1
-     - -130.7 ps on the global routes (-74.2 ps after the tree)
-     - -36.6 ns
-     - -1.3 ps (FF)
+     - detailed route, stopped after iteration 1
+     - -211.3 ps routed and extracted (-130.7 ps on the global routes, -74.2 ps
+       after the tree)
+     - -138.2 ns
+     - -10.9 ps (FF)
      - 3,855
-     - 55,615 markers after iteration 0
+     - 55,615 markers after iteration 0, 26,687 after iteration 1
      - 64,913 cells, SLVT 14.3%
      - Top first full pass
 

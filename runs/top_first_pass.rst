@@ -69,4 +69,20 @@ The route stage now stops after the iteration that ``TOP_ROUTE_ITERATIONS``
 gives (1, so iterations 0 and 1), so that the pass reaches GDS and sign-off in
 a working session. The first iteration took 73 minutes at eight threads and
 left 55,615 markers, against 30,041 in the earlier trial on the same flow with
-2,358 overflow.
+2,358 overflow; the second took about 67 minutes and left 26,687. The stage ran
+9,194 s in all, at 23.8 GB peak.
+
+Timed on the extracted wires of the routed database (func), the top reads
+setup -211.3 ps at SS (TNS -138.2 ns), hold +4.4 ps at SS and -10.9 ps at FF
+(TNS -0.41 ns): the detours around the markers cost another 80 ps against the
+global routes.
+
+Threshold swaps
+---------------
+
+The swap stage's search over the failing paths (every path within 5 ps of
+setup at SS) stopped twice with a segmentation fault inside ``get_property`` on
+a path point's pin, the second time with points without a pin skipped. The
+fault was not found. Since the paths miss by about 210 ps, beyond what a swap
+recovers, the top's stage now takes no swaps and writes an empty list; the
+slice's stage is unchanged.

@@ -13,17 +13,18 @@ sequencer, the home port and the configuration with its error log.
 
 The design is **not signed off**. The slice passes its whole sign-off run
 (`SIGNOFF PASS sf_slice`, every mode and corner), again on this pass's rebuild
-from an empty build folder. The top misses setup by 74 ps after its clock tree
-and by 131 ps on its global routes, and its global route overflows over slices 1
-and 3 beside the east arm, so its detailed route does not converge: the flow
-stops it after its second iteration (record Top first full pass).
+from an empty build folder. The top misses setup by 74 ps after its clock tree,
+131 ps on its global routes and 211 ps on its routed wires, and its global route
+overflows over slices 1 and 3 beside the east arm, so its detailed route does
+not converge: the flow stops it after its second iteration with 26,687 markers
+(record Top first full pass).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | run record Slice route with offset straps and padded cells |
-| Fabric clock, top, SS corner | the same | +0.6 ps placed, -74.2 ps after the clock tree (TNS -14.9 ns), -130.7 ps on the global routes (TNS -36.6 ns), hold met on the global routes at SS, -1.3 ps at FF (miss) | run record Top first full pass |
+| Fabric clock, top, SS corner | the same | +0.6 ps placed, -74.2 ps after the clock tree (TNS -14.9 ns), -130.7 ps on the global routes (TNS -36.6 ns), -211.3 ps routed and extracted (TNS -138.2 ns), hold +4.4 ps SS and -10.9 ps FF routed (miss) | run record Top first full pass |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
@@ -80,10 +81,13 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   stopped placement (record Top spine arrangement and clock-gate grouping
   trials).
 - The top's detailed route does not converge: its first iteration took 73
-  minutes at eight threads and left 55,615 markers. The flow stops it after its
-  second iteration (`TOP_ROUTE_ITERATIONS`, default 1), so that the pass
-  reaches GDS and sign-off with the markers left in (record Top first full
-  pass).
+  minutes at eight threads and left 55,615 markers, its second 26,687. The flow
+  stops it there (`TOP_ROUTE_ITERATIONS`, default 1), so that the pass reaches
+  GDS and sign-off with the markers left in, and the detours cost another 80 ps
+  of setup against the global routes (record Top first full pass).
+- The top takes no threshold swaps on this pass: the swap search over its
+  failing paths stopped twice with a segmentation fault in `get_property` on a
+  path point's pin, not found yet (record Top first full pass).
 - The top's router uses openings in the slices' M3 to M6 that the as-drawn
   abstract shows, beyond the reserved M6 stripes, where the specification
   gives it only M7 and those stripes. With only the stripes open, a trial's
