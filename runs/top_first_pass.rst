@@ -86,3 +86,56 @@ a path point's pin, the second time with points without a pin skipped. The
 fault was not found. Since the paths miss by about 210 ps, beyond what a swap
 recovers, the top's stage now takes no swaps and writes an empty list; the
 slice's stage is unchanged.
+
+Final database and GDS
+----------------------
+
+The final stage filled the rows, extracted the wires and read the same setup
+-211.3 ps at SS and hold -10.9 ps at FF; 64,913 cells, LVT 33.2%, RVT 52.6%,
+SLVT 14.3%. The GDS (198 MB) merges the slice's own GDS into its four copies.
+The picture shows the top's own wires over the slices' outlines; the horizontal
+runs over slices 1 and 3 beside the east arm are the overflow's.
+
+.. image:: snoop_filter_route.png
+
+Sign-off run of the top
+-----------------------
+
+``signoff run signoff/snoop_filter.toml -j 12 --out build/signoff/snoop_filter
+--record`` started on the routed top's GDS, with the slice's passing run of this
+pass under build/signoff/sf_slice. When this record was written it had judged:
+
+================  ======  =====================================================
+Check             Result  Figures
+================  ======  =====================================================
+lock              PASS    2 of 2
+size              PASS    2 of 2
+placement         PASS    4 of 4
+design            PASS    14 of 14
+grid              PASS    7 of 7
+structure         FAIL    5 of 6: 272 unread inputs not under [[allow]],
+                          248 of them the reserved bits of the request and
+                          response data that the interface guide marks ignored
+bench             PASS    16 of 16
+crossings         PASS    4 of 4
+equiv             PASS    6 of 6, compared with test_scan_en at 0
+coverage          PASS    3 of 3
+parasitics        PASS    3 of 3
+electrical        FAIL    10 of 19: slew over 320 ps at 390 pins at SS (worst
+                          464 ps, the fan-out's slice-3 command buffer and the
+                          crossbar's repeaters), 60 at TT, 93 at FF, in every
+                          mode
+slack             OPEN    43 of 54; setup -211.3 ps at SS in func and mbist
+                          (1,988 of 22,655 endpoints, TNS -133.1 ns), output
+                          setup -64.4 ps at core 5's snoop data, hold -10.9 ps
+                          at FF (164 endpoints in func, 305 in shift), -4.3 ps
+                          at TT, -7.3 ps at SS in shift; all under the pending
+                          row
+corners           PASS    14 of 14
+gatesim           PASS    24 of 24
+macros            PASS    15 of 15
+================  ======  =====================================================
+
+The remaining checks (routing, DRC, LVS, IR, power, mutants, the levels check
+and the rest) had not finished. The router's 26,687 markers say that DRC will
+fail.

@@ -17,7 +17,9 @@ from an empty build folder. The top misses setup by 74 ps after its clock tree,
 131 ps on its global routes and 211 ps on its routed wires, and its global route
 overflows over slices 1 and 3 beside the east arm, so its detailed route does
 not converge: the flow stops it after its second iteration with 26,687 markers
-(record Top first full pass).
+(record Top first full pass). The top's first whole sign-off run on its routed
+GDS had not finished when this pass ended; the checks it had judged are in the
+record, and its misses in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -38,7 +40,7 @@ not converge: the flow stops it after its second iteration with 26,687 markers
 | Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top: not run (detailed route unfinished) | run record Slice route with offset straps and padded cells |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks, again on this pass's rebuild; top: first whole run on the routed GDS unfinished at the end of the session, with structure and electrical failed and slack open so far (miss) | run records Slice route with offset straps and padded cells; Top first full pass |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates. The IR figures of the top rest on the plan's power, not
@@ -85,6 +87,11 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   stops it there (`TOP_ROUTE_ITERATIONS`, default 1), so that the pass reaches
   GDS and sign-off with the markers left in, and the detours cost another 80 ps
   of setup against the global routes (record Top first full pass).
+- The top's sign-off run so far: slew over its 320 ps limit at 390 pins at SS
+  on the routed wires, 272 unread inputs not yet listed under `[[allow]]` (248
+  of them reserved bits that the interface guide marks ignored), setup and
+  hold as above; bench, gate-level simulation, equivalence, coverage, corners
+  and macros pass (record Top first full pass).
 - The top takes no threshold swaps on this pass: the swap search over its
   failing paths stopped twice with a segmentation fault in `get_property` on a
   path point's pin, not found yet (record Top first full pass).
@@ -94,7 +101,8 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   global route overflowed about 20,000 (record Top spine arrangement and
   clock-gate grouping trials).
 - The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
-  against 2.0%, at the error-log SRAM.
+  against 2.0%, at the error-log SRAM; the routed top's own checks (flat timing,
+  boundary skew, flat IR, final SLVT count) had not run by the end of this pass.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); five mutants survive that no function test can see (run
