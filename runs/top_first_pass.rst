@@ -134,8 +134,12 @@ slack             OPEN    43 of 54; setup -211.3 ps at SS in func and mbist
 corners           PASS    14 of 14
 gatesim           PASS    24 of 24
 macros            PASS    15 of 15
+power             PASS    3 of 3
+rtl               PASS    7 of 7
+lvs               FAIL    6 of 7: 765 shorts, VDD to VSS among them, from the
+                          router's markers
 ================  ======  =====================================================
 
-The remaining checks (routing, DRC, LVS, IR, power, mutants, the levels check
-and the rest) had not finished. The router's 26,687 markers say that DRC will
+The remaining checks (routing, DRC, IR, mutants, the levels check and the rest)
+had not finished. The router's 26,687 markers say that DRC will
 fail.
