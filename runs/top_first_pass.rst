@@ -138,8 +138,10 @@ power             PASS    3 of 3
 rtl               PASS    7 of 7
 lvs               FAIL    6 of 7: 765 shorts, VDD to VSS among them, from the
                           router's markers
+ir                FAIL    0 of 2: 2.99% on VDD and 4.00% on VSS against 2.0%,
+                          worst at the error-log SRAM (309 um, 120 um)
 ================  ======  =====================================================
 
-The remaining checks (routing, DRC, IR, mutants, the levels check and the rest)
+The remaining checks (routing, DRC, mutants, the levels check and the rest)
 had not finished. The router's 26,687 markers say that DRC will
 fail.

@@ -31,7 +31,7 @@ record, and its misses in `signoff/pending`.
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.99% VDD, 2.17% VSS, estimate with planned power (miss) | run record Early IR estimate |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 2.99% VDD, 4.00% VSS on the routed top (sign-off's ir); 1.99% and 2.17% in the early estimate (miss) | run records Top first full pass; Early IR estimate |
 | Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
 | SLVT share | at most 32% a level | slice 1.0% routed; top 14.3% on the global routes | slice sign-off run; run record Top first full pass |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
@@ -40,7 +40,7 @@ record, and its misses in `signoff/pending`.
 | Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks, again on this pass's rebuild; top: first whole run on the routed GDS unfinished at the end of the session, with structure, electrical and lvs failed and slack open so far (miss) | run records Slice route with offset straps and padded cells; Top first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks, again on this pass's rebuild; top: first whole run on the routed GDS unfinished at the end of the session, with structure, electrical, lvs and ir failed and slack open so far (miss) | run records Slice route with offset straps and padded cells; Top first full pass |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates. The IR figures of the top rest on the plan's power, not
@@ -88,7 +88,8 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   GDS and sign-off with the markers left in, and the detours cost another 80 ps
   of setup against the global routes (record Top first full pass).
 - The top's sign-off run so far: 765 shorts in LVS, VDD to VSS among them,
-  from the unconverged route; slew over its 320 ps limit at 390 pins at SS
+  from the unconverged route; static IR drop 2.99% on VDD and 4.00% on VSS
+  against the top's 2.0%, at the error-log SRAM; slew over its 320 ps limit at 390 pins at SS
   on the routed wires; 272 unread inputs not yet listed under `[[allow]]` (248
   of them reserved bits that the interface guide marks ignored), setup and
   hold as above; bench, gate-level simulation, equivalence, coverage, corners,
@@ -101,9 +102,10 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   gives it only M7 and those stripes. With only the stripes open, a trial's
   global route overflowed about 20,000 (record Top spine arrangement and
   clock-gate grouping trials).
-- The top's own IR share is 2.17% on VSS at 1.0 times in the early estimate,
-  against 2.0%, at the error-log SRAM; the routed top's own checks (flat timing,
-  boundary skew, flat IR, final SLVT count) had not run by the end of this pass.
+- The project's own checks on the routed top: scan shift through all 20
+  chains (29,418 flip-flops) and the four-state simulation pass on its final
+  netlist; memory BIST on the netlist, flat timing, boundary skew, flat IR and
+  the final SLVT count had not finished by the end of this pass.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); five mutants survive that no function test can see (run
