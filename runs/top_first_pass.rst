@@ -140,8 +140,21 @@ lvs               FAIL    6 of 7: 765 shorts, VDD to VSS among them, from the
                           router's markers
 ir                FAIL    0 of 2: 2.99% on VDD and 4.00% on VSS against 2.0%,
                           worst at the error-log SRAM (309 um, 120 um)
+mutants           PASS    2 of 2
 ================  ======  =====================================================
 
-The remaining checks (routing, DRC, mutants, the levels check and the rest)
-had not finished. The router's 26,687 markers say that DRC will
+The remaining checks (routing, exceptions, constrained, clocks, sdc, DRC and
+levels) had not finished. The router's 26,687 markers say that DRC will
 fail.
+
+Own checks on the routed top
+----------------------------
+
+``make -k own-checks CHECK_THREADS=2`` on the final databases of both levels,
+beside the sign-off run: scan shift PASS (20 chains, 29,418 of 29,418
+flip-flops, the slices' 16 chains of 1,151 to 1,152 and the top's four of 2,749
+to 2,750), four-state simulation PASS on the RTL, the slice's and the top's
+final netlists, memory BIST PASS (35 SRAMs exercised and passing; a stuck bit
+raises ``test_mbist_fail`` in way 5 of slice 2, in tracker bank 1 and in the
+error log). Flat timing, boundary skew, flat IR and the final SLVT count had
+not finished when this pass ended.

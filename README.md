@@ -93,7 +93,7 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   on the routed wires; 272 unread inputs not yet listed under `[[allow]]` (248
   of them reserved bits that the interface guide marks ignored), setup and
   hold as above; bench, gate-level simulation, equivalence, coverage, corners,
-  macros, power and rtl pass (record Top first full pass).
+  macros, power, rtl and mutants pass (record Top first full pass).
 - The top takes no threshold swaps on this pass: the swap search over its
   failing paths stopped twice with a segmentation fault in `get_property` on a
   path point's pin, not found yet (record Top first full pass).
@@ -103,8 +103,8 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   global route overflowed about 20,000 (record Top spine arrangement and
   clock-gate grouping trials).
 - The project's own checks on the routed top: scan shift through all 20
-  chains (29,418 flip-flops) and the four-state simulation pass on its final
-  netlist; memory BIST on the netlist, flat timing, boundary skew, flat IR and
+  chains (29,418 flip-flops), the four-state simulation and memory BIST of all
+  35 SRAMs pass on its final netlist; flat timing, boundary skew, flat IR and
   the final SLVT count had not finished by the end of this pass.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
