@@ -141,10 +141,13 @@ lvs               FAIL    6 of 7: 765 shorts, VDD to VSS among them, from the
 ir                FAIL    0 of 2: 2.99% on VDD and 4.00% on VSS against 2.0%,
                           worst at the error-log SRAM (309 um, 120 um)
 mutants           PASS    2 of 2
+routing           FAIL    4 of 41: the router's rules, the most on M2 end-of-
+                          line keep-out (4,173), V3 and V4 cut spacing (954,
+                          717) and V2 cut shorts (153)
 ================  ======  =====================================================
 
-The remaining checks (routing, exceptions, constrained, clocks, sdc, DRC and
-levels) had not finished. The router's 26,687 markers say that DRC will
+The remaining checks (exceptions, constrained, clocks, sdc, DRC and levels)
+had not finished. The router's 26,687 markers say that DRC will
 fail.
 
 Own checks on the routed top
