@@ -144,11 +144,13 @@ mutants           PASS    2 of 2
 routing           FAIL    4 of 41: the router's rules, the most on M2 end-of-
                           line keep-out (4,173), V3 and V4 cut spacing (954,
                           717) and V2 cut shorts (153)
+drc               FAIL    3 of 21: M4 horizontal spacing 1,270, M4 bends 568,
+                          M4 vertical spacing 450, M5 vertical spacing 378 and
+                          more, most around x = 330 um in the east arm
 ================  ======  =====================================================
 
-The remaining checks (exceptions, constrained, clocks, sdc, DRC and levels)
-had not finished. The router's 26,687 markers say that DRC will
-fail.
+The remaining checks (exceptions, constrained, clocks, sdc and levels) had
+not finished when this record was written, 55 minutes into the run.
 
 Own checks on the routed top
 ----------------------------
