@@ -146,7 +146,8 @@ routing           FAIL    4 of 41: the router's rules, the most on M2 end-of-
                           717) and V2 cut shorts (153)
 drc               FAIL    3 of 21: M4 horizontal spacing 1,270, M4 bends 568,
                           M4 vertical spacing 450, M5 vertical spacing 378 and
-                          more, most around x = 330 um in the east arm
+                          more; the first listed lie near x = 330 um in the
+                          east arm
 ================  ======  =====================================================
 
 The remaining checks (exceptions, constrained, clocks, sdc and levels) had
