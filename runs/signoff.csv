@@ -16,3 +16,20 @@ sf_slice,setup_slack_ns,0.023176
 sf_slice,synth_cells,23284
 sf_slice,timed_endpoints,30694
 sf_slice,wire_length_um,190971
+snoop_filter,bench_cycles,6004
+snoop_filter,bench_lookup_latency_cycles,10
+snoop_filter,bench_requests_per_cycle,2
+snoop_filter,bench_workload_window_end_ns,3886.8
+snoop_filter,bench_workload_window_start_ns,1156.8
+snoop_filter,cell_area_um2,9399.81
+snoop_filter,core_area_um2,89656.9
+snoop_filter,die_area_um2,90063.5
+snoop_filter,excepted_endpoints,0
+snoop_filter,exceptions,9
+snoop_filter,hold_slack_ns,-0.010915
+snoop_filter,period_ns,0.909
+snoop_filter,power_mw,180.279
+snoop_filter,setup_slack_ns,-0.211293
+snoop_filter,synth_cells,49597
+snoop_filter,timed_endpoints,69837
+snoop_filter,wire_length_um,801001

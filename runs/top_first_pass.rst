@@ -150,8 +150,12 @@ drc               FAIL    3 of 21: M4 horizontal spacing 1,270, M4 bends 568,
                           east arm
 ================  ======  =====================================================
 
-The remaining checks (exceptions, constrained, clocks, sdc and levels) had
-not finished when this record was written, 55 minutes into the run.
+The run then passed exceptions, constrained, clocks, sdc and levels, and
+ended with ``SIGNOFF FAIL snoop_filter (not signed off): 22 passed; failed:
+structure, routing, ir, drc, lvs, electrical; open: slack``. Each failed check
+has its row in signoff/pending. Recorded figures (runs/signoff.csv): 49,597
+cells at synthesis, cell area 9,399.8 um2, wire length 801,000 um, power
+180.3 mW, setup -0.211 ns, hold -0.011 ns, 69,837 timed endpoints.
 
 Own checks on the routed top
 ----------------------------

@@ -18,8 +18,8 @@ from an empty build folder. The top misses setup by 74 ps after its clock tree,
 overflows over slices 1 and 3 beside the east arm, so its detailed route does
 not converge: the flow stops it after its second iteration with 26,687 markers
 (record Top first full pass). The top's first whole sign-off run on its routed
-GDS had not finished when this pass ended; the checks it had judged are in the
-record, and its misses in `signoff/pending`.
+GDS ends in SIGNOFF FAIL, with 22 checks passed and each miss in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -40,7 +40,7 @@ record, and its misses in `signoff/pending`.
 | Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks, again on this pass's rebuild; top: first whole run on the routed GDS unfinished at the end of the session, with structure, electrical, lvs, ir, routing and drc failed and slack open so far (miss) | run records Slice route with offset straps and padded cells; Top first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks, again on this pass's rebuild; top: first whole run on the routed GDS, SIGNOFF FAIL: 22 passed, structure, routing, ir, drc, lvs and electrical failed, slack open (miss) | run records Slice route with offset straps and padded cells; Top first full pass |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates. The IR figures of the top rest on the plan's power, not
@@ -87,7 +87,7 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   stops it there (`TOP_ROUTE_ITERATIONS`, default 1), so that the pass reaches
   GDS and sign-off with the markers left in, and the detours cost another 80 ps
   of setup against the global routes (record Top first full pass).
-- The top's sign-off run so far: 765 shorts in LVS, VDD to VSS among them,
+- The top's sign-off run: 765 shorts in LVS, VDD to VSS among them,
   37 of 41 of the router's rule items and 18 of 21 DRC rule items failing,
   from the unconverged route; static IR drop 2.99% on VDD and 4.00% on VSS
   against the top's 2.0%, at the error-log SRAM; slew over its 320 ps limit at 390 pins at SS
