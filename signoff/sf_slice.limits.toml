@@ -30,3 +30,8 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline: 163.2 x 108.8 um, 1.5:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17800
