@@ -223,8 +223,12 @@ Other bits are 0.
      - Field
    * - [1:0]
      - Type: 0 ConfigWrite, 1 ConfigRead, 2 LogRead, 3 ignored
+   * - [3:2]
+     - Reserved, ignored
    * - [9:4]
      - Register number, or log index 0 to 63
+   * - [31:10]
+     - Reserved, ignored
    * - [63:32]
      - ConfigWrite: the value
 

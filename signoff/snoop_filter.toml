@@ -52,6 +52,32 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the shared logic's flip-flops are swapped for scan flip-flops and stitched into chains 16 to 19 after synthesis"
 
+# reserved fields of the port data, which the interface guide marks as ignored
+[[allow]]
+what = "unread_input"
+names = ["core*_req_data[2]", "core*_req_data[3]", "core*_req_data[4]", "core*_req_data[5]",
+  "core*_req_data[48]", "core*_req_data[49]", "core*_req_data[50]", "core*_req_data[51]",
+  "core*_req_data[52]", "core*_req_data[53]", "core*_req_data[54]", "core*_req_data[55]",
+  "core*_req_data[56]", "core*_req_data[57]", "core*_req_data[58]", "core*_req_data[59]",
+  "core*_req_data[60]", "core*_req_data[61]", "core*_req_data[62]", "core*_req_data[63]"]
+reason = "reserved request bits [5:2] and [63:48], ignored (Catfish-SF interface, section Request channel)"
+
+[[allow]]
+what = "unread_input"
+names = ["core*_rsp_data[1]", "core*_rsp_data[5]", "core*_rsp_data[55]", "core*_rsp_data[56]",
+  "core*_rsp_data[57]", "core*_rsp_data[58]", "core*_rsp_data[59]", "core*_rsp_data[60]",
+  "core*_rsp_data[61]", "core*_rsp_data[62]", "core*_rsp_data[63]"]
+reason = "reserved response bits [1], [5] and [63:55], ignored (Catfish-SF interface, section Response channel)"
+
+[[allow]]
+what = "unread_input"
+names = ["home_in_data[2]", "home_in_data[3]", "home_in_data[10]", "home_in_data[11]", "home_in_data[12]",
+  "home_in_data[13]", "home_in_data[14]", "home_in_data[15]", "home_in_data[16]", "home_in_data[17]",
+  "home_in_data[18]", "home_in_data[19]", "home_in_data[20]", "home_in_data[21]", "home_in_data[22]",
+  "home_in_data[23]", "home_in_data[24]", "home_in_data[25]", "home_in_data[26]", "home_in_data[27]",
+  "home_in_data[28]", "home_in_data[29]", "home_in_data[30]", "home_in_data[31]"]
+reason = "reserved home input bits [3:2] and [31:10], ignored (Catfish-SF interface, section Home port)"
+
 # Bumps on a 50 um grid over the die, VDD and VSS alternating, each feeding the M8 and M9 crossings of
 # its own net under its 16 um pad. Each SRAM of the top draws 2.5 mW, accessed every cycle.
 [power]
