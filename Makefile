@@ -30,6 +30,7 @@ include flow/sf_slice.mk
 include flow/snoop_filter.mk
 include flow/checks_sim.mk
 include flow/checks_sta.mk
+include flow/views.mk
 
 # Every level from the checkout to GDS, the sign-off command at both levels, then the project's own
 # checks on the final netlists. Keep going past a failure, so that every miss is reported.
@@ -39,7 +40,7 @@ OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks own-check-faults
 signoff:
-	$(MAKE) -k slice-signoff top-signoff own-checks
+	$(MAKE) -k slice-signoff top-signoff own-checks views
 
 own-checks: $(OWN_CHECKS)
 
