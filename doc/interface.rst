@@ -66,7 +66,8 @@ place in a cycle in which both ``valid`` and ``ready`` are 1. A sender holds
      - in, out
      - 20, 20
      - Scan chain inputs and outputs. Chains 4k to 4k+3 run through slice k,
-       chains 16 to 19 through the shared logic.
+       chains 16 to 19 through the shared logic. Each output is 0 while
+       ``test_scan_en`` is 0.
    * - ``test_mbist_en``
      - in
      - 1

@@ -854,6 +854,10 @@ module sf_tb;
       if (!test_mbist_done || test_mbist_fail != mbist_fail_seen)
         fail("test_mbist_done or test_mbist_fail changed after the BIST run finished");
     end
+
+    // Check the scan outputs once the first reset has acted. rst_n is low from the first edge.
+    if (cycle > RESET_GRACE && !test_scan_en && test_scan_out !== '0)
+      fail($sformatf("test_scan_out is %h while test_scan_en is 0", test_scan_out));
   endfunction
 
   // print every transfer of this edge, and snoop messages waiting at a core

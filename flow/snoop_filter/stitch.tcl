@@ -32,8 +32,20 @@ proc mirror_scan_flops {} {
 mirror_scan_flops
 scan_stitch $inputs $outputs
 mirror_scan_flops
-foreach port [concat $inputs $outputs] {
+foreach port $inputs {
   scan_port_buffer [[ord::get_db_block] findBTerm $port] BUFx2_ASAP7_75t_R
+}
+
+# Gate each scan output with the scan enable in place of its buffer, as the RTL gates the slices'
+# chains, so that the port stays low in the func and mbist modes.
+foreach port $outputs {
+  set bterm [$block findBTerm $port]
+  set last [[[$bterm getNet] getFirstOutput] getInst]
+  set enable [[$last findITerm SE] getNet]
+  scan_port_buffer $bterm AND2x2_ASAP7_75t_R
+  set gate [$block findInst [string trim [regsub -all {[^A-Za-z0-9_]+} $port _] _]_buffer]
+  [$gate findITerm B] connect $enable
+  puts "scan: $port gated by [$enable getName]"
 }
 
 write_db $::env(TOP_DIR)/4_2_stitch.odb
