@@ -232,6 +232,7 @@ module snoop_filter
   logic [5:0]                   bist_log_address;
   logic [27:0]                  bist_log_write_data;
   logic [27:0]                  bist_log_read_data;
+  logic [15:0]                  slice_scan_in;
   logic [15:0]                  slice_scan_out;
 
   // clock selection
@@ -589,7 +590,7 @@ module snoop_filter
     .credit_tracker_slot  (tracker_credit_slot[0]),
     .init_done            (slice_init_done[0]),
     .scan_en              (test_scan_en),
-    .scan_in              (test_scan_in[3:0]),
+    .scan_in              (slice_scan_in[3:0]),
     .scan_out             (slice_scan_out[3:0]),
     .mbist_en             (test_mbist_en),
     .mbist_done           (slice_mbist_done[0]),
@@ -635,7 +636,7 @@ module snoop_filter
     .credit_tracker_slot  (tracker_credit_slot[1]),
     .init_done            (slice_init_done[1]),
     .scan_en              (test_scan_en),
-    .scan_in              (test_scan_in[7:4]),
+    .scan_in              (slice_scan_in[7:4]),
     .scan_out             (slice_scan_out[7:4]),
     .mbist_en             (test_mbist_en),
     .mbist_done           (slice_mbist_done[1]),
@@ -681,7 +682,7 @@ module snoop_filter
     .credit_tracker_slot  (tracker_credit_slot[2]),
     .init_done            (slice_init_done[2]),
     .scan_en              (test_scan_en),
-    .scan_in              (test_scan_in[11:8]),
+    .scan_in              (slice_scan_in[11:8]),
     .scan_out             (slice_scan_out[11:8]),
     .mbist_en             (test_mbist_en),
     .mbist_done           (slice_mbist_done[2]),
@@ -727,15 +728,17 @@ module snoop_filter
     .credit_tracker_slot  (tracker_credit_slot[3]),
     .init_done            (slice_init_done[3]),
     .scan_en              (test_scan_en),
-    .scan_in              (test_scan_in[15:12]),
+    .scan_in              (slice_scan_in[15:12]),
     .scan_out             (slice_scan_out[15:12]),
     .mbist_en             (test_mbist_en),
     .mbist_done           (slice_mbist_done[3]),
     .mbist_fail           (slice_mbist_fail[3])
   );
 
-  // Hold the scan outputs low outside scan shift. In the func and mbist modes they carry no function,
-  // and the slices' last scan flip-flops would otherwise drive them across the die every cycle.
+  // Hold the slices' scan inputs and the scan outputs low outside scan shift. In the func and mbist
+  // modes they carry no function, and the slices' timing views would otherwise time them across the
+  // die against the fabric clock.
+  assign slice_scan_in = test_scan_in[15:0] & {16{test_scan_en}};
   assign test_scan_out[15:0] = slice_scan_out & {16{test_scan_en}};
 
   // the flow stitches the top's own chains and gates their outputs the same way
