@@ -4,7 +4,9 @@ Catfish-SF design review
 Before design work the plan was reviewed against the requirements by working
 concrete cases through it, at limits, on errors and across mode changes, and by
 recomputing its budgets. Cases 1 to 13 come from the review of the first plan,
-and cases 14 to 18 from a second review of the revised plan. Every case has a
+cases 14 to 18 from a second review of the revised plan, and cases 19 to 24 from
+a review of the spine drawn again after the first full pass, which received only
+the requirements, the specification and the proposed spine. Every case has a
 fix in the specification and a test or run that covers it. Runs marked planned
 have not yet been run. Bench runs are named as in the top-level testbench, and
 the run table names the records of the physical runs.
@@ -101,7 +103,9 @@ the run table names the records of the physical runs.
        route and sign-off), 3,855 on the first full pass, whose detailed route
        left 55,615 markers after its first iteration (record Top first full
        pass); with only the reserved stripes open over the slices, about 20,000
-       (record Top spine arrangement and clock-gate grouping trials)
+       (record Top spine arrangement and clock-gate grouping trials); on the
+       redrawn spine with the slice's closed abstract, no overflow after three
+       congestion passes (record Top spine drawn again)
    * - 9
      - On the first outline the power virus draws about 1.9 W/mm2, 2.6 over an
        SRAM half. Scaling the kit's 1.3% at 1.6 W/mm2 and halving the bumps for
@@ -194,3 +198,53 @@ the run table names the records of the physical runs.
        the M7 crossings, 0.36% and 0.33% (record Slice route with offset
        straps and padded cells); flat IR run on the routed top (not run, the
        top is not routed)
+   * - 19
+     - The core-port fences of the new spine, 76.6 x 16.8 um, hold the four
+       ports' 708 um2 and the 792 port buffers' 58 um2 at 59.5%, above the
+       50% fill that sized them.
+     - moderate
+     - The units are not fenced. The global placer diverged whenever the
+       fences converged before the rest of the arm, and without fences it
+       keeps each core port's cells at the arm's end by its pins.
+     - top placement on the new spine (record Top spine drawn again)
+   * - 20
+     - With a 50 um bump grid whose origin the proposal left open, the drop of
+       one rail at 1.25 times power ranges from 1.31% to 3.52% over 25 origins
+       by estimate, worst at die corners over the slices' SRAM halves.
+     - moderate
+     - The flow centres the bump grid on the die, and the flat IR run with all
+       four slices checks the drop on that grid.
+     - flat IR run on the routed top (planned)
+   * - 21
+     - The 4.86 um channel has about 100 M4 and 70 M6 tracks. With the global
+       router's 0.25 derate that is fewer than the 132 home port wires.
+     - minor
+     - M4 and M6 take a derate of 0.15 and 0.05, and the wires may use M2 and
+       the slices' reserved M6 stripes beside the channel. The home port's
+       budget holds even on M2 (about 200 ps against 522 ps).
+     - top global route on the new spine (record Top spine drawn again)
+   * - 22
+     - The proposal quoted 6,900 um2 of movable cells at placement and
+       8,170 um2 of units at synthesis, which give fills of 58% and 70% of the
+       arm's free rows.
+     - minor
+     - The specification states the areas from one run, with the spine's rows
+       and fill (section Sizes and margins).
+     - top placement on the new spine (record Top spine drawn again)
+   * - 23
+     - With its rows removed, the horizontal arm holds no logic, so the spine is
+       a bar rather than the cross that the requirements give.
+     - minor
+     - None: the horizontal arm is the plain channel that the requirements
+       allow beside the slices, and the cross holds the top's logic in its
+       vertical arm. Rows along the channel made the global placer diverge,
+       and rows at its ends left cells out of the legalizer's reach.
+     - top placement on the new spine (record Top spine drawn again)
+   * - 24
+     - The reserved stripes give about 33.5% of M6 over a slice, and the top's
+       M6 track grid is offset from the slice's by 16 to 24 nm, so 28 to 29 of
+       the 30 tracks of each stripe are usable.
+     - minor
+     - None needed: on the new spine no bus has to cross a slice, and the
+       stripes carry only what the router spills beside the channel.
+     - top global route on the new spine (record Top spine drawn again)

@@ -342,7 +342,7 @@ Configuration and the error log
 The L2 reaches the registers over the home port with ConfigWrite and ConfigRead,
 and the error log with LogRead. The registers are listed in the interface guide
 (section Configuration registers). ``sf_config`` holds them, the counters and the
-log at the east end of the horizontal arm. The log is a 64x28 SRAM, written by
+log in the vertical arm next to the channel. The log is a 64x28 SRAM, written by
 the recovery sequencer at the first step of a recovery. The reset clears the
 entry count in LOG_STATUS but not the SRAM, and entries at or above the count
 read as 0, so stale contents never appear.
@@ -412,11 +412,11 @@ Floorplan and clocking
 
 Each slice is a 163.2 x 108.8 um landscape rectangle (1.5:1) at 53% starting
 utilization. The four slices sit in a 2x2 arrangement around a cross-shaped
-spine, a 50 um vertical arm and a 20 um horizontal arm, on a die of
-376.5 x 239.2 um. The R0 master is slice 0 at the north-west. Slice 1 (north-east)
-is placed MY, slice 2 (south-west) MX and slice 3 (south-east) R180. The slice
-pins are on the east edge of the master, which faces the vertical arm in every
-orientation.
+spine on a die of 403.0 x 223.6 um: a 76.5 um vertical arm and a 4.86 um
+horizontal channel. The R0 master is slice 0 at the north-west. Slice 1
+(north-east) is placed MY, slice 2 (south-west) MX and slice 3 (south-east) R180.
+The slice pins are on the east edge of the master, which faces the vertical arm
+in every orientation.
 
 Inside the master the eight way SRAMs stand in two rows of four along the north
 and south edges of the western part, each row 42 um high, which leaves a 23 um
@@ -427,16 +427,22 @@ the 512 bits of read data are reduced to decoded entries beside the SRAMs. The
 strip between the rows and the eastern part hold the queue, issue logic, busy
 bits, PLRU, compare, update, the BIST controller and the interface registers.
 
-The vertical arm holds the core ports' registers at its ends, each tracker bank
-near its slice pair and the crossbar at the centre. The horizontal arm holds the
-home port, configuration, error log and recovery sequencer to the east, and the
-clock multiplexer, reset and test control to the west. The pins of cores 0 to 3
-are on the north edge and those of cores 4 to 7 on the south. All 792 pins of
-each edge stand over the vertical arm on M5 and M7 at every other track. A pin
-placed over a slice would stand on M7 only and reach the arm over the slices'
-reserved M6 tracks. The 132 home port pins are on the east edge and
-the 48 clock, reset and test pins on the west, on M4 and M6 over the 20 um
-horizontal arm, which has 353 places at every other track.
+The vertical arm holds every unit and SRAM of the top. The placer puts the core
+ports' registers at its ends by their pins and the other units between them,
+without fences. Each tracker bank stands on the arm's centre line level
+with its slice pair's pins, and the error-log SRAM stands against the arm's east
+side just north of the channel. The horizontal arm is a plain channel that
+carries the home port's wires east and the clock, reset and test wires west.
+It has rows only where the vertical arm crosses it. The home port's registers
+and the buffers of the home, clock, reset and test ports stand in the arm,
+163 um from their pins.
+
+The pins of cores 0 to 3 are on the north edge and those of cores 4 to 7 on the
+south. All 792 pins of each edge stand over the vertical arm on M5 and M7 at
+every other track. The 132 home port pins are on the east edge and the 48 clock,
+reset and test pins on the west, on every M4 and M6 track across the channel,
+which has 163 places on each edge. Each of these wires runs straight along the
+channel on its pin's track.
 
 A third of each slice's M6 tracks is kept for the top's crossing buses, as
 routing blockages in stripes between the slice's M6 supply straps over the whole
@@ -463,8 +469,9 @@ fed where the top's M7 straps cross their M6 straps. The hot spots over the SRAM
 rows and the decode channels get denser straps, wider M8 and M9 over each slice's
 SRAM half, and via arrays.
 
-The top's clock tree runs from the multiplexer at the west end along the spine
-to its own registers and SRAMs and to each slice's ``clk`` pin. Each slice has
+The clock pins enter at the west end of the channel, and the top's clock tree
+runs from the multiplexer in the vertical arm to its own registers and SRAMs and
+to each slice's ``clk`` pin. Each slice has
 its own tree, so the top's registers are balanced against the clock latency that
 the slices' timing views give.
 
@@ -485,20 +492,34 @@ synthesis and the outline is derived again from it.
 The first synthesis gave 23,292 cells, so the slice was derived again as
 163.2 x 108.8 um (run record "Slice first synthesis and the number of ways").
 
-The top's own logic came out at about 49,000 cells, not the 17,000 of the first
-estimate, because the buffers that the plan sets hold about 11,000 flip-flops
-(run record "Top synthesis and placement"). With the first arms of 30 and 14 um
-the spine rows hold about 9,400 um2, which these cells fill to about 80% before
-scan and repair. The arms are therefore 50 um and 20 um wide. Two slices and the
-vertical arm give 2 x 163.2 + 50 = 376.5 um across, and two slices, the
-horizontal arm and a row pair at each edge give 239.2 um down, 0.090 mm2 in
-all. The spine rows then cover about 16,460 um2, and the placed cells and taps
-fill 42.5% of them. No channel lies between a slice and the die edge.
+The top's own logic came out at 49,597 cells at its first synthesis, not the
+17,000 of the first estimate, because the buffers that the plan sets hold about
+11,000 flip-flops (run record "Top synthesis and placement"). The top's planned
+size is corrected to that count, and its cell ceiling is twice it, 99,000. No
+function is removed to bring it down.
 
-Every other track of M5 and M7 over the 50 um vertical arm gives 911 pin places
-on each core edge, so all 792 pins of an edge (4 x 198) stand over the arm and
-none over the slices. The reserved M6 tracks over the slices (about a third of
-the 1,700 tracks over a slice's height) are left to the crossing buses.
+At RTL freeze the die was 376.5 x 239.2 um (90,059 um2) with arms of 50 and
+20 um, and that area is the outline that the limits hold: at most 90,100 um2 for
+the top and 17,800 um2 for a slice, whose outline is 163.242 x 108.81 =
+17,762 um2. Beside the four slices the outline leaves about 19,000 um2 of spine,
+whatever its shape. On the first full pass the 20 um horizontal arm drew the
+units along it, 1,084 nets crossed it at x = 250 um, and its global route
+overflowed (record "Top spine arrangement and clock-gate grouping trials"). The
+spine is therefore drawn again within the same area. The horizontal arm becomes
+a 4.86 um channel, so the die is 2 x 108.81 + 4.86 + 2 x 0.54 = 223.56 um high on
+whole row pairs. At that height the outline allows 90,100 / 223.56 = 403.0 um
+across, 403.002 um on whole sites, which leaves 403.002 - 2 x 163.242 = 76.5 um
+for the vertical arm. The die is 90,095 um2. The spine's rows cover about
+16,480 um2, and the synthesized cells and taps fill 42.7% of them before
+placement.
+
+Every other track of M5 and M7 over the 76.5 um arm, less the supply straps,
+gives 1,359 pin places on the north edge and 1,395 on the south, so all 792
+pins of an edge (4 x 198) stand over the arm and none over the slices. Every M4
+and M6 track across the channel gives 163 places on each side edge, for the 132
+home port pins and the 48 clock, reset and test pins. The reserved M6 tracks
+over the slices (about a third of the 1,700 tracks over a slice's height) are
+left to the crossing buses.
 
 Issue cycle
 ~~~~~~~~~~~
@@ -522,9 +543,10 @@ home port 360 ps, in the func and mbist modes, counted from the mean clock
 arrival at the block's registers. Inside, this leaves 909 - 410 - 27 = 472 ps
 for a core port path, from the pin to a register's setup or from a register's
 clock to the pin, and 522 ps for a home port path. The core port registers stand
-at the ends of the vertical arm under their pins, and the home port's at the
-east end of the horizontal arm, so the wires are at most a few tens of
-micrometres. The reset and test ports allow half the period outside in the func
+at the ends of the vertical arm under their pins, so their wires are at most a
+few tens of micrometres. The home port's registers stand in the arm, and their
+wires run 163 um along the channel to the pins, about 110 to 190 ps unrepeated
+at the slow corner by estimate, well within the 522 ps. The reset and test ports allow half the period outside in the func
 and mbist modes, and in shift mode every port allows 40% of the 10 ns period.
 
 Hold on the SRAM inputs
@@ -552,7 +574,7 @@ For IR analysis each SRAM counts 2.5 mW when accessed every cycle, as it is in
 the power-virus run, so the 35 SRAMs take 87.5 mW. The cells, about 121,000 by
 the size estimate, are estimated at about 55 mW, or about 0.45 uW a cell at
 1.1 GHz with random data. This gives about 145 mW at 1.0 times power-virus
-power. This is about 1.8 W/mm2 on average over the die. A slice's
+power. This is about 1.6 W/mm2 on average over the 0.090 mm2 die. A slice's
 SRAM half, about 80 x 107 um, carries its 20 mW of SRAM power and a share of the
 slice's cells, about 2.6 W/mm2. The power-virus run of the netlist replaces
 these estimates.
@@ -569,14 +591,14 @@ the split must move, the new split keeps the sum at 3%.
 
 The top's share is the tight one. The sign-off tool's notes on closing (section
 "asap7, at 20,000 cells and more") give 1.3% of drop at 1.6 W/mm2 with each
-rail's bumps 50 um apart and source points under a 16 um pad. Scaled to
-1.8 W/mm2, and doubled because an alternating grid gives each rail half the
-bumps, this is about 2.9% at 1.0 times, against the top's 2.0%. The grid must
-therefore remove about a third of that drop, which is why M8 and M9 are widened
+rail's bumps 50 um apart and source points under a 16 um pad. At the same
+1.6 W/mm2, and doubled because an alternating grid gives each rail half the
+bumps, this is about 2.6% at 1.0 times, against the top's 2.0%. The grid must
+therefore remove about a quarter of that drop, which is why M8 and M9 are widened
 over the SRAM halves and the hot spots get via arrays. The bump grid itself
-stays as given. The die holds 7 x 4 or 7 x 5 sites of the grid, depending on
-its alignment, so each rail has 14 to 18 bumps. At 1.25 times the block draws
-about 260 mA at 0.7 V, 15 to 19 mA a VDD bump.
+stays as given. Centred on the 403.0 x 223.6 um die, the grid has 8 x 5 sites,
+so each rail has 20 bumps. At 1.25 times the block draws about 260 mA at 0.7 V,
+about 13 mA a VDD bump.
 
 Protocol model findings
 -----------------------

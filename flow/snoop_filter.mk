@@ -107,13 +107,13 @@ top-pins: $(TOP_DIR)/3_2_pins.odb
 top-scan: $(TOP_DIR)/3_3_scan.odb
 
 # placement
-$(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/3_3_scan.odb $(TOP_FLOW)/global.tcl $(TOP_FLOW)/fences.tcl $(TOP_COMMON) $(TOP_SDC)
+$(TOP_DIR)/4_1_global.odb: $(TOP_DIR)/3_3_scan.odb $(TOP_FLOW)/global.tcl $(TOP_COMMON) $(TOP_SDC)
 	$(call top_stage,global)
 
 $(TOP_DIR)/4_2_stitch.odb: $(TOP_DIR)/4_1_global.odb $(TOP_FLOW)/stitch.tcl flow/common/scan_stitch.tcl $(TOP_COMMON)
 	$(call top_stage,stitch)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_stitch.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/fences.tcl $(TOP_COMMON) $(TOP_SDC)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_2_stitch.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(TOP_SDC)
 	$(call top_stage,place)
 
 top-global: $(TOP_DIR)/4_1_global.odb

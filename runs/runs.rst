@@ -287,6 +287,27 @@ the tree. The records beside this table give the cause and the fix.
      - 55,615 markers after iteration 0, 26,687 after iteration 1
      - 64,913 cells, SLVT 14.3%
      - Top first full pass
+   * - redrawn spine, placement trials (strict slice abstract)
+     - snoop_filter
+     - global placement
+     - +8.3 ps (no fences); five other arrangements diverged or failed
+       legalization
+     -
+     -
+     -
+     - not routed
+     - die 90,095 um2
+     - Top spine drawn again
+   * - redrawn spine, no fences (trial)
+     - snoop_filter
+     - global route and its repair
+     - -162.7 ps (-35.1 ps placed, -153.6 ps after the tree)
+     - -31.7 ns
+     - +0.3 ps (FF)
+     - 0
+     - not routed
+     - 62,513 cells, SLVT 14.8%
+     - Top spine drawn again
 
 Records
 -------
@@ -323,3 +344,5 @@ Records
   clock multiplexer at the centre
 - Top first full pass: both levels rebuilt in an empty build folder, the top's
   tree, global and detailed route, and its sign-off
+- Top spine drawn again: the slice's closed abstract, the cut counts, the
+  placement trials of the new spine and its global route without overflow

@@ -10,13 +10,13 @@ link_design snoop_filter
 asap7_parasitics
 read_sdc constraints/snoop_filter_func.sdc
 
-# Spine arms, the rows' keep-out around macros, and the fill of the unit fences. Arms of 30 and 14 um
-# leave about 9,400 um2 of rows for 7,400 um2 of synthesized cells, 80% before scan and repair; arms
-# of 50 and 20 um give about 16,000 um2.
-set vertical_arm 50.0
-set horizontal_arm 20.0
+# Spine: the vertical arm holds the units and SRAMs of the top, and the horizontal arm is a channel that
+# carries the home port's wires east and the clock and test wires west. A 4.8 um gap rounds up to 4.86 um
+# on whole row pairs, and the outline's 90,100 um2 at that height leaves 76.5 um for the vertical arm,
+# about 16,300 um2 of rows beside the macros for the top's 8,900 um2 of placed cells.
+set vertical_arm 76.5
+set horizontal_arm 4.8
 set halo 1.08
-set fence_density 0.5
 
 # Size the die from the slice outline and the arms, on whole sites and row pairs.
 set slice_master [[ord::get_db] findMaster sf_slice]
@@ -108,55 +108,23 @@ foreach mterm [$slice_master getMTerms] {
 }
 set pin_middle [expr {($pin_low + $pin_high) / 2.0}]
 
-# Cell area of a unit's modules in um2, found by instance name.
-proc unit_area {prefixes} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    foreach prefix $prefixes {
-      if {![$master isBlock] && [string match $prefix/* [$inst getName]]} {
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-        break
-      }
-    }
-  }
-  return $area
-}
-
-# Size the fences: the core ports at the ends of the vertical arm, the home port, configuration and
-# recovery sequencer at the east end of the horizontal arm, and the clock multiplexer, reset and test
-# control at its west end. The rows lose a halo to the slices on both sides of an arm.
-set north_units {u_core0 u_core1 u_core2 u_core3}
-set south_units {u_core4 u_core5 u_core6 u_core7}
-set east_units {u_home_port u_config u_recovery}
-set west_units {u_clock_mux u_reset u_top_mbist}
-set arm_width [expr {$arm_east - $arm_west}]
-set arm_height [expr {$arm_north - $arm_south}]
-set north_depth [expr {max(12.0, [unit_area $north_units] / (($arm_width - 2 * $halo) * $fence_density))}]
-set south_depth [expr {max(12.0, [unit_area $south_units] / (($arm_width - 2 * $halo) * $fence_density))}]
-set east_length [expr {max(20.0, [unit_area $east_units] / (($arm_height - 2 * $halo) * $fence_density))}]
-set west_length [expr {max(20.0, [unit_area $west_units] / (($arm_height - 2 * $halo) * $fence_density))}]
-
-# Centre each tracker bank in the vertical arm, level with the middle of its slice pair's pins,
-# and clear of the core port fences.
+# Centre each tracker bank in the vertical arm, level with the middle of its slice pair's pins.
 set bank_master [[ord::get_db] findMaster fakeregfile_64x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set banks [lsort [instances_of fakeregfile_64x64]]
 set bank_x [expr {($arm_west + $arm_east - $bank_width) / 2.0}]
-set north_bank_y [expr {min($arm_north + $pin_middle - $bank_height / 2.0, $core_top - $north_depth - 2 * $halo - $bank_height)}]
-set south_bank_y [expr {max($arm_south - $pin_middle - $bank_height / 2.0, $core_bottom + $south_depth + 2 * $halo)}]
+set north_bank_y [expr {$arm_north + $pin_middle - $bank_height / 2.0}]
+set south_bank_y [expr {$arm_south - $pin_middle - $bank_height / 2.0}]
 place_macro -macro_name [lindex $banks 0] -location [list $bank_x $north_bank_y] -orientation R0
 place_macro -macro_name [lindex $banks 1] -location [list $bank_x $south_bank_y] -orientation R0
 
-# Put the error log SRAM just west of the east fence, pins facing east into the configuration logic. The
-# placer treats a fence as its own core, so no macro may stand inside one.
+# Put the error log SRAM against the arm's east side just north of the channel, pins facing west into
+# the arm, between the configuration logic and the home port's wires.
 set log_master [[ord::get_db] findMaster fakeram7_64x28]
 set log_width [ord::dbu_to_microns [$log_master getWidth]]
-set log_height [ord::dbu_to_microns [$log_master getHeight]]
 set log [lindex [instances_of fakeram7_64x28] 0]
-set east_inner [expr {$die_width - $east_length}]
-place_macro -macro_name $log -location [list [expr {$east_inner - $halo - $log_width}] [expr {($arm_south + $arm_north - $log_height) / 2.0}]] -orientation MY
+place_macro -macro_name $log -location [list [expr {$arm_east - $halo - $log_width}] [expr {$arm_north + $halo}]] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -164,48 +132,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep rows in the channel only where the vertical arm crosses it, so that it stays a plain channel.
+# With rows along it the global placer spread the cells along the strip until the wire length grew
+# twelvefold and did not converge, and with rows at its ends for the port buffers it left cells in the
+# bare middle between, out of the legalizer's reach.
+set arm_low [ord::microns_to_dbu $arm_west]
+set arm_high [ord::microns_to_dbu $arm_east]
+set channel_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [ord::microns_to_dbu $arm_south] || [$box yMax] > [ord::microns_to_dbu $arm_north]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set low [expr {int(ceil(double($arm_low) / $site_width)) * $site_width}]
+  set sites [expr {($arm_high - $low) / $site_width}]
+  odb::dbRow_create $block [$row getName]_arm $site $low [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
+  odb::dbRow_destroy $row
+  incr channel_rows
+}
+puts "floorplan: $channel_rows channel rows cut to the arm"
+
 # Cut the rows under the macros and add taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 
-# Fence a unit's cells into a box, in um, by the instance names of its modules.
-proc fence {name box prefixes} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach prefix $prefixes {
-      if {[string match $prefix/* [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts [format "floorplan: fence %s holds %d cells in (%.1f %.1f) (%.1f %.1f) um" $name $members {*}$box]
-}
-
-fence north_ports [list $arm_west [expr {$core_top - $north_depth}] $arm_east $core_top] $north_units
-fence south_ports [list $arm_west $core_bottom $arm_east [expr {$core_bottom + $south_depth}]] $south_units
-fence east_units [list $east_inner $arm_south $die_width $arm_north] $east_units
-# The west fence reaches to within 30 um of the vertical arm, so that it keeps the shared logic out of
-# the outer arm too. Wires from there run back to the centre on M2, M4 and M6 alone.
-set west_reach 30.0
-fence west_units [list 0 $arm_south [expr {max($west_length, $arm_west - $west_reach)}] $arm_north] $west_units
-
-# Keep cells out of the strips above and below the log SRAM, which are too narrow to route out of.
-set log_box [[$block findInst $log] getBBox]
-set keep_out [ord::microns_to_dbu $halo]
-foreach {low high} [list [ord::microns_to_dbu [expr {$arm_south + $halo}]] [expr {[$log_box yMin] - $keep_out}] \
-                         [expr {[$log_box yMax] + $keep_out}] [ord::microns_to_dbu [expr {$arm_north - $halo}]]] {
-  if {$high > $low && $high - $low < [ord::microns_to_dbu 5]} {
-    set blockage [odb::dbBlockage_create $block [expr {[$log_box xMin] - $keep_out}] $low [expr {[$log_box xMax] + $keep_out}] $high]
-    $blockage setSoft
-  }
-}
+# The units are not fenced. The global placer keeps the core ports at the arm's ends by their pins.
+# It takes a fence as a core of its own: it put a fence's cells over the tracker banks inside one, and
+# whenever the fences converged before the rest of the arm, the rest diverged.
 
 # Report how full the spine's rows are.
 set row_area 0.0

@@ -1,7 +1,6 @@
 # snoop_filter global placement
 
 source flow/snoop_filter/views.tcl
-source flow/snoop_filter/fences.tcl
 set_thread_count $::env(THREADS)
 
 top_read_libs slow
@@ -25,11 +24,11 @@ foreach port {test_mode test_scan_en test_mbist_en} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name ${port}_input -net_name ${port}_buffered
 }
-fence_port_buffers
 
-# Pack the cells towards the cross's centre, where the arms meet, rather than along the whole horizontal arm.
-# The netlist with the registered fan-out diverged (GPL-0305) at 0.66, 0.70 and 0.74 and converged at 0.62.
-global_placement -timing_driven -routability_driven -density 0.62
+# Place for timing only. The placer's routability model counts the slices' closed M1 to M6 as tracks
+# in use, so that nearly half of its tiles overflow wherever the cells stand. The global route after the
+# clock tree judges congestion instead.
+global_placement -timing_driven -density 0.62
 estimate_parasitics -placement
 
 report_design_area

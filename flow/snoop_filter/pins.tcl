@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts "pins: vertical arm [ord::dbu_to_microns $arm_west] to [ord::dbu_to_microns $arm_east] um, horizontal arm [ord::dbu_to_microns $arm_south] to [ord::dbu_to_microns $arm_north] um"
 
-# Every other track of a layer across an edge, less the tracks that a supply strap reaching that edge covers.
-proc edge_slots {layer_name edge low high} {
+# Every step-th track of a layer across an edge, less the tracks that a supply strap reaching that edge covers.
+proc edge_slots {layer_name edge low high {step 2}} {
   global block tech die pin_length
   set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -70,7 +70,7 @@ proc edge_slots {layer_name edge low high} {
   foreach position $positions {
     if {$position < $low || $position > $high} continue
     incr index
-    if {$index % 2} continue
+    if {$index % $step} continue
     set free 1
     foreach span $blocked {
       if {$position >= [lindex $span 0] && $position <= [lindex $span 1]} {
@@ -144,13 +144,14 @@ foreach {edge cores} {north {0 1 2 3} south {4 5 6 7}} {
   place_on_edge $names $slots $edge
 }
 
-# Home port on the east end of the horizontal arm, and clock, reset and test pins on the west end, on M4 and M6.
+# Home port on the east end of the horizontal channel, and clock, reset and test pins on the west end, on
+# every M4 and M6 track across it. Their wires run straight along the channel on the pins' own tracks.
 foreach {edge patterns} {east {home_in_* home_out_*} west {clk rst_n test_*}} {
   set names {}
   foreach pattern $patterns {
     lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   }
-  set slots [lsort -integer -index 0 [concat [edge_slots M4 $edge $arm_south $arm_north] [edge_slots M6 $edge $arm_south $arm_north]]]
+  set slots [lsort -integer -index 0 [concat [edge_slots M4 $edge $arm_south $arm_north 1] [edge_slots M6 $edge $arm_south $arm_north 1]]]
   if {[llength $slots] < [llength $names]} {
     error "pins: $edge edge has [llength $slots] slots for [llength $names] pins"
   }

@@ -1,7 +1,6 @@
 # snoop_filter placement repair and legalization
 
 source flow/snoop_filter/views.tcl
-source flow/snoop_filter/fences.tcl
 set_thread_count $::env(THREADS)
 
 top_read_libs slow
@@ -22,10 +21,9 @@ repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns 100 -max_passes 20
 
-fence_new_cells
-
-# Let repeaters that stand over a slice beside the west fence move as far as the crossing.
-detailed_placement -max_displacement {120 60}
+# Move the cells that stand outside the rows into the arm. The placer leaves some of the home port's
+# buffers in the bare channel near their pins, up to 163 um from the arm.
+detailed_placement -max_displacement {170 60}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

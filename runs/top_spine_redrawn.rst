@@ -1,0 +1,153 @@
+Top spine drawn again
+=====================
+
+The first full pass left the top's global route with 3,855 overflow on the
+slice's as-drawn abstract and about 20,000 on one that leaves only the reserved
+M6 stripes open (records "Top first full pass" and "Top spine arrangement and
+clock-gate grouping trials"). This record covers the two changes that answer
+it: the slice's abstract closes every track that the top may not use, and the
+spine is drawn again within the same outline. Every run here used the slice's
+routed database and views, the top's committed synthesis, and a build folder
+of its own.
+
+The slice's abstract
+--------------------
+
+``flow/sf_slice/abstract.tcl`` now writes the pins with M1 to M5 obstructed over
+the whole outline and M6 obstructed between the 19 reserved stripes, in 20
+bands. Over a slice the top can reach only M7 and the stripes.
+
+On the first pass's power grid with the as-drawn abstract, 143 M5 and 63 M6
+shapes of the top's supply grid ran over the slices, across the slices' own
+straps, where they can join VDD to VSS. The first pass's LVS found VDD to VSS
+shorts. With the closed abstract the power grid generator puts no M5 or M6
+shape over a slice, and the slices are fed only through the M7 straps, as the
+specification gives.
+
+What crosses the spine
+----------------------
+
+Nets whose pins lie on both sides of a line, counted with
+``flow/snoop_filter/cuts.tcl`` on the placed databases (``CUT_LINES`` as in the
+first column; a y line is limited to the vertical arm):
+
+==================================  ==============  ================
+Line                                First pass      This spine
+                                    (50 and 20 um   (76.5 um arm,
+                                    arms)           4.86 um channel)
+==================================  ==============  ================
+across the west arm or channel      43 (x = 120)    37 (x = 100)
+across the east arm or channel      1,084 (x = 250) 93 (x = 300)
+                                    799 (x = 300)
+vertical arm, south third           1,364 (y = 60)  1,385 (y = 56)
+vertical arm, centre                958 (y = 119.6) 1,416 (y = 111.8)
+vertical arm, north third           1,304 (y = 180) 1,250 (y = 168)
+==================================  ==============  ================
+
+On the first pass the east arm carried the recovery sequencer's set-line buses
+(248 repeated nets at x = 250 um) and the fan-out that spilled out of the
+vertical arm (297). On this spine the channel carries only the home port's 132
+wires east and the clock, reset and test wires west. A cut across the
+76.5 um arm has about 2,100 M3, 1,600 M5 and 1,200 M7 tracks, so the 1,250 to
+1,416 nets that cross it need about a third of the vertical tracks.
+
+Placement trials
+----------------
+
+The die is 403.002 x 223.56 um (90,095 um2, within the 90,100 um2 goal). The
+global placer failed on the first arrangements tried, and each failure pointed
+at the next change:
+
+=================================================  ==================================
+Arrangement                                        Global placement
+=================================================  ==================================
+67.9 um arm, 9.72 um channel with rows,            diverged: wire length 4.0e5 to
+routability mode on                                1.1e7 um
+76.5 um arm, channel rows under a placement        diverged: the blockage was counted
+blockage, core ports fenced                        in every fence (utilization
+                                                   -292%)
+channel rows cut but for 6 um at each end          converged (+10.0 ps), but the
+                                                   legalizer failed (DPL-0036) on 81
+                                                   home port cells and port buffers
+                                                   left in the bare channel
+channel rows kept (with and without the timing     diverged (wire length 6.9e6 to
+and routability modes)                             9.5e6 um)
+rows cut, 25 um east end, core ports fenced        diverged when the fences converged
+all units fenced into the arm                      converged, with 3,600 cells over
+                                                   the tracker banks: the placer takes
+                                                   a fence's bounding box as its core
+home port and configuration fenced at the          diverged when the fences converged
+junction, core ports fenced
+no fences, channel rows cut to the arm             converged: +8.3 ps (timing mode),
+                                                   +7.1 ps (timing and routability)
+=================================================  ==================================
+
+The committed flow has no fences, rows in the channel only where the arm
+crosses it, and the timing mode alone: the routability model counts the slices'
+closed M1 to M6 as tracks in use, so 47% of its tiles overflow wherever the
+cells stand. Without fences the core ports stand at the arm's ends by their
+pins (the median of each port's cells lies within 16 um of its edge) and the
+home port's cells at the arm's east side beside the channel.
+
+Through the global route
+------------------------
+
+The trial without fences went on through the committed clock-tree and
+global-route stages at eight threads (func, SS unless named):
+
+================================  ==========================================
+Stage                             Figures
+================================  ==========================================
+Global placement                  +8.3 ps, wire length 4.4e5 um
+Placement and repair              -35.1 ps (TNS -0.17 ns), 79,652 um2 with
+                                  the slices, 855 cells moved out of the bare
+                                  channel and the macros' halos
+Clock tree                        232 gates, 117 gate delay buffers; register
+                                  arrivals 520 to 564 ps; setup -153.6 ps
+                                  (TNS -22.8 ns); 8,171 hold buffers; SLVT
+                                  14.8% of 62,384 cells
+Global route, three passes        overflow 0 on every layer; 660,543 um of
+                                  wire; setup -162.7 ps before and after its
+                                  repair (TNS -31.7 ns), hold +0.7 ps SS and
+                                  +0.3 ps FF
+================================  ==========================================
+
+The global route reports no overflow on any layer (usage M2 41.7%, M3 44.1%,
+M4 30.9%, M5 36.1%, M6 9.0%, M7 6.9%), against 3,855 on the first pass with
+the as-drawn abstract and about 20,000 with the stripes alone open. The wire
+is 18% shorter than the first pass's 801,000 um. The review table's row on
+the reserved M6 tracks is closed by this route.
+
+What still fails setup
+----------------------
+
+The worst endpoints after the global route, counted by kind on its database
+with placement parasitics:
+
+==============================================================  =====  ========
+Paths                                                           Count  Worst
+==============================================================  =====  ========
+slice 3's command valid to the tracker bank entries' clock      28     -153.6 ps
+gates, pending, valid, waiting and owed flags, and payload      260
+write data
+the slices' scan outputs to the scan-out ports (func mode)      16     -134.9 ps
+the fan-out's complete-left flags to the core snoop buffers     ~330   -57.4 ps
+(cores 4, 5 and 7 most)
+the scan inputs to slices 1 and 3 (func mode)                   3      -41.1 ps
+==============================================================  =====  ========
+
+The clock tree hangs each slice on the multiplexer's output, the earliest tap,
+and the slices' registers still came 63 ps behind the top's mean at SS and
+47 ps at FF, since the top's registers now sit in one compact arm (a mean of
+496.5 ps against 512.5 ps on the first pass). That lag falls straight on every
+path out of a slice. The scan ports carry no function in the func mode and are
+now held low outside scan shift in the RTL.
+
+On the worst path the clock reaches slice 3's pin at 311 ps, its command valid
+leaves the slice 540 ps later (the slice's own tree of about 260 ps, the
+register and the wire to its pin), and five gates of the tracker bank's
+allocation take it to an entry's clock-gate enable at 1,375 ps, against
+1,213 ps required by a gate clocked 27 ps ahead of the registers it drives.
+Two causes are open: the slices' clock lag, and an allocation that decides a
+clock gate's enable in the same cycle as the command arrives from across the
+arm.
