@@ -151,3 +151,7 @@ allocation take it to an entry's clock-gate enable at 1,375 ps, against
 Two causes are open: the slices' clock lag, and an allocation that decides a
 clock gate's enable in the same cycle as the command arrives from across the
 arm.
+
+The placed picture of the trial is ``snoop_filter_spine_place.png``: the cells
+fill the vertical arm around the two tracker banks and the log SRAM, and the
+channel and the slices hold none.
