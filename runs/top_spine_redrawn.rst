@@ -155,3 +155,24 @@ arm.
 The placed picture of the trial is ``snoop_filter_spine_place.png``: the cells
 fill the vertical arm around the two tracker banks and the log SRAM, and the
 channel and the slices hold none.
+
+Early IR estimate
+-----------------
+
+``make top-ir`` on the trial's placed database, with the plan's power (each
+SRAM 2.5 mW, cells spread by area) and the bumps centred on the new die, 8 x 5
+sites:
+
+============================  =========  =========  ==============================
+Run                           VDD        VSS        Worst place
+============================  =========  =========  ==============================
+top alone, 1.0 x              1.94%      1.91%      over slice 3, (321, 57) um
+top alone, 1.25 x             2.42%      2.39%      the same
+flat with the slices, 1.0 x   1.51%      1.76%      error-log SRAM, (231, 118) um
+flat with the slices, 1.25 x  1.89%      2.20%      the same
+============================  =========  =========  ==============================
+
+These are estimates on the placed floorplan, with the plan's power rather than
+the power-virus run's, and they are within the top's 2.0% at 1.0 times and the
+flat 3% at 1.25 times. The sign-off configuration takes the new die's bump
+sources from this stage's ``power_sources.toml``.

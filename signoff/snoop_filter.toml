@@ -79,51 +79,53 @@ names = ["home_in_data[2]", "home_in_data[3]", "home_in_data[10]", "home_in_data
 reason = "reserved home input bits [3:2] and [31:10], ignored (Catfish-SF interface, section Home port)"
 
 # Bumps on a 50 um grid over the die, VDD and VSS alternating, each feeding the M8 and M9 crossings of
-# its own net under its 16 um pad. Each SRAM of the top draws 2.5 mW, accessed every cycle.
+# its own net under its 16 um pad. Each SRAM of the top draws 2.5 mW, accessed every cycle. The
+# sources are those that the IR stage (flow/snoop_filter/ir.tcl) writes to ir/power_sources.toml for
+# the 403.002 x 223.56 um die.
 [power]
 macro_mw.fakeregfile_64x64 = 2.5
 macro_mw.fakeram7_64x28 = 2.5
 sources.VDD = [
-  ["M9", 6.0, 14.54], ["M9", 6.0, 22.54], ["M9", 14.0, 14.54], ["M9", 14.0, 22.54],
-  ["M9", 6.0, 118.54], ["M9", 6.0, 126.54], ["M9", 14.0, 118.54], ["M9", 14.0, 126.54],
-  ["M9", 6.0, 214.54], ["M9", 6.0, 222.54], ["M9", 14.0, 214.54], ["M9", 14.0, 222.54],
-  ["M9", 62.0, 62.54], ["M9", 62.0, 70.54], ["M9", 70.0, 62.54], ["M9", 70.0, 70.54],
-  ["M9", 62.0, 166.54], ["M9", 62.0, 174.54], ["M9", 70.0, 166.54], ["M9", 70.0, 174.54],
-  ["M9", 110.0, 14.54], ["M9", 110.0, 22.54], ["M9", 118.0, 14.54], ["M9", 118.0, 22.54],
-  ["M9", 110.0, 118.54], ["M9", 110.0, 126.54], ["M9", 118.0, 118.54], ["M9", 118.0, 126.54],
-  ["M9", 110.0, 214.54], ["M9", 110.0, 222.54], ["M9", 118.0, 214.54], ["M9", 118.0, 222.54],
-  ["M9", 158.0, 62.54], ["M9", 158.0, 70.54], ["M9", 166.0, 62.54], ["M9", 166.0, 70.54],
-  ["M9", 158.0, 166.54], ["M9", 158.0, 174.54], ["M9", 166.0, 166.54], ["M9", 166.0, 174.54],
-  ["M9", 206.0, 14.54], ["M9", 206.0, 22.54], ["M9", 214.0, 14.54], ["M9", 214.0, 22.54],
-  ["M9", 206.0, 118.54], ["M9", 206.0, 126.54], ["M9", 214.0, 118.54], ["M9", 214.0, 126.54],
-  ["M9", 206.0, 214.54], ["M9", 206.0, 222.54], ["M9", 214.0, 214.54], ["M9", 214.0, 222.54],
-  ["M9", 262.0, 62.54], ["M9", 262.0, 70.54], ["M9", 270.0, 62.54], ["M9", 270.0, 70.54],
-  ["M9", 262.0, 166.54], ["M9", 262.0, 174.54], ["M9", 270.0, 166.54], ["M9", 270.0, 174.54],
-  ["M9", 310.0, 14.54], ["M9", 310.0, 22.54], ["M9", 318.0, 14.54], ["M9", 318.0, 22.54],
-  ["M9", 310.0, 118.54], ["M9", 310.0, 126.54], ["M9", 318.0, 118.54], ["M9", 318.0, 126.54],
-  ["M9", 310.0, 214.54], ["M9", 310.0, 222.54], ["M9", 318.0, 214.54], ["M9", 318.0, 222.54],
-  ["M9", 358.0, 62.54], ["M9", 358.0, 70.54], ["M9", 366.0, 62.54], ["M9", 366.0, 70.54],
-  ["M9", 358.0, 166.54], ["M9", 358.0, 174.54], ["M9", 366.0, 166.54], ["M9", 366.0, 174.54]
+  ["M9", 22.0, 6.54], ["M9", 22.0, 14.54], ["M9", 30.0, 6.54], ["M9", 30.0, 14.54],
+  ["M9", 22.0, 110.54], ["M9", 22.0, 118.54], ["M9", 30.0, 110.54], ["M9", 30.0, 118.54],
+  ["M9", 22.0, 206.54], ["M9", 22.0, 214.54], ["M9", 30.0, 206.54], ["M9", 30.0, 214.54],
+  ["M9", 70.0, 54.54], ["M9", 70.0, 62.54], ["M9", 78.0, 54.54], ["M9", 78.0, 62.54],
+  ["M9", 70.0, 158.54], ["M9", 70.0, 166.54], ["M9", 78.0, 158.54], ["M9", 78.0, 166.54],
+  ["M9", 126.0, 6.54], ["M9", 126.0, 14.54], ["M9", 134.0, 6.54], ["M9", 134.0, 14.54],
+  ["M9", 126.0, 110.54], ["M9", 126.0, 118.54], ["M9", 134.0, 110.54], ["M9", 134.0, 118.54],
+  ["M9", 126.0, 206.54], ["M9", 126.0, 214.54], ["M9", 134.0, 206.54], ["M9", 134.0, 214.54],
+  ["M9", 174.0, 54.54], ["M9", 174.0, 62.54], ["M9", 182.0, 54.54], ["M9", 182.0, 62.54],
+  ["M9", 174.0, 158.54], ["M9", 174.0, 166.54], ["M9", 182.0, 158.54], ["M9", 182.0, 166.54],
+  ["M9", 222.0, 6.54], ["M9", 222.0, 14.54], ["M9", 230.0, 6.54], ["M9", 230.0, 14.54],
+  ["M9", 222.0, 110.54], ["M9", 222.0, 118.54], ["M9", 230.0, 110.54], ["M9", 230.0, 118.54],
+  ["M9", 222.0, 206.54], ["M9", 222.0, 214.54], ["M9", 230.0, 206.54], ["M9", 230.0, 214.54],
+  ["M9", 270.0, 54.54], ["M9", 270.0, 62.54], ["M9", 278.0, 54.54], ["M9", 278.0, 62.54],
+  ["M9", 270.0, 158.54], ["M9", 270.0, 166.54], ["M9", 278.0, 158.54], ["M9", 278.0, 166.54],
+  ["M9", 326.0, 6.54], ["M9", 326.0, 14.54], ["M9", 334.0, 6.54], ["M9", 334.0, 14.54],
+  ["M9", 326.0, 110.54], ["M9", 326.0, 118.54], ["M9", 334.0, 110.54], ["M9", 334.0, 118.54],
+  ["M9", 326.0, 206.54], ["M9", 326.0, 214.54], ["M9", 334.0, 206.54], ["M9", 334.0, 214.54],
+  ["M9", 374.0, 54.54], ["M9", 374.0, 62.54], ["M9", 382.0, 54.54], ["M9", 382.0, 62.54],
+  ["M9", 374.0, 158.54], ["M9", 374.0, 166.54], ["M9", 382.0, 158.54], ["M9", 382.0, 166.54]
 ]
 sources.VSS = [
-  ["M9", 10.0, 66.54], ["M9", 10.0, 74.54], ["M9", 18.0, 66.54], ["M9", 18.0, 74.54],
-  ["M9", 10.0, 162.54], ["M9", 10.0, 170.54], ["M9", 18.0, 162.54], ["M9", 18.0, 170.54],
-  ["M9", 58.0, 18.54], ["M9", 58.0, 26.54], ["M9", 66.0, 18.54], ["M9", 66.0, 26.54],
-  ["M9", 58.0, 114.54], ["M9", 58.0, 122.54], ["M9", 66.0, 114.54], ["M9", 66.0, 122.54],
-  ["M9", 58.0, 218.54], ["M9", 58.0, 226.54], ["M9", 66.0, 218.54], ["M9", 66.0, 226.54],
-  ["M9", 106.0, 66.54], ["M9", 106.0, 74.54], ["M9", 114.0, 66.54], ["M9", 114.0, 74.54],
-  ["M9", 106.0, 162.54], ["M9", 106.0, 170.54], ["M9", 114.0, 162.54], ["M9", 114.0, 170.54],
-  ["M9", 162.0, 18.54], ["M9", 162.0, 26.54], ["M9", 170.0, 18.54], ["M9", 170.0, 26.54],
-  ["M9", 162.0, 114.54], ["M9", 162.0, 122.54], ["M9", 170.0, 114.54], ["M9", 170.0, 122.54],
-  ["M9", 162.0, 218.54], ["M9", 162.0, 226.54], ["M9", 170.0, 218.54], ["M9", 170.0, 226.54],
-  ["M9", 210.0, 66.54], ["M9", 210.0, 74.54], ["M9", 218.0, 66.54], ["M9", 218.0, 74.54],
-  ["M9", 210.0, 162.54], ["M9", 210.0, 170.54], ["M9", 218.0, 162.54], ["M9", 218.0, 170.54],
-  ["M9", 258.0, 18.54], ["M9", 258.0, 26.54], ["M9", 266.0, 18.54], ["M9", 266.0, 26.54],
-  ["M9", 258.0, 114.54], ["M9", 258.0, 122.54], ["M9", 266.0, 114.54], ["M9", 266.0, 122.54],
-  ["M9", 258.0, 218.54], ["M9", 258.0, 226.54], ["M9", 266.0, 218.54], ["M9", 266.0, 226.54],
-  ["M9", 306.0, 66.54], ["M9", 306.0, 74.54], ["M9", 314.0, 66.54], ["M9", 314.0, 74.54],
-  ["M9", 306.0, 162.54], ["M9", 306.0, 170.54], ["M9", 314.0, 162.54], ["M9", 314.0, 170.54],
-  ["M9", 362.0, 18.54], ["M9", 362.0, 26.54], ["M9", 370.0, 18.54], ["M9", 370.0, 26.54],
-  ["M9", 362.0, 114.54], ["M9", 362.0, 122.54], ["M9", 370.0, 114.54], ["M9", 370.0, 122.54],
-  ["M9", 362.0, 218.54], ["M9", 362.0, 226.54], ["M9", 370.0, 218.54], ["M9", 370.0, 226.54]
+  ["M9", 26.0, 58.54], ["M9", 26.0, 66.54], ["M9", 34.0, 58.54], ["M9", 34.0, 66.54],
+  ["M9", 26.0, 154.54], ["M9", 26.0, 162.54], ["M9", 34.0, 154.54], ["M9", 34.0, 162.54],
+  ["M9", 74.0, 10.54], ["M9", 74.0, 18.54], ["M9", 82.0, 10.54], ["M9", 82.0, 18.54],
+  ["M9", 74.0, 106.54], ["M9", 74.0, 114.54], ["M9", 82.0, 106.54], ["M9", 82.0, 114.54],
+  ["M9", 74.0, 210.54], ["M9", 74.0, 218.54], ["M9", 82.0, 210.54], ["M9", 82.0, 218.54],
+  ["M9", 122.0, 58.54], ["M9", 122.0, 66.54], ["M9", 130.0, 58.54], ["M9", 130.0, 66.54],
+  ["M9", 122.0, 154.54], ["M9", 122.0, 162.54], ["M9", 130.0, 154.54], ["M9", 130.0, 162.54],
+  ["M9", 170.0, 10.54], ["M9", 170.0, 18.54], ["M9", 178.0, 10.54], ["M9", 178.0, 18.54],
+  ["M9", 170.0, 106.54], ["M9", 170.0, 114.54], ["M9", 178.0, 106.54], ["M9", 178.0, 114.54],
+  ["M9", 170.0, 210.54], ["M9", 170.0, 218.54], ["M9", 178.0, 210.54], ["M9", 178.0, 218.54],
+  ["M9", 226.0, 58.54], ["M9", 226.0, 66.54], ["M9", 234.0, 58.54], ["M9", 234.0, 66.54],
+  ["M9", 226.0, 154.54], ["M9", 226.0, 162.54], ["M9", 234.0, 154.54], ["M9", 234.0, 162.54],
+  ["M9", 274.0, 10.54], ["M9", 274.0, 18.54], ["M9", 282.0, 10.54], ["M9", 282.0, 18.54],
+  ["M9", 274.0, 106.54], ["M9", 274.0, 114.54], ["M9", 282.0, 106.54], ["M9", 282.0, 114.54],
+  ["M9", 274.0, 210.54], ["M9", 274.0, 218.54], ["M9", 282.0, 210.54], ["M9", 282.0, 218.54],
+  ["M9", 322.0, 58.54], ["M9", 322.0, 66.54], ["M9", 330.0, 58.54], ["M9", 330.0, 66.54],
+  ["M9", 322.0, 154.54], ["M9", 322.0, 162.54], ["M9", 330.0, 154.54], ["M9", 330.0, 162.54],
+  ["M9", 370.0, 10.54], ["M9", 370.0, 18.54], ["M9", 378.0, 10.54], ["M9", 378.0, 18.54],
+  ["M9", 370.0, 106.54], ["M9", 370.0, 114.54], ["M9", 378.0, 106.54], ["M9", 378.0, 114.54],
+  ["M9", 370.0, 210.54], ["M9", 370.0, 218.54], ["M9", 378.0, 210.54], ["M9", 378.0, 218.54]
 ]
