@@ -12,18 +12,7 @@ asap7_parasitics
 read_sdc constraints/snoop_filter_func.sdc
 top_routing_layers
 
-# Drop the unit fences, which have served placement. The tree builder moves clock gates far out of
-# them, and hold buffers overfill them, both of which stop the legalizer (DPL-0017, DPL-0036).
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 
 # Take the slices' and SRAMs' clock pins off the clock net. The tree builder would put them on a macro
 # tree of their own, balanced against the registers only coarsely, so they are hung on the tree by hand.
@@ -273,6 +262,56 @@ foreach entry $slice_buffers {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $input -location [list $tap_x $tap_y] \
     -buffer_name ${name}_clock_tap -net_name ${name}_clock_trunk
 }
+
+# Delay the register tree behind the slices' taps until the slices' registers are level with the
+# top's at the slow corner. On this floorplan the earliest tap, the multiplexer's output, left the
+# slices' registers 63 ps behind the top's mean, since the top's registers sit in one compact arm. The
+# port budgets count from that mean, so they move with it. Each step is a BUFx2 beside the multiplexer,
+# 20 to 30 ps at the slow corner.
+proc slice_lag {} {
+  global block macro_clocks
+  set insertion [dict get [top_slice_clock slow] insertion_mean_ps]
+  set top_mean [mean_clock_arrival clk slow]
+  set lag -1e9
+  foreach entry $macro_clocks {
+    set inst [[lindex $entry 0] getInst]
+    if {[[$inst getMaster] getName] ne "sf_slice"} continue
+    set pin [get_pins [$inst getName]/clk]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set lag [expr {max($lag, [sta::time_sta_ui [dict get $times clk slow]] + $insertion - $top_mean)}]
+  }
+  return $lag
+}
+set root_loads {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || [string match *_clock_tap* [$inst getName]]} continue
+  lappend root_loads [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]
+}
+set ::clock_tree_built 1
+read_sdc constraints/snoop_filter_func.sdc
+estimate_parasitics -placement
+lassign [[$block findInst u_clock_mux/u_select] getLocation] root_x root_y
+set root_x [ord::dbu_to_microns $root_x]
+set root_y [ord::dbu_to_microns $root_y]
+set tree_delay_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set lag [slice_lag]
+  if {$round == 0} {
+    puts [format "register tree: the slices' registers %.1f ps behind the top's (slow)" $lag]
+  }
+  if {$lag < 10.0} break
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $root_loads] -location [list $root_x $root_y] \
+    -buffer_name register_tree_delay_$round -net_name register_tree_delay_net_$round
+  # Feed the next step from the new buffer's input, found by its output's loads, since insert_buffer
+  # numbers the names that it is given.
+  set net [get_nets -of_objects [get_pins [lindex $root_loads 0]]]
+  set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+  set root_loads [list $driver/A]
+  incr tree_delay_count
+  estimate_parasitics -placement
+}
+puts [format "register tree: %d delay buffers; the slices' registers %.1f ps from the top's (slow)" $tree_delay_count [slice_lag]]
 
 # Legalize the tree buffers
 detailed_placement
