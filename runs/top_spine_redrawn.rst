@@ -176,3 +176,49 @@ These are estimates on the placed floorplan, with the plan's power rather than
 the power-virus run's, and they are within the top's 2.0% at 1.0 times and the
 flat 3% at 1.25 times. The sign-off configuration takes the new die's bump
 sources from this stage's ``power_sources.toml``.
+
+The slices' clock level
+-----------------------
+
+The clock-tree stage now puts BUFx2 steps in front of the register tree's
+root, behind the slices' taps, until the slices' registers are within 10 ps of
+the top's mean at SS. A second trial ran the committed clock-tree and
+global-route stages on the same placement at eight threads:
+
+================================  ==================  ==================
+Figure (func)                     First trial         Register tree
+                                                      delayed
+================================  ==================  ==================
+Slices' registers against the     +63 ps SS,          -9.4 ps SS,
+top's mean                        +47 ps FF           +7.4 ps FF
+Register tree delay steps         none                3
+Setup after the tree, SS          -153.6 ps           -86.3 ps
+                                  (TNS -22.8 ns)      (TNS -9.4 ns)
+Hold buffers after the tree       8,171               8,414
+Global route overflow             0                   0
+Setup on the global routes,       -162.7 ps           -126.2 ps
+before its repair                                     (TNS -16.4 ns)
+================================  ==================  ==================
+
+After the second trial's global route and repair, the worst path (-172.2 ps)
+ran from test_scan_in[14] into slice 3 in the func mode. The RTL now holds the
+slices' scan inputs low outside scan shift, as it does the scan outputs; both
+trials used the synthesis from before those changes. Counted by kind on the
+second trial's database with placement parasitics, the paths that remain are:
+
+==============================================================  =====  ========
+Paths                                                           Count  Worst
+==============================================================  =====  ========
+slice 3's command valid to the tracker bank entries' clock      67     -86.3 ps
+gates and pending flags
+the fan-out's complete-left flags to the core snoop buffers     ~330   -55.2 ps
+(cores 4, 5 and 7 most)
+core 4's and core 7's request-taken flags to the slices'        ~70    -33.5 ps
+request lines
+==============================================================  =====  ========
+
+These cross the arm from a slice or the fan-out to a far unit within one
+cycle, and are the next work (issue of closure, step 3): the tracker decides a
+clock gate's enable in the cycle that the command arrives, and the core ports'
+snoop buffers do the same with the fan-out's flags. Hold needs more buffers
+with the tree delayed, and its cause is not yet studied.

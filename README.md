@@ -12,35 +12,39 @@ sequencer, the home port and the configuration with its error log.
 ![routed slice](runs/sf_slice_route.png)
 
 The design is **not signed off**. The slice passes its whole sign-off run
-(`SIGNOFF PASS sf_slice`, every mode and corner), again on this pass's rebuild
-from an empty build folder. The top misses setup by 74 ps after its clock tree,
-131 ps on its global routes and 211 ps on its routed wires, and its global route
-overflows over slices 1 and 3 beside the east arm, so its detailed route does
-not converge: the flow stops it after its second iteration with 26,687 markers
-(record Top first full pass). The top's first whole sign-off run on its routed
-GDS ends in SIGNOFF FAIL, with 22 checks passed and each miss in
-`signoff/pending`.
+(`SIGNOFF PASS sf_slice`, every mode and corner). The top has been drawn again
+after its first full pass: its spine is now a 76.5 um vertical arm that holds
+all of the top's logic and SRAMs and a 4.86 um plain channel, on a die of
+403.0 x 223.6 um within the 90,100 um2 outline, and it routes over the slices
+only on M7 and the reserved M6 stripes. A trial of this spine reached the
+global route with no overflow, but setup misses by 162.7 ps there (record Top
+spine drawn again), and the new spine is not yet routed or signed off. The
+top's only routed and signed-off database is the first full pass on the old
+spine, which ended in SIGNOFF FAIL with 22 checks passed (record Top first full
+pass); the misses stand in `signoff/pending` with that pass's figures.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | run record Slice route with offset straps and padded cells |
-| Fabric clock, top, SS corner | the same | +0.6 ps placed, -74.2 ps after the clock tree (TNS -14.9 ns), -130.7 ps on the global routes (TNS -36.6 ns), -211.3 ps routed and extracted (TNS -138.2 ns), hold +4.4 ps SS and -10.9 ps FF routed (miss) | run record Top first full pass |
+| Fabric clock, top, SS corner | the same | redrawn spine, trial with the register tree delayed: -35.1 ps placed, -86.3 ps after the clock tree (TNS -9.4 ns), -126.2 ps on the global routes before repair (TNS -16.4 ns), hold met after repair at SS and FF (miss); first pass on the old spine: -211.3 ps routed and extracted, hold -10.9 ps FF | run records Top spine drawn again; Top first full pass |
+| Top global route | no overflow | 0 on the redrawn spine with the slice's closed abstract (trial); 3,855 on the first pass with the as-drawn abstract | run records Top spine drawn again; Top first full pass |
+| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | floorplan stage; run record Top spine drawn again |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 2.99% VDD, 4.00% VSS on the routed top (sign-off's ir); 1.99% and 2.17% in the early estimate (miss) | run records Top first full pass; Early IR estimate |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 2.99% VDD, 4.00% VSS on the first pass's routed top, old spine (sign-off's ir); 1.99% and 2.17% in the early estimate (miss); not yet measured on the redrawn spine | run records Top first full pass; Early IR estimate |
 | Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
-| SLVT share | at most 32% a level | slice 1.0% routed; top 14.3% on the global routes | slice sign-off run; run record Top first full pass |
+| SLVT share | at most 32% a level | slice 1.0% routed; top 14.8% on the redrawn spine's global routes (trial) | slice sign-off run; run record Top spine drawn again |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
-| Top cells | about 17,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
+| Top cells | 49,600 as corrected at the first synthesis, at most 99,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
 | SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
 | Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks, again on this pass's rebuild; top: first whole run on the routed GDS, SIGNOFF FAIL: 22 passed, structure, routing, ir, drc, lvs and electrical failed, slack open (miss) | run records Slice route with offset straps and padded cells; Top first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top: first whole run, on the old spine's routed GDS, SIGNOFF FAIL: 22 passed, structure, routing, ir, drc, lvs and electrical failed, slack open (miss); structure passes since on that GDS with the reserved bits listed | run records Slice route with offset straps and padded cells; Top first full pass |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates. The IR figures of the top rest on the plan's power, not
@@ -53,60 +57,55 @@ both Murphi models; the whole RTL at full size; the self-checking bench with its
 reference model, which passes every run at both levels, prints both figures and
 meets both mutant bars; coverage at both levels; constraints for the func,
 shift and mbist modes; the slice from synthesis to routed GDS with its whole
-sign-off run passing, and its hand-off views (LEF abstract with the top's M6
-stripes open, Liberty one corner a session, netlist, SPEF, clock insertion
-record); the project's own checks, each shown to fail on a broken input.
+sign-off run passing, and its hand-off views (LEF abstract with every track
+closed but the reserved M6 stripes, Liberty one corner a session, netlist,
+SPEF, clock insertion record, mode constraints); the project's own checks, each
+shown to fail on a broken input; the reserved input bits listed under
+`[[allow]]`, which the structure check passes.
 
-RTL freeze: the RTL is frozen at commit a766a60 ("Open the command buffer's
+RTL freeze: the RTL was frozen at commit a766a60 ("Open the command buffer's
 clock gates from registers and pins"). A later change needs a reason from a
-report, a review finding or a failing test, given in its commit. The die is
-376.5 x 239.2 um: four slices of 163.2 x 108.8 um, from the slice's 53%
-starting utilization, around a vertical arm of 50 um and a horizontal arm of
-20 um (specification, section Floorplan and clocking).
+report, a review finding or a failing test, given in its commit; the two since
+hold the scan ports low outside scan shift, from the redrawn spine's placed and
+routed timing. At RTL freeze the die was 376.5 x 239.2 um, and that area is now
+the outline's goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um
+around a 76.5 um vertical arm and a 4.86 um channel (specification, section
+Sizes and margins).
 
 Open, with their figures in `signoff/pending` where sign-off has judged them:
 
-- The top misses setup. On this pass it places at +0.6 ps (func, SS) and
-  misses by 74.2 ps after its clock tree (TNS -14.9 ns) and by 130.7 ps on the
-  global routes (TNS -36.6 ns). The worst paths all cross the spine, 150 to
-  200 um from one end of an arm to the far side of the junction: the tracker's
-  notice counts to the home port, the fan-out's flags to the core snoop
-  buffers' clock gates, core 5's requests to the slices, and the slices' scan
-  outputs to their ports (record Top first full pass). Grouping the clock
-  gates within 50 um and a clock multiplexer at the centre did not move them
-  (record Top spine arrangement and clock-gate grouping trials).
-- The top's global route leaves 3,855 overflow after three congestion passes,
-  nearly all horizontal over slices 1 and 3 beside the east arm. The fan-out
-  and the tracker fill the vertical arm and spill into the east arm, and the
-  recovery sequencer's set-line buses from the eight core ports run its whole
-  length. Moving the recovery sequencer or opening the west arm made it worse or
-  stopped placement (record Top spine arrangement and clock-gate grouping
-  trials).
-- The top's detailed route does not converge: its first iteration took 73
-  minutes at eight threads and left 55,615 markers, its second 26,687. The flow
-  stops it there (`TOP_ROUTE_ITERATIONS`, default 1), so that the pass reaches
-  GDS and sign-off with the markers left in, and the detours cost another 80 ps
-  of setup against the global routes (record Top first full pass).
-- The top's sign-off run: 765 shorts in LVS, VDD to VSS among them,
-  37 of 41 of the router's rule items and 18 of 21 DRC rule items failing,
-  from the unconverged route; static IR drop 2.99% on VDD and 4.00% on VSS
-  against the top's 2.0%, at the error-log SRAM; slew over its 320 ps limit at 390 pins at SS
-  on the routed wires; 272 unread inputs not yet listed under `[[allow]]` (248
-  of them reserved bits that the interface guide marks ignored), setup and
-  hold as above; bench, gate-level simulation, equivalence, coverage, corners,
-  macros, power, rtl and mutants pass (record Top first full pass).
-- The top takes no threshold swaps on this pass: the swap search over its
-  failing paths stopped twice with a segmentation fault in `get_property` on a
-  path point's pin, not found yet (record Top first full pass).
-- The top's router uses openings in the slices' M3 to M6 that the as-drawn
-  abstract shows, beyond the reserved M6 stripes, where the specification
-  gives it only M7 and those stripes. With only the stripes open, a trial's
-  global route overflowed about 20,000 (record Top spine arrangement and
-  clock-gate grouping trials).
-- The project's own checks on the routed top: scan shift through all 20
-  chains (29,418 flip-flops), the four-state simulation and memory BIST of all
-  35 SRAMs pass on its final netlist; flat timing, boundary skew, flat IR and
-  the final SLVT count had not finished by the end of this pass.
+- The redrawn spine is not yet routed. Its trials reached the global route with
+  no overflow on the slice's closed abstract and with hold met after repair,
+  but setup misses. The slices' registers were clocked 63 ps behind the top's
+  at SS; the clock-tree stage now delays the register tree behind the slices'
+  taps, which took setup after the tree from -153.6 ps to -86.3 ps. The scan
+  ports, the worst endpoints in the func mode, are now held low in the RTL.
+  What remains runs across the arm within one cycle: slice 3's command valid
+  into the tracker's entry clock gates (-86.3 ps), the fan-out's complete-left
+  flags into the core snoop buffers (-55.2 ps) and core 4's request-taken flag
+  into the slices' request lines (-33.5 ps), on placement parasitics (record
+  Top spine drawn again).
+- Every sign-off figure of the top, and the pending rows, come from the first
+  full pass on the old spine: setup -211.3 ps routed, hold -10.9 ps at FF,
+  765 LVS shorts with VDD to VSS among them, 37 of 41 router rule items and
+  18 of 21 DRC rule items failing on a detailed route stopped after its second
+  iteration, IR drop 2.99% and 4.00% at the error-log SRAM, slew over 320 ps
+  at 390 pins (record Top first full pass). On that pass the top's M5 and M6
+  supply straps ran over the slices across their own straps, which the closed
+  abstract now prevents.
+- Hold: the first pass needed 8,054 hold buffers after its tree and the
+  redrawn spine's second trial 8,414; their cause is not yet studied, and the
+  boundary skew check has not been run on the new spine.
+- The top takes no threshold swaps: the swap search over its failing paths
+  stopped twice with a segmentation fault in `get_property` on a path point's
+  pin, not found yet (record Top first full pass).
+- The project's own checks on a routed top: scan shift through all 20 chains,
+  the four-state simulation and memory BIST of all 35 SRAMs passed on the
+  first pass's final netlist; flat timing, boundary skew, flat IR and the final
+  SLVT count have not been run to the end on a routed top.
+- The hand-off views (`make views`) were written and read back only from the
+  first pass's routed top; the IR table before and after the hot-spot fixes is
+  not yet written.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); five mutants survive that no function test can see (run
@@ -114,7 +113,8 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   pins, not from the controller's compare; a command buffer's queue entry is
   written on every arrival and relies on the slice's credits to keep that entry
   free, which the bench checks through the data it delivers but no assertion
-  states.
+  states; the scan ports' gates cannot be seen by the bench, because the
+  slice's RTL ties its scan outputs to 0 and leaves its scan inputs unread.
 
 ## Building and testing
 
@@ -132,6 +132,7 @@ and the SRAM macros.
 | `make slice-final slice-views` | The slice to routed GDS and its hand-off views, with the threshold-swap stage after routing |
 | `make top-place`, `make top-cts` | The top through detailed placement and its clock tree |
 | `make top-ir` | Early IR estimate of the placed top, alone and flat, with the planned power |
+| `make views` | The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back once |
 | `make model` | Both Murphi models (about 14 minutes); `make model-faults` shows a counterexample for each weakened rule |
 | `make lint` | Verilator lint of the RTL |
 
