@@ -218,7 +218,7 @@ request lines
 ==============================================================  =====  ========
 
 These cross the arm from a slice or the fan-out to a far unit within one
-cycle, and are the next work (issue of closure, step 3): the tracker decides a
+cycle, and are the next work: the tracker decides a
 clock gate's enable in the cycle that the command arrives, and the core ports'
 snoop buffers do the same with the fan-out's flags. Hold needs more buffers
 with the tree delayed, and its cause is not yet studied.
