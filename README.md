@@ -136,11 +136,11 @@ and the SRAM macros.
 | `make model` | Both Murphi models (about 14 minutes); `make model-faults` shows a counterexample for each weakened rule |
 | `make lint` | Verilator lint of the RTL |
 
-`make ci` took 20 minutes from an empty build folder in a fresh clone of commit
-e8a3002, on 15 cores shared with the top's clock-tree stage at four threads
-(functional sign-off of the top 9 minutes and of the slice 5 minutes in one
-lane, the slice's placement 11 minutes and the top's synthesis and early
-sign-off 8 minutes in the other).
+`make ci` took about 15 minutes from an empty build folder and an empty HOME in
+a fresh clone of commit b90afee, on 15 cores shared with the top's synthesis
+(functional sign-off of the top 451 s and of the slice 281 s in one lane, the
+slice's placement 473 s and the top's synthesis and early sign-off 374 s in the
+other).
 
 `build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
