@@ -308,6 +308,16 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 62,513 cells, SLVT 14.8%
      - Top spine drawn again
+   * - redrawn spine, committed flow
+     - snoop_filter
+     - global route and its repair
+     - -42.8 ps (+20.0 ps placed, -54.7 ps after the tree)
+     - -7.0 ns
+     - -0.1 ps (SS), +0.1 ps (FF)
+     - 0
+     - not routed
+     - 63,847 cells, SLVT 15.8%
+     - Top spine drawn again
 
 Records
 -------

@@ -222,3 +222,33 @@ cycle, and are the next work: the tracker decides a
 clock gate's enable in the cycle that the command arrives, and the core ports'
 snoop buffers do the same with the fan-out's flags. Hold needs more buffers
 with the tree delayed, and its cause is not yet studied.
+
+Build of the committed flow
+---------------------------
+
+The committed flow (commit 66f0679 and the RTL before it, with both scan gates)
+ran from synthesis through the global route in the project's build folder at
+eight threads:
+
+================================  ==========================================
+Stage                             Figures (func, SS unless named)
+================================  ==========================================
+Synthesis to global placement     229 s synthesis, 395 s global placement;
+                                  +26.6 ps
+Placement and repair              +20.0 ps, TNS 0 (686 s)
+Clock tree                        3 register tree steps, slices -12.2 ps SS
+                                  and +6.6 ps FF from the top's registers;
+                                  setup -54.7 ps (TNS -4.4 ns); 8,894 hold
+                                  buffers, hold then +5.1 ps SS, +4.2 ps FF
+                                  (861 s)
+Global route and its repair       overflow 0 on every layer, 663,786 um;
+                                  setup -42.8 ps (TNS -7.0 ns), hold -0.1 ps
+                                  SS and +0.1 ps FF; 63,847 cells, SLVT
+                                  15.8% (341 s)
+================================  ==========================================
+
+Counted by kind on its global-route database with placement parasitics, the
+worst paths now run from core 7's request-taken flag to the slices' request
+lines and opcodes (about 180 endpoints, -54.7 ps), then slice 3's command
+valid into two tracker entry clock gates (-30.5 ps) and the fan-out's
+complete-left flags into core 5's and core 6's snoop buffers (-26.4 ps).

@@ -17,8 +17,9 @@ after its first full pass: its spine is now a 76.5 um vertical arm that holds
 all of the top's logic and SRAMs and a 4.86 um plain channel, on a die of
 403.0 x 223.6 um within the 90,100 um2 outline, and it routes over the slices
 only on M7 and the reserved M6 stripes. A trial of this spine reached the
-global route with no overflow, but setup misses by 162.7 ps there (record Top
-spine drawn again), and the new spine is not yet routed or signed off. The
+global route with no overflow, and a build of the committed flow misses setup
+by 42.8 ps there (record Top spine drawn again); the new spine is not yet
+routed or signed off. The
 top's only routed and signed-off database is the first full pass on the old
 spine, which ended in SIGNOFF FAIL with 22 checks passed (record Top first full
 pass); the misses stand in `signoff/pending` with that pass's figures.
@@ -28,8 +29,8 @@ pass); the misses stand in `signoff/pending` with that pass's figures.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | run record Slice route with offset straps and padded cells |
-| Fabric clock, top, SS corner | the same | redrawn spine, trial with the register tree delayed: -35.1 ps placed, -86.3 ps after the clock tree (TNS -9.4 ns), -126.2 ps on the global routes before repair (TNS -16.4 ns), hold met after repair at SS and FF (miss); first pass on the old spine: -211.3 ps routed and extracted, hold -10.9 ps FF | run records Top spine drawn again; Top first full pass |
-| Top global route | no overflow | 0 on the redrawn spine with the slice's closed abstract (trial); 3,855 on the first pass with the as-drawn abstract | run records Top spine drawn again; Top first full pass |
+| Fabric clock, top, SS corner | the same | redrawn spine, committed flow: +20.0 ps placed, -54.7 ps after the clock tree, -42.8 ps on the global routes after repair (TNS -7.0 ns), hold -0.1 ps SS and +0.1 ps FF (miss); not yet routed. First pass on the old spine: -211.3 ps routed and extracted, hold -10.9 ps FF | run records Top spine drawn again; Top first full pass |
+| Top global route | no overflow | 0 on the redrawn spine with the slice's closed abstract, 663,786 um of wire; 3,855 on the first pass with the as-drawn abstract | run records Top spine drawn again; Top first full pass |
 | Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | floorplan stage; run record Top spine drawn again |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
@@ -37,7 +38,7 @@ pass); the misses stand in `signoff/pending` with that pass's figures.
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
 | Static IR drop, top alone, 1.0 x | at most 2.0% | 2.99% VDD, 4.00% VSS on the first pass's routed top, old spine (sign-off's ir); 1.99% and 2.17% in the early estimate (miss); not yet measured on the redrawn spine | run records Top first full pass; Early IR estimate |
 | Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
-| SLVT share | at most 32% a level | slice 1.0% routed; top 14.8% on the redrawn spine's global routes (trial) | slice sign-off run; run record Top spine drawn again |
+| SLVT share | at most 32% a level | slice 1.0% routed; top 15.8% on the redrawn spine's global routes | slice sign-off run; run record Top spine drawn again |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
 | Top cells | 49,600 as corrected at the first synthesis, at most 99,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
 | SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
@@ -74,17 +75,17 @@ Sizes and margins).
 
 Open, with their figures in `signoff/pending` where sign-off has judged them:
 
-- The redrawn spine is not yet routed. Its trials reached the global route with
-  no overflow on the slice's closed abstract and with hold met after repair,
-  but setup misses. The slices' registers were clocked 63 ps behind the top's
-  at SS; the clock-tree stage now delays the register tree behind the slices'
-  taps, which took setup after the tree from -153.6 ps to -86.3 ps. The scan
-  ports, the worst endpoints in the func mode, are now held low in the RTL.
-  What remains runs across the arm within one cycle: slice 3's command valid
-  into the tracker's entry clock gates (-86.3 ps), the fan-out's complete-left
-  flags into the core snoop buffers (-55.2 ps) and core 4's request-taken flag
-  into the slices' request lines (-33.5 ps), on placement parasitics (record
-  Top spine drawn again).
+- The redrawn spine is not yet routed. A build of the committed flow reached
+  the global route with no overflow on the slice's closed abstract and hold
+  met within 0.1 ps after repair, but setup misses by 42.8 ps (TNS -7.0 ns).
+  The slices' registers were clocked 63 ps behind the top's at SS; the
+  clock-tree stage now delays the register tree behind the slices' taps. The
+  scan ports are now held low outside scan shift in the RTL. What remains runs
+  across the arm within one cycle: core 7's request-taken flag into the
+  slices' request lines (-54.7 ps), slice 3's command valid into tracker entry
+  clock gates (-30.5 ps) and the fan-out's complete-left flags into the core
+  snoop buffers (-26.4 ps), on placement parasitics (record Top spine drawn
+  again).
 - Every sign-off figure of the top, and the pending rows, come from the first
   full pass on the old spine: setup -211.3 ps routed, hold -10.9 ps at FF,
   765 LVS shorts with VDD to VSS among them, 37 of 41 router rule items and
@@ -94,7 +95,7 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   supply straps ran over the slices across their own straps, which the closed
   abstract now prevents.
 - Hold: the first pass needed 8,054 hold buffers after its tree and the
-  redrawn spine's second trial 8,414; their cause is not yet studied, and the
+  redrawn spine's build 8,894; their cause is not yet studied, and the
   boundary skew check has not been run on the new spine.
 - The top takes no threshold swaps: the swap search over its failing paths
   stopped twice with a segmentation fault in `get_property` on a path point's
