@@ -252,6 +252,16 @@ cycle, and the two slices of a pair run opposite slot phases, so their commands
 fall on alternate cycles and a bank takes at most one payload write a cycle. The
 bank's single read port serves retirements one at a time.
 
+The tracker registers the four slices' commands where they enter it, so an entry
+opens, and its payload is written, one cycle after the command leaves the slice.
+The slices' command outputs arrive late in the cycle, and the decode of the slot
+into the 64 entries' clock-gate enables did not fit the rest of it (record "Top
+cross-arm paths"). The first acknowledgement of the entry's snoop reaches the
+bank's entries no earlier than the fourth cycle after the command, even from a
+core that answers in the cycle its snoop appears, and so does the first delivered
+Complete, while the entry is open from the second; the later open overtakes
+neither.
+
 A bank picks one payload read a cycle into a read address register and reads
 the payload in the next cycle. It offers the owed Complete at the head of its
 queue, withdraws the offer when a core's arbiter takes it and pops the queue a

@@ -81,6 +81,8 @@ module sf_command_buffer
   logic [RECORD_BITS-1:0]  first;
   logic [7:0]              first_snoop_left;
   logic [7:0]              first_complete_left;
+  logic [7:0]              first_snoop_left_next;
+  logic [7:0]              first_complete_left_next;
   logic                    first_clear;
   logic                    first_done;
   logic                    first_load;
@@ -140,7 +142,10 @@ module sf_command_buffer
   // command is registered before it is offered, because the slice's outputs leave too
   // little of the cycle for the arbiters and the long wires to the core ports. Every
   // select is a register or a few gates of registers, and a grant only clears a flag.
-  assign first_clear = (first_snoop_left == 8'd0) & (first_complete_left == 8'd0);
+  // first_clear is the register of the flags' next value being zero, so that it equals
+  // (first_snoop_left == 0) & (first_complete_left == 0) in every cycle without the two 8-bit
+  // compares behind it. The fan-out's arbitration into the core ports' snoop registers missed setup
+  // by 41.6 ps on the global route of the redrawn spine, about 100 ps of it in those compares.
   assign first_done = first_valid & first_clear;
   assign current = first_done ? second : first;
   assign current_sequence = first_sequence + 2'(first_done);
@@ -198,12 +203,35 @@ module sf_command_buffer
     end
   end
 
+  // next flags of the first offer register
+  always_comb begin
+    if (!first_valid) begin
+      first_snoop_left_next = {8{cmd_valid}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
+      first_complete_left_next = {8{cmd_valid}} & complete_cores(cmd_complete, cmd_requester);
+    end
+    else if (shift) begin
+      if (second_valid) begin
+        first_snoop_left_next = second_snoop_after;
+        first_complete_left_next = second_complete_after;
+      end
+      else begin
+        first_snoop_left_next = {8{cmd_valid}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
+        first_complete_left_next = {8{cmd_valid}} & complete_cores(cmd_complete, cmd_requester);
+      end
+    end
+    else begin
+      first_snoop_left_next = first_snoop_left & ~snoop_written;
+      first_complete_left_next = first_complete_left & ~complete_written;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_valid <= 1'b0;
       first_sequence <= 2'd0;
       first_snoop_left <= 8'd0;
       first_complete_left <= 8'd0;
+      first_clear <= 1'b1;
       second_valid <= 1'b0;
       second_snoop_left <= 8'd0;
       second_complete_left <= 8'd0;
@@ -213,25 +241,14 @@ module sf_command_buffer
     else begin
       if (!first_valid) begin
         first_valid <= cmd_valid;
-        first_snoop_left <= {8{cmd_valid}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
-        first_complete_left <= {8{cmd_valid}} & complete_cores(cmd_complete, cmd_requester);
       end
       else if (shift) begin
         first_valid <= second_valid | cmd_valid;
         first_sequence <= first_sequence + 2'd1;
-        if (second_valid) begin
-          first_snoop_left <= second_snoop_after;
-          first_complete_left <= second_complete_after;
-        end
-        else begin
-          first_snoop_left <= {8{cmd_valid}} & snoop_cores(cmd_snoop, cmd_snoop_mask);
-          first_complete_left <= {8{cmd_valid}} & complete_cores(cmd_complete, cmd_requester);
-        end
       end
-      else begin
-        first_snoop_left <= first_snoop_left & ~snoop_written;
-        first_complete_left <= first_complete_left & ~complete_written;
-      end
+      first_snoop_left <= first_snoop_left_next;
+      first_complete_left <= first_complete_left_next;
+      first_clear <= (first_snoop_left_next == 8'd0) & (first_complete_left_next == 8'd0);
 
       if (second_load) begin
         second_valid <= second_filled;

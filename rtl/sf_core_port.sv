@@ -23,8 +23,8 @@ module sf_core_port
   output logic        rsp_ready,
   input  logic [63:0] rsp_data,
 
-  // request head to the crossbar
-  output logic        request_valid,
+  // request head to the crossbar: the one-hot slice that it goes to, all zero when none is offered
+  output logic [3:0]  request_target,
   output logic [1:0]  request_opcode,
   output logic [41:0] request_line,
   input  logic        request_take,
@@ -51,10 +51,11 @@ module sf_core_port
   input  logic        set_line_ready
 );
 
-  logic [43:0] request_in;
-  logic [43:0] request_head;
-  logic        request_head_valid;
+  logic [47:0] request_in;
+  logic [47:0] request_head;
+  logic        request_head_valid_next;
   logic        request_taken;
+  logic        request_offered;
   logic [41:0] response_field;
   logic [45:0] response_in;
   logic [45:0] response_head;
@@ -63,11 +64,11 @@ module sf_core_port
   logic        response_take;
   logic [69:0] snoop_head;
 
-  // request ingress
-  assign request_in = {req_data[47:6], req_data[1:0]};
+  // request ingress, with the target slice of address bits [7:6] decoded one-hot beside the line
+  assign request_in = {4'b0001 << req_data[7:6], req_data[47:6], req_data[1:0]};
 
   sf_ingress_buffer #(
-    .WIDTH (44)
+    .WIDTH (48)
   ) u_request (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -76,7 +77,11 @@ module sf_core_port
     .in_valid    (req_valid),
     .in_ready    (req_ready),
     .in_data     (request_in),
-    .out_valid   (request_head_valid),
+    // the head flag itself is read through request_offered only
+    /* verilator lint_off PINCONNECTEMPTY */
+    .out_valid   (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .out_valid_next (request_head_valid_next),
     .out_data    (request_head),
     .out_take    (request_taken)
   );
@@ -93,7 +98,22 @@ module sf_core_port
     end
   end
 
-  assign request_valid = request_head_valid & ~request_taken;
+  // The offer (a head that is not being taken) is kept in a register of its own, formed from
+  // the buffer's next head flag and the take, so that the crossbar's arbiters, at the spine's
+  // centre, see a register and the stored one-hot target rather than gates of them. It equals the
+  // buffer's head flag and not request_taken in every cycle. The crossbar's arbitration into the
+  // slices' pins missed setup by 42.8 ps on the global route of the redrawn spine, 112 ps of it in
+  // the buffer and gate that formed the offer here and the decode of the target there.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_offered <= 1'b0;
+    end
+    else begin
+      request_offered <= request_head_valid_next & ~request_take;
+    end
+  end
+
+  assign request_target = {4{request_offered}} & request_head[47:44];
   assign request_opcode = request_head[1:0];
   assign request_line = request_head[43:2];
 
@@ -112,6 +132,9 @@ module sf_core_port
     .in_ready    (rsp_ready),
     .in_data     (response_in),
     .out_valid   (response_valid),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .out_valid_next (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_data    (response_head),
     .out_take    (response_take)
   );

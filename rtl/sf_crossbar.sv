@@ -6,8 +6,8 @@ module sf_crossbar
   input  logic                     clk,
   input  logic                     reset_n,
 
-  // request heads of the core ports
-  input  logic [CORES-1:0]         request_valid,
+  // request heads of the core ports, each offered to the one-hot slice of its address bits [7:6]
+  input  logic [CORES-1:0][SLICES-1:0] request_target,
   input  logic [CORES-1:0][1:0]    request_opcode,
   input  logic [CORES-1:0][41:0]   request_line,
   output logic [CORES-1:0]         request_take,
@@ -33,9 +33,7 @@ module sf_crossbar
 
     // cores whose head goes to this slice, while its queue has room
     for (genvar core = 0; core < CORES; core++) begin : g_core
-      assign wanted[slice][core] = request_valid[core]
-                                   & (request_line[core][1:0] == 2'(slice))
-                                   & slice_ready[slice];
+      assign wanted[slice][core] = request_target[core][slice] & slice_ready[slice];
     end
 
     sf_round_robin #(

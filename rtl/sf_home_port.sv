@@ -70,6 +70,9 @@ module sf_home_port
     .in_ready    (home_in_ready),
     .in_data     (request_in),
     .out_valid   (request_valid),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .out_valid_next (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_data    (request_data),
     .out_take    (request_take)
   );

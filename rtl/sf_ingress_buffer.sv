@@ -11,6 +11,7 @@ module sf_ingress_buffer #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
+  output logic             out_valid_next,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_take
 );
@@ -34,6 +35,7 @@ module sf_ingress_buffer #(
   assign push = in_valid & in_ready;
   assign pop = out_take & head_valid;
   assign out_valid = head_valid;
+  assign out_valid_next = head_valid_next;
   assign out_data = head;
 
   // move the tail forward on a pop, and fill the first free register

@@ -63,6 +63,48 @@ module sf_tracker
   logic [1:0][CORES-1:0]      bank_ack_valid;
   logic [CORES-1:0][5:0]      ack_index;
 
+  // commands, registered once where they enter the tracker
+  logic [SLICES-1:0]          cmd_valid_q;
+  logic [SLICES-1:0][1:0]     cmd_snoop_q;
+  logic [SLICES-1:0][7:0]     cmd_snoop_mask_q;
+  logic [SLICES-1:0][31:0]    cmd_snoop_tag_q;
+  logic [SLICES-1:0]          cmd_complete_q;
+  logic [SLICES-1:0]          cmd_grant_unique_q;
+  logic [SLICES-1:0][1:0]     cmd_opcode_q;
+  logic [SLICES-1:0][2:0]     cmd_requester_q;
+  logic [SLICES-1:0][7:0]     cmd_set_q;
+  logic [SLICES-1:0][4:0]     cmd_slot_q;
+
+  // A command opens its entry a cycle after it leaves the slice. The slices' command outputs arrive
+  // late in the cycle, and the decode of the slot into the 64 entries' clock-gate enables missed
+  // setup by 40.6 ps on the global route of the redrawn spine. The entry is open from the second
+  // cycle after the command. The first acknowledgement of its snoop reaches the bank's entries no
+  // earlier than the fourth, even from a core that answers in the cycle its snoop appears (behind
+  // the fan-out's offer register, the core's snoop register, the response buffer and the bank's
+  // acknowledgement register), and so does the first delivered Complete, so the later open
+  // overtakes nothing. The fields load every cycle, without a clock gate, whose enable would come
+  // from the pins again.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cmd_valid_q <= '0;
+    end
+    else begin
+      cmd_valid_q <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_snoop_q <= cmd_snoop;
+    cmd_snoop_mask_q <= cmd_snoop_mask;
+    cmd_snoop_tag_q <= cmd_snoop_tag;
+    cmd_complete_q <= cmd_complete;
+    cmd_grant_unique_q <= cmd_grant_unique;
+    cmd_opcode_q <= cmd_opcode;
+    cmd_requester_q <= cmd_requester;
+    cmd_set_q <= cmd_set;
+    cmd_slot_q <= cmd_slot;
+  end
+
   // split the acknowledgements by the bank bit of their identifier
   for (genvar core = 0; core < CORES; core++) begin : g_core
     assign bank_ack_valid[0][core] = ack_valid[core] & ~ack_id[core][6];
@@ -78,16 +120,16 @@ module sf_tracker
       .clk                (clk),
       .reset_n            (reset_n),
       .test_enable        (test_enable),
-      .cmd_valid          (cmd_valid[2 * bank +: 2]),
-      .cmd_snoop          (cmd_snoop[2 * bank +: 2]),
-      .cmd_snoop_mask     (cmd_snoop_mask[2 * bank +: 2]),
-      .cmd_snoop_tag      (cmd_snoop_tag[2 * bank +: 2]),
-      .cmd_complete       (cmd_complete[2 * bank +: 2]),
-      .cmd_grant_unique   (cmd_grant_unique[2 * bank +: 2]),
-      .cmd_opcode         (cmd_opcode[2 * bank +: 2]),
-      .cmd_requester      (cmd_requester[2 * bank +: 2]),
-      .cmd_set            (cmd_set[2 * bank +: 2]),
-      .cmd_slot           (cmd_slot[2 * bank +: 2]),
+      .cmd_valid          (cmd_valid_q[2 * bank +: 2]),
+      .cmd_snoop          (cmd_snoop_q[2 * bank +: 2]),
+      .cmd_snoop_mask     (cmd_snoop_mask_q[2 * bank +: 2]),
+      .cmd_snoop_tag      (cmd_snoop_tag_q[2 * bank +: 2]),
+      .cmd_complete       (cmd_complete_q[2 * bank +: 2]),
+      .cmd_grant_unique   (cmd_grant_unique_q[2 * bank +: 2]),
+      .cmd_opcode         (cmd_opcode_q[2 * bank +: 2]),
+      .cmd_requester      (cmd_requester_q[2 * bank +: 2]),
+      .cmd_set            (cmd_set_q[2 * bank +: 2]),
+      .cmd_slot           (cmd_slot_q[2 * bank +: 2]),
       .ack_valid          (bank_ack_valid[bank]),
       .ack_index          (ack_index),
       .ack_dirty          (ack_dirty),

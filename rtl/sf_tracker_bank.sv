@@ -328,14 +328,6 @@ module sf_tracker_bank
                                    & ~in_read[entry]
                                    & (dirty[entry] ? notice_room : (owed[entry] & complete_room));
     assign retire_candidate[entry] = quiet[entry] & ~owed[entry] & ~dirty[entry] & ~waiting[entry];
-
-    // round-robin priority starts after the last pick
-    if (entry == 0) begin : g_first
-      assign after_last[entry] = 1'b0;
-    end
-    else begin : g_later
-      assign after_last[entry] = pick_index < 6'(entry);
-    end
   end
 
   // pick one payload read a cycle, round robin, into the read address register
@@ -349,15 +341,21 @@ module sf_tracker_bank
   assign read_grant = (|masked) ? masked_first : plain_first;
   assign read_fire = |read_candidate;
 
+  // Round-robin priority starts after the last pick. The mask of the entries above it is a
+  // register of its own, equal to (pick_index < entry) for every entry, so that the pick does not
+  // begin with 63 compares of the index: the pick into the room flags and the index missed setup by
+  // up to 35.7 ps on the global route of the redrawn spine.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
       pick_index <= '0;
+      after_last <= ~ENTRIES'(1);
     end
     else begin
       pick_valid <= read_fire;
       if (read_fire) begin
         pick_index <= encode(read_grant);
+        after_last <= spread_up_all(read_grant) << 1;
       end
     end
   end

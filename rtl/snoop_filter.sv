@@ -121,7 +121,7 @@ module snoop_filter
   logic                         ports_enable;
 
   // core ports
-  logic [CORES-1:0]             request_valid;
+  logic [CORES-1:0][SLICES-1:0] request_target;
   logic [CORES-1:0][1:0]        request_opcode;
   logic [CORES-1:0][41:0]       request_line;
   logic [CORES-1:0]             request_take;
@@ -269,7 +269,7 @@ module snoop_filter
     .rsp_valid           (core0_rsp_valid),
     .rsp_ready           (core0_rsp_ready),
     .rsp_data            (core0_rsp_data),
-    .request_valid       (request_valid[0]),
+    .request_target      (request_target[0]),
     .request_opcode      (request_opcode[0]),
     .request_line        (request_line[0]),
     .request_take        (request_take[0]),
@@ -304,7 +304,7 @@ module snoop_filter
     .rsp_valid           (core1_rsp_valid),
     .rsp_ready           (core1_rsp_ready),
     .rsp_data            (core1_rsp_data),
-    .request_valid       (request_valid[1]),
+    .request_target      (request_target[1]),
     .request_opcode      (request_opcode[1]),
     .request_line        (request_line[1]),
     .request_take        (request_take[1]),
@@ -339,7 +339,7 @@ module snoop_filter
     .rsp_valid           (core2_rsp_valid),
     .rsp_ready           (core2_rsp_ready),
     .rsp_data            (core2_rsp_data),
-    .request_valid       (request_valid[2]),
+    .request_target      (request_target[2]),
     .request_opcode      (request_opcode[2]),
     .request_line        (request_line[2]),
     .request_take        (request_take[2]),
@@ -374,7 +374,7 @@ module snoop_filter
     .rsp_valid           (core3_rsp_valid),
     .rsp_ready           (core3_rsp_ready),
     .rsp_data            (core3_rsp_data),
-    .request_valid       (request_valid[3]),
+    .request_target      (request_target[3]),
     .request_opcode      (request_opcode[3]),
     .request_line        (request_line[3]),
     .request_take        (request_take[3]),
@@ -409,7 +409,7 @@ module snoop_filter
     .rsp_valid           (core4_rsp_valid),
     .rsp_ready           (core4_rsp_ready),
     .rsp_data            (core4_rsp_data),
-    .request_valid       (request_valid[4]),
+    .request_target      (request_target[4]),
     .request_opcode      (request_opcode[4]),
     .request_line        (request_line[4]),
     .request_take        (request_take[4]),
@@ -444,7 +444,7 @@ module snoop_filter
     .rsp_valid           (core5_rsp_valid),
     .rsp_ready           (core5_rsp_ready),
     .rsp_data            (core5_rsp_data),
-    .request_valid       (request_valid[5]),
+    .request_target      (request_target[5]),
     .request_opcode      (request_opcode[5]),
     .request_line        (request_line[5]),
     .request_take        (request_take[5]),
@@ -479,7 +479,7 @@ module snoop_filter
     .rsp_valid           (core6_rsp_valid),
     .rsp_ready           (core6_rsp_ready),
     .rsp_data            (core6_rsp_data),
-    .request_valid       (request_valid[6]),
+    .request_target      (request_target[6]),
     .request_opcode      (request_opcode[6]),
     .request_line        (request_line[6]),
     .request_take        (request_take[6]),
@@ -514,7 +514,7 @@ module snoop_filter
     .rsp_valid           (core7_rsp_valid),
     .rsp_ready           (core7_rsp_ready),
     .rsp_data            (core7_rsp_data),
-    .request_valid       (request_valid[7]),
+    .request_target      (request_target[7]),
     .request_opcode      (request_opcode[7]),
     .request_line        (request_line[7]),
     .request_take        (request_take[7]),
@@ -539,7 +539,7 @@ module snoop_filter
   sf_crossbar u_crossbar (
     .clk            (clock),
     .reset_n        (func_reset_n),
-    .request_valid  (request_valid),
+    .request_target (request_target),
     .request_opcode (request_opcode),
     .request_line   (request_line),
     .request_take   (request_take),

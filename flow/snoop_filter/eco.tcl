@@ -23,10 +23,39 @@ foreach corner {slow fast} {
 }
 top_report_slack route func {slow fast}
 
-# The top takes no threshold swaps on this pass. Its routed paths miss by about 210 ps, beyond what a
-# swap recovers, and the search over its failing paths (eco_vt_swaps slow 5) stopped twice with a
-# segmentation fault inside get_property on a path point's pin, a fault not found yet.
-set swaps {}
+# Swap to SLVT the LVT and RVT cells whose worst setup slack at SS, read at their output pins, lies
+# within 5 ps of a miss. The slice's search walks the points of each failing path; on the top it
+# stopped twice with a segmentation fault inside get_property on a path point's pin (first pass), so
+# the top reads the pins' own slack instead, which needs no path points. Clock-tree cells, macros and
+# cells without a twin are left alone, as in the slice's search.
+proc top_vt_swaps {margin} {
+  set swaps {}
+  set limit $margin
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem threshold]} continue
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    set cell [get_cells [$inst getName]]
+    set worst 1e30
+    set clock 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $pin is_clock]} {
+        set clock 1
+        break
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$clock || $worst >= $limit} continue
+    dict set swaps [$inst getName] ${stem}SL
+  }
+  return $swaps
+}
+
+set swaps [top_vt_swaps 5]
 eco_vt_apply $swaps
 top_report_slack swapped func {slow fast}
 top_report_threshold_mix
