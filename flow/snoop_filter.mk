@@ -171,9 +171,8 @@ top-cts: $(TOP_DIR)/5_cts.odb
 $(TOP_DIR)/6_1_grt.odb: $(TOP_DIR)/5_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_LATE)
 	$(call top_stage,global_route)
 
-# The detailed route's last iteration, counted from 0, so 1 runs two; its markers are left for the
-# record (see route.tcl). 64 lets it run to convergence.
-TOP_ROUTE_ITERATIONS ?= 1
+# The detailed route's last iteration, counted from 0; 64 runs it to convergence.
+TOP_ROUTE_ITERATIONS ?= 64
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
 	$(call top_stage,route,,TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))

@@ -49,9 +49,32 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 
-# Repair hold at both corners, with a smaller margin than after the tree
+# Drive the long port wires from strong buffers. The home pins stand on the east edge, about 165 um
+# from the home port's cells at the arm across a channel without rows, and the BUFx2 output buffers
+# left slews of up to 463 ps at the pins on a detailed route of this spine, against 320 ps.
+set block [ord::get_db_block]
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set upsized 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set box [$port getBBox]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 100.0} {
+    $inst swapMaster $strong
+    incr upsized
+  }
+}
+puts "global route: $upsized output buffers more than 100 um from their pins set to BUFx12f"
+
+# Repair hold at both corners, with a margin for the detailed route: on this spine's first detailed
+# route the hold slack fell by up to 11 ps at FF from the global route's
 estimate_parasitics -global_routing
-repair_timing -hold -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # Legalize the repairs and route the nets that moved
 global_route -start_incremental

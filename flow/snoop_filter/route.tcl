@@ -6,11 +6,9 @@ set_thread_count $::env(THREADS)
 read_db $::env(TOP_DIR)/6_1_grt.odb
 top_routing_layers
 
-# Route on the global routes, M2 to M7, up to the iteration that make gives, counted from 0. The top's
-# global route leaves overflow over the slices beside the east arm, and the router's first iteration
-# took 53 to 74 minutes at eight threads and left 30,041 to 55,615 markers. So that the first full
-# pass reaches GDS and sign-off within a working session, the route stops after iteration
-# TOP_ROUTE_ITERATIONS and its markers stand in the report and in sign-off's DRC.
+# Route on the global routes, M2 to M7, up to the iteration that make gives, counted from 0: 64, the
+# router's own default, runs it to convergence. A lower count stops the route early, with its markers
+# left in the report and in sign-off's DRC, for trials only.
 set last_iteration $::env(TOP_ROUTE_ITERATIONS)
 puts "detailed route: iterations 0 to $last_iteration"
 detailed_route -droute_end_iter $last_iteration -output_drc $::env(TOP_DIR)/reports/route_drc.rpt \
