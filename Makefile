@@ -31,6 +31,7 @@ include flow/snoop_filter.mk
 include flow/checks_sim.mk
 include flow/checks_sta.mk
 include flow/views.mk
+include flow/ir_table.mk
 
 # Every level from the checkout to GDS, the sign-off command at both levels, then the project's own
 # checks on the final netlists. Keep going past a failure, so that every miss is reported.
@@ -40,7 +41,7 @@ OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks own-check-faults
 signoff:
-	$(MAKE) -k slice-signoff top-signoff own-checks views
+	$(MAKE) -k slice-signoff top-signoff own-checks views ir-table
 
 own-checks: $(OWN_CHECKS)
 

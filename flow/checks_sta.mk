@@ -119,7 +119,7 @@ check-utilization-fault:
 	@grep -q "^fail: final utilization" $(STA_CHECKS_DIR)/logs/utilization_fault.log
 	@echo "PASS the utilization check fails with the core a fifth smaller"
 
-# Static IR drop flat at 1.25 times the planned power-virus power, limit 3% a rail
+# Static IR drop flat at 1.25 times the power-virus power of both sign-off runs, limit 3% a rail
 define ir_flat_session
 IR_TOP_DB=$(CHECK_TOP_DB) IR_SLICE_DB=$(CHECK_SLICE_DB) IR_OUT=$(1) THREADS=$(CHECK_THREADS) $(2) \
 		timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/ir_flat.tcl

@@ -2,16 +2,31 @@
 
 source flow/common/asap7.tcl
 source flow/common/ir_flat.tcl
+source flow/common/ir_workload.tcl
 set_thread_count $::env(THREADS)
 set out $::env(IR_OUT)
 file mkdir $out
+file delete $out/rows.txt $out/srams.txt
 
-foreach path [list $::env(IR_TOP_DB) $::env(IR_SLICE_DB)] {
+set grid [ir_setting IR_GRID after]
+if {$grid ni {before after}} {
+  ir_fail "unknown grid variant $grid"
+}
+
+# Check every input before the long reads
+set top_table_path [ir_setting IR_TOP_POWER build/signoff/snoop_filter/power/instances.tsv]
+set slice_table_path [ir_setting IR_SLICE_POWER build/signoff/sf_slice/power/instances.tsv]
+foreach path [list $::env(IR_TOP_DB) $::env(IR_SLICE_DB) $top_table_path $slice_table_path] {
   if {![file readable $path]} {
-    puts "FAIL missing input $path"
-    exit 1
+    ir_fail "missing input $path"
   }
 }
+
+# Read each level's power-virus power from its sign-off run
+set top_table [ir_read_power $top_table_path]
+puts "ir flat: read [dict size $top_table] rows of $top_table_path"
+set slice_table [ir_read_power $slice_table_path]
+puts "ir flat: read [dict size $slice_table] rows of $slice_table_path"
 
 # Read the top with its SRAM views only
 ir_read_top $::env(IR_TOP_DB) {fakeregfile_64x64 fakeram7_64x28}
@@ -21,34 +36,22 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set supply 0.7
 set scale 1.25
-set limit_pct [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 3.0}]
+set sram_power 2.5e-3
+set limit_pct [ir_setting IR_LIMIT_PCT 3.0]
 
 # the slice's database, with its own grid
 set slice_block [ir_read_block $::env(IR_SLICE_DB)]
 puts "ir flat: read $::env(IR_SLICE_DB)"
 
-# Spread the cells' planned power-virus power by area over the top and the four slices, and count
-# every SRAM at its planned power, in mW at 1.0 times.
-set sram_power 2.5
-set cell_power 55.0
-set top_cell_area [ir_cell_area $block]
-set slice_cell_area [ir_cell_area $slice_block]
-set density [expr {$cell_power / ($top_cell_area + 4 * $slice_cell_area)}]
-set slice_srams 0
-foreach inst [$slice_block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    incr slice_srams
-  }
+# Take out the SRAM straps of both levels for the grid before the fix
+if {$grid eq "before"} {
+  ir_strip_sram_straps $block "ir flat, top"
+  ir_strip_sram_straps $slice_block "ir flat, slice"
 }
-set top_srams 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sf_slice"} {
-    incr top_srams
-  }
-}
-set total [expr {$cell_power + (4 * $slice_srams + $top_srams) * $sram_power}]
-puts [format "ir flat: cells %.0f um2 in the top and %.0f um2 in each slice, %d SRAMs, %.1f mW at 1.0 x, %.1f mW at %.2f x" \
-  $top_cell_area $slice_cell_area [expr {4 * $slice_srams + $top_srams}] $total [expr {$scale * $total}] $scale]
+
+# Give the top's own cells their workload power, and each SRAM its own, before the slices'
+# cells join the block
+set total [ir_table_power $block $top_table $scale $sram_power "ir flat, top" set]
 
 # Feed each net from bumps on a 50 um grid, each with a 16 um pad
 set pad 16.0
@@ -59,40 +62,60 @@ foreach net {VDD VSS} {
 }
 
 # Copy in the slices' powered cells and their grid
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sf_slice"} {
+    lappend slices [$inst getName]
+  }
+}
 set copied [ir_copy_slices $block $slice_block "ir flat" 1]
 if {$copied != 4} {
-  puts "FAIL $copied slices found in $::env(IR_TOP_DB), not 4"
-  exit 1
+  ir_fail "$copied slices found in $::env(IR_TOP_DB), not 4"
 }
 
-# Solve each rail at the scale and keep the worst drop at an instance pin
-ir_set_power $block $scale $density $sram_power
+# Give each copy's cells the slice's workload power
+foreach slice $slices {
+  set total [expr {$total + [ir_table_power $slice_block $slice_table $scale $sram_power "ir flat, $slice" copied $slice/]}]
+}
+puts [format "ir flat: %.1f mW at 1.0 x, %.1f mW at %.2f x" [expr {1e3 * $total}] [expr {1e3 * $scale * $total}] $scale]
+
+# Solve each rail at the scale and keep the worst drop at an instance pin, and at an SRAM's
 set failures 0
 set figures {}
+set table_rows {}
+set sram_rows {}
 foreach net {VDD VSS} {
   set voltages $out/${net}_voltage.csv
   file delete $voltages
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $voltages
-  if {![file readable $voltages]} {
-    puts "FAIL the solver wrote no voltages for $net"
-    exit 1
+  set worst [ir_worst_place $block $voltages $net $supply]
+  foreach kind {all sram} {
+    lassign [dict get $worst $kind] drop instance cell x y
+    puts [format "ir flat: %s %s worst %.2f mV%s, %.2f%% of %.2f V at %.2f x, at %s (%s, %s um, %s) of %d pins" \
+      $grid $net [expr {1e3 * $drop}] [expr {$kind eq "sram" ? " at an SRAM" : ""}] \
+      [expr {100 * $drop / $supply}] $supply $scale $instance $x $y $cell [dict get $worst pins]]
   }
-  lassign [ir_worst_drop $voltages $net $supply] worst where pins
-  if {$pins == 0} {
-    puts "FAIL no instance pins in the voltages of $net"
-    exit 1
-  }
-  set percent [expr {100 * $worst / $supply}]
-  puts [format "ir flat: %s worst %.2f mV, %.2f%% of %.2f V at %.2f x, at %s (%d pins)" \
-    $net [expr {1e3 * $worst}] $percent $supply $scale $where $pins]
-  lappend figures [format "%s %.2f%%" $net $percent]
+  lassign [dict get $worst all] drop instance cell x y
+  set percent [expr {100 * $drop / $supply}]
+  lappend figures [format "%s %.2f%% at %s (%s, %s um)" $net $percent $instance $x $y]
+  lappend table_rows [list flat $grid $net $scale $supply [dict get $worst all]]
+  lappend sram_rows [list flat $grid $net $scale $supply [dict get $worst sram]]
   if {$percent > $limit_pct} {
     incr failures
   }
 }
 
+# Write the table rows once both rails are solved
+foreach {name table} [list srams.txt $sram_rows rows.txt $table_rows] {
+  set file [open $out/$name w]
+  foreach row $table {
+    ir_table_row $file {*}$row
+  }
+  close $file
+}
+
 set verdict [expr {$failures == 0 ? "PASS" : "FAIL"}]
-puts [format "%s ir flat: %s at %.2f x planned power-virus power, flat solve with four slices, limit %.1f%% a rail" \
-  $verdict [join $figures ", "] $scale $limit_pct]
+puts [format "%s ir flat: %s, %s grid at %.2f x power-virus power, flat solve with four slices, limit %.1f%% a rail" \
+  $verdict [join $figures ", "] $grid $scale $limit_pct]
 exit [expr {$failures == 0 ? 0 : 1}]
