@@ -15,13 +15,11 @@ area. The protocol of every port is given in the interface guide (Catfish-SF
 interface), and the design and its budgets in the specification (Catfish-SF
 specification).
 
-The block is not signed off. The spine described here has been taken through
-placement, clock tree and global route in a trial (record "Top spine drawn
-again"), but it is not yet routed and has no sign-off run. The last routed
-figures of the top come from the first full pass on the earlier spine (die
-376.5 x 239.2 um, arms of 50 and 20 um), record "Top first full pass", and are
-named as such wherever they appear. Views built from that pass have the earlier
-outline and pin map, not the ones below.
+The block is not signed off. The spine described here is routed (commit
+68ca3a1, RTL of b653784): the detailed route ends with no marker, and the
+routed top misses setup by 13.6 ps at SS after its threshold swaps, hold by up
+to 1.0 ps on one endpoint in func, and the slew limit at 73 pins (record "Top
+routed on the redrawn spine"). Its sign-off figures stand in the last section.
 
 Pins
 ----
@@ -132,10 +130,11 @@ so every arc that starts or ends at a register includes the insertion from the
 hangs each slice so that the slice's registers meet the top's, and the insertion
 therefore holds for the whole block. Your clock tree must treat the block's
 ``clk`` pin as a sink with that insertion, so that your registers and the block's
-see the same edge, and the budgets above then hold as written. On the first full
-pass the top's registers had a late mean clock arrival of 538.3 ps at SS (record
-"Top first full pass"). That figure belongs to the earlier spine's tree, and no
-model of the new spine has been written yet.
+see the same edge, and the budgets above then hold as written. On the redrawn
+spine the top's registers had a late mean clock arrival of 537.2 ps at SS and
+330.9 ps at FF after the clock tree, with the slices' registers 5 ps (SS) and
+15 ps (FF) behind them (clock-tree stage of b653784, record "Top cross-arm
+paths").
 
 Timing through the tracker, log and way SRAMs rests on their typical-only views,
 derated by 10% at every corner. It is an estimate in every view.
@@ -321,12 +320,14 @@ the chip's supply, comes out of the chip's budget.
    * - ``snoop_filter`` alone
      - 2.5%
      - 2.0%
-     - 2.99% and 4.00% at 1.0 x, routed on the earlier spine (miss)
-     - Top first full pass
+     - 3.34% and 3.78% at 1.0 x, routed redrawn spine, power-virus power
+       (miss)
+     - Top routed on the redrawn spine
    * - Flat, all four slices
      - 3.0%
      -
-     - 1.60% and 2.26% at 1.25 x, placed on the earlier spine, planned power
+     - 1.60% and 2.26% at 1.25 x, placed on the earlier spine, planned power;
+       not yet measured on the routed redrawn spine
      - Early IR estimate of the placed floorplan
 
 Layers
@@ -370,7 +371,8 @@ The views of the block land in ``build/snoop_filter/views/``, and its GDS in
      - ``6_final.gds``
      - Layout of the top with the slice's own GDS merged into its four copies.
        Each of the platform's SRAMs, which have no layout, is an empty cell of
-       its name. 198 MB on the first full pass (record "Top first full pass").
+       its name. 176 MB on the routed redrawn spine (record "Top routed on the
+       redrawn spine").
    * - LEF
      - ``snoop_filter.lef``
      - Outline, signal pins, VDD and VSS on the M9 straps, M1 to M8 obstructed
@@ -407,8 +409,8 @@ To rebuild the views, run ``make views`` in the checkout. ``BUILD`` names the
 build folder (``build`` by default) and ``THREADS`` the threads for each tool.
 The target first builds whatever is older than its sources, up to the final
 database of each level. From an empty build folder it runs both flows to GDS,
-which takes hours (the top's detailed route alone ran 9,194 s at eight threads on
-the first full pass, record "Top first full pass"). It then writes the views and
+which takes hours (the top's detailed route alone ran 6,002 s at eight threads
+on the redrawn spine, record "Top routed on the redrawn spine"). It then writes the views and
 reads them back in one session a mode with every corner loaded. The read-back
 fails when the abstract, the netlist and the Liberty models do not carry the
 same ports, when a supply is pinned on a layer other than M9, when a metal layer
@@ -448,56 +450,48 @@ Known weaknesses and open items
 -------------------------------
 
 The slice passes its whole sign-off run (SIGNOFF PASS, 27 checks, record "Top
-first full pass"). The top does not. Its sign-off run on the routed GDS of the
-first full pass ended in SIGNOFF FAIL with 22 checks passed, and every miss
-below stands in the pending list of the sign-off configuration. These are
-figures of the earlier spine. The new spine has neither routed figures nor a
-sign-off run.
+first full pass"). The top does not. Its sign-off run on the routed redrawn
+spine (commit 68ca3a1, record "Top routed on the redrawn spine") finds no LVS
+short or open and no router marker, and passes lock, placement, size, grid,
+structure, design, crossings, equivalence, bench, parasitics, coverage,
+corners, power, macros, rtl and gatesim. Its DRC had not finished when these
+notes were written; a trial route of the same spine passed every DRC rule
+item. These misses stand in the pending list of the sign-off configuration:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 56 24
 
    * - Check
-     - First full pass, earlier spine (record "Top first full pass")
+     - Routed redrawn spine (record "Top routed on the redrawn spine")
      - Limit
    * - Setup, SS
-     - -211.3 ps in func and mbist (1,988 of 22,655 endpoints, TNS
-       -133.1 ns), -64.4 ps output setup at core 5's snoop data
+     - -13.6 ps in func and mbist after 1,198 threshold swaps (4 of 23,547
+       endpoints, TNS -37.2 ps), from the tracker's complete-room flag into
+       its pick mask
      - 0 ps
    * - Hold
-     - -10.9 ps at FF (164 endpoints in func, 305 in shift), -4.3 ps at TT,
-       -7.3 ps at SS in shift
+     - -0.4 ps at SS in every mode on one scan-in connection; met at TT and FF
      - 0 ps
    * - Slew
-     - 390 pins over the limit at SS (worst 464 ps), 60 at TT, 93 at FF
+     - 60 pins over the limit at SS, 51 at TT and 60 at FF (worst 450 ps), on
+       one net of slice 3's command buffer and at home input buffers whose
+       inputs cross the channel from the east edge
      - 320 ps
-   * - LVS
-     - 765 shorts, VDD to VSS among them
-     - none
-   * - Router rules and DRC
-     - 37 of 41 router rule items and 18 of 21 DRC rule items fail
-     - none
+   * - Port buffers
+     - the 20 scan-out ports are driven by their AND gates with no buffer
+     - a buffer at every port
    * - Static IR drop, top alone, 1.0 x
-     - 2.99% on VDD and 4.00% on VSS, worst at the error-log SRAM
+     - 3.34% on VDD and 3.78% on VSS at the power-virus power, worst at the
+       error-log SRAM (231.4 um, 118.4 um)
      - 2.0%
 
-- The detailed route of that pass was stopped after its second iteration with
-  26,687 markers left in, and the LVS, router rule and DRC misses come from
-  them. Its GDS is not a usable layout.
-- The worst setup paths of that pass cross the spine over 150 to 200 um, from
-  one end of an arm to the far side of the junction.
-- On that pass the top's router also used openings in the slices' M3 to M6
-  that the slice's abstract then showed, beyond the reserved M6 stripes that
-  the specification gives it (record "Top spine arrangement and clock-gate
-  grouping trials").
-- The top takes no threshold swaps, because the swap search stopped twice with
-  a segmentation fault that was not found.
-- Scan shift through all 20 chains, the four-state simulation and memory BIST
-  pass on the final netlist of that pass. Flat timing, boundary skew, flat IR
-  and the final SLVT count had not finished.
-- The IR figures of the top rest on the planned power, not on a power-virus
-  run.
+- The top's own setup and hold repairs leave about 11,000 hold buffers, most
+  on the input ports and inside the command buffers and tracker banks. Their
+  cause is recorded ("Top routed on the redrawn spine"), and the fix is open.
+- The project's IR solver reads the top alone at 1.94% and 1.91% on the same
+  database, below sign-off's 3.34% and 3.78%. The sign-off figure is the one
+  that counts.
 - A tracker bank picks ready entries round robin. Under load an owed Complete
   can therefore wait behind up to 63 others of its bank, sent at one every
   second cycle (specification, section Tracker).

@@ -318,6 +318,26 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 63,847 cells, SLVT 15.8%
      - Top spine drawn again
+   * - redrawn spine, detailed route trial on 82fac4b's global route
+     - snoop_filter
+     - detailed route, fill and GDS
+     - -72.7 ps routed and extracted, +8.4 ps after 2,510 threshold swaps
+     - -14.8 ns before the swaps, 0 after
+     - -24.3 ps (SS), -11.4 ps (FF)
+     - 0
+     - 0 markers after iteration 5; sign-off's routing, drc and lvs find nothing
+     - 63,847 cells, SLVT 19.8% after the swaps
+     - Top routed on the redrawn spine
+   * - cross-arm registers (b653784), committed flow
+     - snoop_filter
+     - global route and its repair
+     - -36.6 ps (+32.9 ps placed, -28.9 ps after the tree)
+     - -1.3 ns
+     - +5.1 ps (SS), +0.3 ps (FF)
+     - 0
+     - not routed
+     - 64,180 cells after the tree, SLVT 16.5%
+     - Top cross-arm paths
 
 Records
 -------
@@ -356,3 +376,8 @@ Records
   tree, global and detailed route, and its sign-off
 - Top spine drawn again: the slice's closed abstract, the cut counts, the
   placement trials of the new spine and its global route without overflow
+- Top cross-arm paths: the offers, flags and commands registered at their
+  source, and the setup they gained before the detailed route
+- Top routed on the redrawn spine: the detailed route without an iteration
+  cap, the threshold swaps by pin slack, the repair on the routed wires that
+  was set aside, where the hold buffers stand, and the top's sign-off run

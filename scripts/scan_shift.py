@@ -16,6 +16,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC)")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx[0-9p]+)_ASAP7_75t_")
+AND_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_")
 WINDOW = 256
 
 
@@ -72,14 +73,39 @@ class Flat:
             self.build(child, prefix + instance.name + "/", child_map)
 
 
-def trace_chains(flat, top, scan_in, scan_out):
-    """Follow each chain from its input port through buffers, inverters and scan inputs."""
+def enable_nets(flat, top, enable):
+    """The scan enable's nets, from its port through buffers."""
+    buffered = {}
+    for path, master, pins in flat.cells:
+        if BUFFER.match(master) and pins.get("A") and pins.get("Y"):
+            buffered.setdefault(pins["A"][0], []).append(pins["Y"][0])
+    nets = set()
+    frontier = [flat.find(bit) for bit in top.port_bits(enable)]
+    while frontier:
+        net = frontier.pop()
+        if net not in nets:
+            nets.add(net)
+            frontier.extend(buffered.get(net, []))
+    return nets
+
+
+def trace_chains(flat, top, scan_in, scan_out, enable):
+    """Follow each chain from its input port through buffers, inverters, AND gates opened by the
+    scan enable, and scan inputs."""
+    opened_by = enable_nets(flat, top, enable)
     loads = {}
     for index, (path, master, pins) in enumerate(flat.cells):
         if SCAN_FLOP.match(master):
             pin = "SI"
         elif BUFFER.match(master) or INVERTER.match(master):
             pin = "A"
+        elif AND_GATE.match(master) and pins.get("A") and pins.get("B"):
+            if pins["A"][0] in opened_by:
+                pin = "B"
+            elif pins["B"][0] in opened_by:
+                pin = "A"
+            else:
+                continue
         else:
             continue
         for net in pins.get(pin, []):
@@ -342,7 +368,7 @@ def main():
         return 1
     top = modules[args.top]
     flat = Flat(modules, args.top)
-    chains = trace_chains(flat, top, args.scan_in, args.scan_out)
+    chains = trace_chains(flat, top, args.scan_in, args.scan_out, args.enable)
 
     # Break one link in a copy, for the check's own test
     if args.break_kind:
@@ -354,7 +380,7 @@ def main():
         modules.update(netlist.read(broken))
         top = modules[args.top]
         flat = Flat(modules, args.top)
-        chains = trace_chains(flat, top, args.scan_in, args.scan_out)
+        chains = trace_chains(flat, top, args.scan_in, args.scan_out, args.enable)
 
     # Every chain net must have exactly one driver
     missing, multiple, undriven, chain_nets = check_drivers(flat, top, netlist.output_pins(args.library), chains)

@@ -9,47 +9,50 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![routed slice](runs/sf_slice_route.png)
+![routed top](runs/snoop_filter_spine_route.png)
 
 The design is **not signed off**. The slice passes its whole sign-off run
-(`SIGNOFF PASS sf_slice`, every mode and corner). The top has been drawn again
-after its first full pass: its spine is now a 76.5 um vertical arm that holds
-all of the top's logic and SRAMs and a 4.86 um plain channel, on a die of
-403.0 x 223.6 um within the 90,100 um2 outline, and it routes over the slices
-only on M7 and the reserved M6 stripes. A trial of this spine reached the
-global route with no overflow, and a build of the committed flow misses setup
-by 42.8 ps there (record Top spine drawn again); the new spine is not yet
-routed or signed off. The
-top's only routed and signed-off database is the first full pass on the old
-spine, which ended in SIGNOFF FAIL with 22 checks passed (record Top first full
-pass); the misses stand in `signoff/pending` with that pass's figures.
+(`SIGNOFF PASS sf_slice`, every mode and corner). The top stands on a redrawn
+spine, a 76.5 um vertical arm that holds all of its logic and SRAMs and a
+4.86 um plain channel, on a die of 403.0 x 223.6 um within the 90,100 um2
+outline, and it routes over the slices only on M7 and the reserved M6 stripes.
+It is routed with the RTL of commit b653784 and the flow of 68ca3a1: the
+detailed route ends with no marker, and after 1,198 threshold swaps the
+extracted top misses setup by 13.6 ps at SS (TNS -37.2 ps), hold by 1.0 ps at
+FF on one endpoint in func, and the slew limit at 73 pins (record Top routed
+on the redrawn spine). Its sign-off run passes lock, placement, size, grid,
+structure, design, crossings, equivalence, bench, parasitics, coverage,
+corners, power, macros, rtl and gatesim; LVS and the router's rules find
+nothing (their pending rows from the first pass are removed); slack,
+electrical and IR drop stay open with the figures in `signoff/pending`. Its DRC
+had not finished when this README was written; a trial route of the same
+spine passed every DRC rule item.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | run record Slice route with offset straps and padded cells |
-| Fabric clock, top, SS corner | the same | redrawn spine, committed flow: +20.0 ps placed, -54.7 ps after the clock tree, -42.8 ps on the global routes after repair (TNS -7.0 ns), hold -0.1 ps SS and +0.1 ps FF (miss); not yet routed. First pass on the old spine: -211.3 ps routed and extracted, hold -10.9 ps FF | run records Top spine drawn again; Top first full pass |
-| Top global route | no overflow | 0 on the redrawn spine with the slice's closed abstract, 663,786 um of wire; 3,855 on the first pass with the as-drawn abstract | run records Top spine drawn again; Top first full pass |
+| Fabric clock, top, SS corner | the same | routed and extracted: -77.2 ps (TNS -7.0 ns), -13.6 ps after 1,198 threshold swaps (TNS -37.2 ps); hold -0.4 ps SS and -1.0 ps FF, one endpoint each, func (miss) | run record Top routed on the redrawn spine |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow, 666,527 um; detailed route 0 markers after 9 iterations, 553,620 um | run record Top routed on the redrawn spine |
 | Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | floorplan stage; run record Top spine drawn again |
 | Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 2.99% VDD, 4.00% VSS on the first pass's routed top, old spine (sign-off's ir); 1.99% and 2.17% in the early estimate (miss); not yet measured on the redrawn spine | run records Top first full pass; Early IR estimate |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.60% VDD, 2.26% VSS, estimate with planned power on the placed top | run record Early IR estimate |
-| SLVT share | at most 32% a level | slice 1.0% routed; top 15.8% on the redrawn spine's global routes | slice sign-off run; run record Top spine drawn again |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | sign-off's ir, routed redrawn spine, power-virus power: 3.34% VDD, 3.78% VSS at the error-log SRAM (miss); the project's own solver reads 1.94% and 1.91% on the same database (see the IR table) | run record Top routed on the redrawn spine; `make ir-table` |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | not yet measured on the routed redrawn spine with the power-virus power (`make ir-table` was running); 1.60% VDD, 2.26% VSS on the earlier spine's placed floorplan with planned power | `make ir-table`; run record Early IR estimate |
+| SLVT share | at most 32% a level | slice 1.0% routed; top 17.6% routed, after its threshold swaps | slice sign-off run; run record Top routed on the redrawn spine |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
-| Top cells | 49,600 as corrected at the first synthesis, at most 99,000 | 47,824 at synthesis (the buffer depths of the plan) | run records Top synthesis and placement, Top RTL for the routed slice's boundary |
+| Top cells | 49,600 as corrected at the first synthesis, at most 99,000 | 50,993 at synthesis of b653784; 66,921 routed, with the tree, repair and hold buffers | synthesis report; run record Top routed on the redrawn spine |
 | SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
 | Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top: first whole run, on the old spine's routed GDS, SIGNOFF FAIL: 22 passed, structure, routing, ir, drc, lvs and electrical failed, slack open (miss); structure passes since on that GDS with the reserved bits listed | run records Slice route with offset straps and padded cells; Top first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top, routed redrawn spine: 16 checks pass, LVS and the router's rules clean, slack, electrical and ir open, DRC not finished when this was written (miss) | run records Slice route with offset straps and padded cells; Top routed on the redrawn spine |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
-so they are estimates. The IR figures of the top rest on the plan's power, not
-on a simulated power-virus run.
+so they are estimates.
 
 ## What is closed and what is open
 
@@ -66,47 +69,47 @@ shown to fail on a broken input; the reserved input bits listed under
 
 RTL freeze: the RTL was frozen at commit a766a60 ("Open the command buffer's
 clock gates from registers and pins"). A later change needs a reason from a
-report, a review finding or a failing test, given in its commit; the two since
-hold the scan ports low outside scan shift, from the redrawn spine's placed and
-routed timing. At RTL freeze the die was 376.5 x 239.2 um, and that area is now
-the outline's goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um
-around a 76.5 um vertical arm and a 4.86 um channel (specification, section
-Sizes and margins).
+report, a review finding or a failing test, given in its commit. Three changes
+since have one: two hold the scan ports low outside scan shift, and b653784
+registers the cross-arm offers, flags and commands at their source, each from
+the redrawn spine's placed and routed timing (record Top cross-arm paths). At
+RTL freeze the die was 376.5 x 239.2 um, and that area is now the outline's
+goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um around a
+76.5 um vertical arm and a 4.86 um channel (specification, section Sizes and
+margins).
 
 Open, with their figures in `signoff/pending` where sign-off has judged them:
 
-- The redrawn spine is not yet routed. A build of the committed flow reached
-  the global route with no overflow on the slice's closed abstract and hold
-  met within 0.1 ps after repair, but setup misses by 42.8 ps (TNS -7.0 ns).
-  The slices' registers were clocked 63 ps behind the top's at SS; the
-  clock-tree stage now delays the register tree behind the slices' taps. The
-  scan ports are now held low outside scan shift in the RTL. What remains runs
-  across the arm within one cycle: core 7's request-taken flag into the
-  slices' request lines (-54.7 ps), slice 3's command valid into tracker entry
-  clock gates (-30.5 ps) and the fan-out's complete-left flags into the core
-  snoop buffers (-26.4 ps), on placement parasitics (record Top spine drawn
-  again).
-- Every sign-off figure of the top, and the pending rows, come from the first
-  full pass on the old spine: setup -211.3 ps routed, hold -10.9 ps at FF,
-  765 LVS shorts with VDD to VSS among them, 37 of 41 router rule items and
-  18 of 21 DRC rule items failing on a detailed route stopped after its second
-  iteration, IR drop 2.99% and 4.00% at the error-log SRAM, slew over 320 ps
-  at 390 pins (record Top first full pass). On that pass the top's M5 and M6
-  supply straps ran over the slices across their own straps, which the closed
-  abstract now prevents.
-- Hold: the first pass needed 8,054 hold buffers after its tree and the
-  redrawn spine's build 8,894; their cause is not yet studied, and the
-  boundary skew check has not been run on the new spine.
-- The top takes no threshold swaps: the swap search over its failing paths
-  stopped twice with a segmentation fault in `get_property` on a path point's
-  pin, not found yet (record Top first full pass).
-- The project's own checks on a routed top: scan shift through all 20 chains,
-  the four-state simulation and memory BIST of all 35 SRAMs passed on the
-  first pass's final netlist; flat timing, boundary skew, flat IR and the final
-  SLVT count have not been run to the end on a routed top.
-- The hand-off views (`make views`) were written and read back only from the
-  first pass's routed top; the IR table before and after the hot-spot fixes is
-  not yet written.
+- Setup of the routed top: -13.6 ps at SS after the threshold swaps (TNS
+  -37.2 ps, a few endpoints); a second swap search finds nothing more to swap
+  on those paths. Before the swaps the routed top missed by 77.2 ps, mostly on
+  the command buffers' first_clear flag into the core snoop registers and on
+  the tracker's room flags into the new pick mask (record Top routed on the
+  redrawn spine).
+- Hold: -1.0 ps at FF and -0.4 ps at SS on one endpoint each in func after the
+  global route's 10 ps margin. The top carries about 11,000 hold buffers: the
+  input ports need the registers' clock spread above their mean arrival, and
+  the command buffers and tracker banks have short paths between registers of
+  different clock gates, whose branches are levelled at SS with RVT delay
+  cells and come 8 ps early at FF. Levelling the gates at both corners and a
+  shallower tree below the split are not yet tried. A repair stage on the
+  routed wires was tried and set aside: its detailed route works through the
+  whole die again, and two routes of the top do not fit in memory side by side.
+- Slew over 320 ps at 73 pins of the routed top at SS: one 99-load net in
+  slice 3's command buffer and 15 home input buffers whose inputs cross the
+  channel from the east edge.
+- Static IR drop of the top alone: 3.34% on VDD and 3.78% on VSS at 1.0 times
+  the power-virus power by sign-off, against 2.0%, worst at the error-log SRAM,
+  which stands at the arm's east side beside the channel. The project's own
+  solver reads 1.94% and 1.91% on the same database; the cause of the gap is
+  not found, and sign-off's figure counts.
+- The project's scan shift check failed on the routed top: its chain tracer
+  did not pass the AND gates that hold the scan ports low outside shift. The
+  tracer now follows an AND gate opened by the scan enable. The DRC of the
+  routed top and the rest of its own checks had not finished when this README
+  was written.
+- The release run (`make signoff` from a clean checkout, then `signoff run
+  --release`) has not been started, since the top is not closed.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); five mutants survive that no function test can see (run
@@ -115,7 +118,10 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   written on every arrival and relies on the slice's credits to keep that entry
   free, which the bench checks through the data it delivers but no assertion
   states; the scan ports' gates cannot be seen by the bench, because the
-  slice's RTL ties its scan outputs to 0 and leaves its scan inputs unread.
+  slice's RTL ties its scan outputs to 0 and leaves its scan inputs unread; the
+  IR table's "before" grid removes the SRAM grids' straps from the routed
+  databases in memory, keeping the strap nearest each core strap place, and
+  leaves the slice's M5 offset, its other hot-spot fix, in place.
 
 ## Building and testing
 
@@ -137,11 +143,11 @@ and the SRAM macros.
 | `make model` | Both Murphi models (about 14 minutes); `make model-faults` shows a counterexample for each weakened rule |
 | `make lint` | Verilator lint of the RTL |
 
-`make ci` took about 15 minutes from an empty build folder and an empty HOME in
-a fresh clone of commit b90afee, on 15 cores shared with the top's synthesis
-(functional sign-off of the top 451 s and of the slice 281 s in one lane, the
-slice's placement 473 s and the top's synthesis and early sign-off 374 s in the
-other).
+`make ci` passed (5 of 5 steps) in about 23 minutes from an empty build folder
+and an empty HOME in a fresh clone of commit d656905, on 15 cores shared with
+the top's detailed route (lint 12 s, the top's functional sign-off 526 s, the
+slice's flow through placement 608 s, the slice's functional sign-off 312 s and
+the top's synthesis and early sign-off 464 s, in two lanes).
 
 `build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
