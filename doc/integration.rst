@@ -326,9 +326,9 @@ the chip's supply, comes out of the chip's budget.
    * - Flat, all four slices
      - 3.0%
      -
-     - 1.60% and 2.26% at 1.25 x, placed on the earlier spine, planned power;
-       not yet measured on the routed redrawn spine
-     - Early IR estimate of the placed floorplan
+     - 2.05% and 2.36% at 1.25 x, routed redrawn spine, power-virus power,
+       by the project's solver, which reads the top alone below sign-off
+     - Catfish-SF specification, section Power and IR drop
 
 Layers
 ------

@@ -610,6 +610,36 @@ stays as given. Centred on the 403.0 x 223.6 um die, the grid has 8 x 5 sites,
 so each rail has 20 bumps. At 1.25 times the block draws about 260 mA at 0.7 V,
 about 13 mA a VDD bump.
 
+The hot-spot fix in both grids is the SRAM grid: M5 straps every 1.08 um over
+each SRAM, joined to its M4 pins and to M6, beside the core's straps at a
+5.4 um pitch. The slice's M5 straps are also offset so that each SRAM channel
+holds two pairs. ``make ir-table`` solves each level on the routed databases
+with every cell at its own power from the sign-off runs' power-virus tables
+and each SRAM at 2.5 mW, once as built (after) and once with the SRAM grids'
+straps and their vias removed in memory (before), keeping the SRAM-grid strap
+nearest each core strap place. The offset of the slice's straps stays in both.
+The worst drop per rail, in % of 0.7 V (routed top of commit 68ca3a1, slice of
+the passing sign-off run; record "Top routed on the redrawn spine"):
+
+==================  =====  ================  ================  =========================
+Run                 Scale  Before, VDD/VSS   After, VDD/VSS    Worst place, after
+==================  =====  ================  ================  =========================
+slice alone         1.0 x  0.34% / 0.31%     0.34% / 0.31%     clock leaf buffer at
+                                                               (66.6, 81.8) um
+top alone           1.0 x  3.06% / 2.79%     1.94% / 1.91%     slice 3's supply pins at
+                                                               (321.4, 56.6) um
+flat, four slices   1.25 x 3.75% / 3.45%     2.05% / 2.36%     error-log SRAM at
+                                                               (231.4, 118.4) um
+==================  =====  ================  ================  =========================
+
+The slice is fed at its M6 supply pins, as its own sign-off feeds it, so its
+worst drop, in a row channel, does not move; the SRAM pins' own drop falls from
+1.16 mV to 0.42 mV. Before the fix the worst drop of the top and of the flat
+block is at the error-log SRAM. Sign-off's own IR check of the routed top reads
+higher than this solver: 3.34% on VDD and 3.78% on VSS at 1.0 times, at the
+error-log SRAM. It is the figure that counts against the 2.0% limit, and the
+top misses it.
+
 Protocol model findings
 -----------------------
 

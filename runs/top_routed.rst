@@ -214,3 +214,34 @@ rest
 The power check took the bench's workload on the final netlist (each slice at
 the 33.6 mW of its own run, each SRAM at 2.5 mW). The first pass's LVS shorts,
 router markers and DRC items are gone, as on the trial.
+
+Own checks on the routed top
+----------------------------
+
+``make -k own-checks`` less the flat IR (run by ``make ir-table`` instead), at
+two threads, beside the sign-off run:
+
+==========================  ======  ===============================================
+Check                       Result  Figures
+==========================  ======  ===============================================
+scan shift, slice           PASS    4 chains, 4,605 of 4,605 flip-flops
+scan shift, top             FAIL,   the first run stopped every chain at the AND
+                            then    gates that hold the scan ports low outside
+                            PASS    shift; with the tracer following gates opened
+                                    by the scan enable: 20 chains, 29,872 of
+                                    29,872 flip-flops shifted (``make
+                                    check-scan-top``)
+four-state simulation       PASS    RTL, the slice's and the top's final netlists
+memory BIST                 PASS    35 SRAMs exercised and passing
+flat timing, func, SS       miss    setup -43.5 ps (TNS -7.8 ns), -43.5 ps into
+                                    the slices and -30.9 ps out; hold -0.4 ps
+flat timing, func, FF       --      setup +161.1 ps, hold +0.3 ps
+==========================  ======  ===============================================
+
+The same session timed on the slice's Liberty views reads setup -13.6 ps, +5.1
+ps into the slices and +15.6 ps out. Flat timing, with the slices' netlists and
+parasitics, is therefore about 45 to 50 ps worse across the boundary at SS than
+the slice's timing model. The cause is not found; the closing notes of the
+sign-off tool name the driving cell counted into every arc of a written model as
+one source of such a gap. The other modes, the boundary skew, the utilization
+and the SLVT checks had not finished when this record was written.

@@ -41,7 +41,7 @@ spine passed every DRC rule item.
 | Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
 | Static IR drop, top alone, 1.0 x | at most 2.0% | sign-off's ir, routed redrawn spine, power-virus power: 3.34% VDD, 3.78% VSS at the error-log SRAM (miss); the project's own solver reads 1.94% and 1.91% on the same database (see the IR table) | run record Top routed on the redrawn spine; `make ir-table` |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | not yet measured on the routed redrawn spine with the power-virus power (`make ir-table` was running); 1.60% VDD, 2.26% VSS on the earlier spine's placed floorplan with planned power | `make ir-table`; run record Early IR estimate |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 2.05% VDD, 2.36% VSS on the routed redrawn spine with the power-virus power, by the project's solver (3.75% and 3.45% without the SRAM grids' straps); this solver reads the top alone below sign-off | `make ir-table`; specification, section Power and IR drop |
 | SLVT share | at most 32% a level | slice 1.0% routed; top 17.6% routed, after its threshold swaps | slice sign-off run; run record Top routed on the redrawn spine |
 | Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
 | Top cells | 49,600 as corrected at the first synthesis, at most 99,000 | 50,993 at synthesis of b653784; 66,921 routed, with the tree, repair and hold buffers | synthesis report; run record Top routed on the redrawn spine |
@@ -65,7 +65,12 @@ sign-off run passing, and its hand-off views (LEF abstract with every track
 closed but the reserved M6 stripes, Liberty one corner a session, netlist,
 SPEF, clock insertion record, mode constraints); the project's own checks, each
 shown to fail on a broken input; the reserved input bits listed under
-`[[allow]]`, which the structure check passes.
+`[[allow]]`, which the structure check passes; the top's detailed route on the
+redrawn spine, with no router marker, no LVS short or open, and the scan shift,
+four-state and BIST checks passing on its netlist; the hand-off views of both
+levels written from the routed databases and read back in every mode
+(`make views`); the IR table before and after the SRAM grids' straps
+(`make ir-table`, specification section Power and IR drop).
 
 RTL freeze: the RTL was frozen at commit a766a60 ("Open the command buffer's
 clock gates from registers and pins"). A later change needs a reason from a
@@ -103,10 +108,16 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
   which stands at the arm's east side beside the channel. The project's own
   solver reads 1.94% and 1.91% on the same database; the cause of the gap is
   not found, and sign-off's figure counts.
-- The project's scan shift check failed on the routed top: its chain tracer
-  did not pass the AND gates that hold the scan ports low outside shift. The
-  tracer now follows an AND gate opened by the scan enable. The DRC of the
-  routed top and the rest of its own checks had not finished when this README
+- Flat timing of the routed top, with the slices' netlists and parasitics,
+  misses setup by 43.5 ps at SS (TNS -7.8 ns), all of it across the slice
+  boundary (-43.5 ps into the slices, -30.9 ps out), where timing on the
+  slice's Liberty views reads +5.1 ps and +15.6 ps. The slice's model is
+  optimistic by about 45 to 50 ps at SS; the cause is not found.
+- The project's scan shift check failed on the routed top at first: its chain
+  tracer did not pass the AND gates that hold the scan ports low outside
+  shift. The tracer now follows an AND gate opened by the scan enable, and the
+  check passes (20 chains, 29,872 flip-flops). The DRC of the routed top, the
+  boundary skew, utilization and SLVT checks had not finished when this README
   was written.
 - The release run (`make signoff` from a clean checkout, then `signoff run
   --release`) has not been started, since the top is not closed.
