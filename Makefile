@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD   ?= build
-THREADS ?= 4
+# Every committed figure comes from the flow at eight threads; results repeat only at a fixed count.
+THREADS ?= 8
 
 .PHONY: all lint model model-faults signoff clean
 
@@ -39,9 +40,27 @@ OWN_CHECKS := check-scan check-xprop check-bist-netlist check-flat-timing check-
 	check-ir-flat check-slvt-final
 OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
+# The checks that read only the routed databases, and those that read the sign-off runs' power tables.
+OWN_CHECKS_ROUTED := $(filter-out check-ir-flat,$(OWN_CHECKS))
+OWN_CHECKS_POWER  := check-ir-flat
+
+# In three phases, each of which waits for the one before: the slice's sign-off beside the top's
+# flow (the slice's sign-off at six threads, so that the two fit the machine's fifteen cores); then
+# the top's sign-off beside the own checks and the views (two threads each); then the IR solves,
+# which take each cell's power from both sign-off runs. The phases' order stands in for the
+# dependencies that the own checks leave to files (they test that a database exists, and do not
+# build it).
+SIGNOFF_PHASE1 := slice-signoff top-final
+SIGNOFF_PHASE2 := top-signoff $(OWN_CHECKS_ROUTED) views
+SIGNOFF_PHASE3 := $(OWN_CHECKS_POWER) ir-table
+
 .PHONY: own-checks own-check-faults
 signoff:
-	$(MAKE) -k slice-signoff top-signoff own-checks views ir-table
+	@status=0; \
+	$(MAKE) -k -j2 SLICE_SIGNOFF_THREADS=6 $(SIGNOFF_PHASE1) || status=1; \
+	$(MAKE) -k -j3 $(SIGNOFF_PHASE2) || status=1; \
+	$(MAKE) -k $(SIGNOFF_PHASE3) || status=1; \
+	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
