@@ -159,3 +159,26 @@ check-slvt-final-fault:
 		cat $(STA_CHECKS_DIR)/logs/slvt_fault.log; echo "FAIL the SLVT count passed a 0.1% limit"; exit 1; fi
 	@grep "^FAIL SLVT" $(STA_CHECKS_DIR)/logs/slvt_fault.log
 	@echo "PASS the SLVT count fails at a 0.1% limit"
+
+# Width and area of the top's M3 and M4 wiring on the whole die: the own check that stands in for
+# the sign-off DRC's rule items M3.W.1, M3.A.1 and M4.W.5, which the sign-off command judges on window
+# cuts that keep a router patch at a window's edge without the wire it extends.
+CHECK_TOP_GDS ?= $(BUILD)/snoop_filter/6_final.gds
+CHECK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-drc-wires check-drc-wires-fault
+check-drc-wires:
+	@mkdir -p $(STA_CHECKS_DIR)/logs
+	@set -o pipefail; python3 scripts/drc_wires.py --gds $(CHECK_TOP_GDS) --work $(STA_CHECKS_DIR)/drc_wires \
+		--python $(CHECK_PYTHON) --timeout $(CHECK_TIMEOUT) | tee $(STA_CHECKS_DIR)/logs/drc_wires.log
+
+# With an isolated sliver on M3 and a short stub on M4 added to the GDS, the check must fail on all three rules
+check-drc-wires-fault:
+	@mkdir -p $(STA_CHECKS_DIR)/logs
+	@echo "== M3 and M4 width and area with two fault shapes, which must fail"
+	@if python3 scripts/drc_wires.py --gds $(CHECK_TOP_GDS) --work $(STA_CHECKS_DIR)/fault/drc_wires --fault \
+		--python $(CHECK_PYTHON) --timeout $(CHECK_TIMEOUT) > $(STA_CHECKS_DIR)/logs/drc_wires_fault.log 2>&1; then \
+		cat $(STA_CHECKS_DIR)/logs/drc_wires_fault.log; echo "FAIL the wiring DRC passed the fault shapes"; exit 1; fi
+	@for rule in M3.W.1 M3.A.1 M4.W.5; do grep -q "^drc wires: $$rule [1-9][0-9]* markers" $(STA_CHECKS_DIR)/logs/drc_wires_fault.log \
+		|| { cat $(STA_CHECKS_DIR)/logs/drc_wires_fault.log; echo "FAIL the fault shapes gave no $$rule marker"; exit 1; }; done
+	@echo "PASS the wiring DRC fails on the fault shapes, on all three rules"

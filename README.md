@@ -116,9 +116,15 @@ Open, with their figures in `signoff/pending` where sign-off has judged them:
 - The project's scan shift check failed on the routed top at first: its chain
   tracer did not pass the AND gates that hold the scan ports low outside
   shift. The tracer now follows an AND gate opened by the scan enable, and the
-  check passes (20 chains, 29,872 flip-flops). The DRC of the routed top, the
-  boundary skew, utilization and SLVT checks had not finished when this README
-  was written.
+  check passes (20 chains, 29,872 flip-flops). The boundary skew, utilization
+  and SLVT checks had not finished when this README was written.
+- DRC of the routed top, a tool item (pending row starting 'tool:'): the
+  sign-off command checks the top in 10 um windows and, at a window's edge,
+  keeps a router patch shape while dropping the wire and via that the patch
+  extends, so that the patch alone breaks M3.W.1, M3.A.1 and M4.W.5. The own
+  check `make check-drc-wires` runs those three rules on the whole GDS and
+  stands in for them; it passes on the routed top of 68ca3a1 and fails on a
+  GDS with an added sliver and stub (record Release 1.0).
 - The release run (`make signoff` from a clean checkout, then `signoff run
   --release`) has not been started, since the top is not closed.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
