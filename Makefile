@@ -4,8 +4,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD   ?= build
-# Every committed figure comes from the flow at eight threads; results repeat only at a fixed count.
+# Results repeat only at a fixed thread count, so both counts are pinned. Every stage runs at eight
+# threads except the two detailed routes, which take most of make signoff's time and run while no
+# other stage does (the slice's before anything that needs it, the top's after the slice's sign-off
+# has ended); they take fourteen of the machine's fifteen cores.
 THREADS ?= 8
+ROUTE_THREADS ?= 14
 
 .PHONY: all lint model model-faults signoff clean
 

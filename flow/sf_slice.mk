@@ -155,6 +155,9 @@ $(SLICE_DIR)/6_1_grt.odb: $(SLICE_DIR)/5_cts.odb $(SLICE_FLOW)/global_route.tcl 
 $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_1_grt.odb $(SLICE_FLOW)/route.tcl $(SLICE_COMMON)
 	$(call slice_stage,route)
 
+# at the route's own pinned thread count (private: its prerequisites keep THREADS)
+$(SLICE_DIR)/6_route.odb: private override THREADS := $(ROUTE_THREADS)
+
 slice-route: $(SLICE_DIR)/6_route.odb
 
 # threshold swaps on the routed database, chosen on extracted wires

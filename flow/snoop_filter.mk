@@ -177,6 +177,9 @@ TOP_ROUTE_ITERATIONS ?= 64
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_grt.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
 	$(call top_stage,route,,TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
+# at the route's own pinned thread count (private: its prerequisites keep THREADS)
+$(TOP_DIR)/6_route.odb: private override THREADS := $(ROUTE_THREADS)
+
 top-route: $(TOP_DIR)/6_route.odb
 
 # threshold swaps on the routed database, chosen on extracted wires
