@@ -15,11 +15,12 @@ area. The protocol of every port is given in the interface guide (Catfish-SF
 interface), and the design and its budgets in the specification (Catfish-SF
 specification).
 
-The block is not signed off. The spine described here is routed (commit
-68ca3a1, RTL of b653784): the detailed route ends with no marker, and the
-routed top misses setup by 13.6 ps at SS after its threshold swaps, hold by up
-to 1.0 ps on one endpoint in func, and the slew limit at 73 pins (record "Top
-routed on the redrawn spine"). Its sign-off figures stand in the last section.
+The block is not signed off. Release 1.0 (a ``make signoff`` run from a clean
+clone of commit 3c4a06b, record "Release 1.0") routes the spine described here
+with no router marker, passes LVS and DRC, and misses setup by 13.6 ps at SS
+after its threshold swaps, hold by 0.4 ps on one endpoint, the slew limit at 60
+pins and the top's IR limit. The slice passes its whole sign-off. The figures
+stand in the last section.
 
 Pins
 ----
@@ -449,21 +450,18 @@ What the chip must guarantee
 Known weaknesses and open items
 -------------------------------
 
-The slice passes its whole sign-off run (SIGNOFF PASS, 27 checks, record "Top
-first full pass"). The top does not. Its sign-off run on the routed redrawn
-spine (commit 68ca3a1, record "Top routed on the redrawn spine") finds no LVS
-short or open and no router marker, and passes lock, placement, size, grid,
-structure, design, crossings, equivalence, bench, parasitics, coverage,
-corners, power, macros, rtl and gatesim. Its DRC had not finished when these
-notes were written; a trial route of the same spine passed every DRC rule
-item. These misses stand in the pending list of the sign-off configuration:
+The slice passes its whole sign-off run (SIGNOFF PASS, release run, record
+"Release 1.0"). The top does not. Its sign-off run in the release finds no LVS
+short or open, no router marker and no DRC item, and passes 26 checks, among
+them every function check, power, clocks, corners and parasitics. These misses
+stand in the pending list of the sign-off configuration:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 56 24
 
    * - Check
-     - Routed redrawn spine (record "Top routed on the redrawn spine")
+     - Release 1.0 (record "Release 1.0")
      - Limit
    * - Setup, SS
      - -13.6 ps in func and mbist after 1,198 threshold swaps (4 of 23,547
@@ -490,11 +488,20 @@ item. These misses stand in the pending list of the sign-off configuration:
   on the input ports and inside the command buffers and tracker banks. Their
   cause is recorded ("Top routed on the redrawn spine"), and the fix is open.
 - The project's IR solver reads the top alone at 1.94% and 1.91% on the same
-  database, below sign-off's 3.34% and 3.78%. The sign-off figure is the one
-  that counts.
+  database, below sign-off's 3.34% and 3.78%. Both draw each SRAM's power at
+  one node at its centre; in sign-off's solve 17.5 mV of the 23.4 mV drop on VDD
+  lies between the grid around the error-log SRAM and that node (record
+  "Release 1.0"). The sign-off figure is the one that counts.
+- The slice's Liberty views are optimistic against its netlist: 34.6 ps of
+  setup at SS on req_line[0], of which 23.7 ps because the model writer
+  leaves the on-chip-variation derates out of its arcs (record "Release
+  1.0"). Flat timing of the routed top, with the slices' netlists, misses
+  setup by 43.5 ps across the slice boundary where the views read +5.1 ps.
+  Until the views carry the derates, time the boundary flat.
 - A tracker bank picks ready entries round robin. Under load an owed Complete
   can therefore wait behind up to 63 others of its bank, sent at one every
   second cycle (specification, section Tracker).
 - The BIST check counts an SRAM as exercised from its pins, not from the
-  controller's compare. Five mutants survive that no function test can see
-  (record "Mutant survivors").
+  controller's compare. Mutants survive that no function test can see
+  (in the release run two at the top, and one of the general draw and two of the control draw at the slice; record "Mutant
+  survivors").

@@ -619,7 +619,8 @@ and each SRAM at 2.5 mW, once as built (after) and once with the SRAM grids'
 straps and their vias removed in memory (before), keeping the SRAM-grid strap
 nearest each core strap place. The offset of the slice's straps stays in both.
 The worst drop per rail, in % of 0.7 V (routed top of commit 68ca3a1, slice of
-the passing sign-off run; record "Top routed on the redrawn spine"):
+the passing sign-off run; record "Top routed on the redrawn spine"; the release
+run of commit 3c4a06b gave the same figures, record "Release 1.0"):
 
 ==================  =====  ================  ================  =========================
 Run                 Scale  Before, VDD/VSS   After, VDD/VSS    Worst place, after

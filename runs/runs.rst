@@ -338,6 +338,36 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 64,180 cells after the tree, SLVT 16.5%
      - Top cross-arm paths
+   * - release 1.0, make signoff from a clean clone of 3c4a06b
+     - sf_slice
+     - routed, signed off
+     - +23.2 ps
+     - 0
+     - +5.1 ps (FF)
+     - 0
+     - passes
+     - 31,085 cells, SLVT 1.0%
+     - Release 1.0; Detailed routes at fourteen threads
+   * - release 1.0, make signoff from a clean clone of 3c4a06b
+     - snoop_filter
+     - routed, sign-off open (slack, electrical, ir)
+     - -13.6 ps after swaps (-77.2 ps before)
+     - -37.2 ps
+     - -0.4 ps (SS)
+     - 0
+     - passes
+     - 66,921 cells, SLVT 17.6%
+     - Release 1.0
+   * - repair margins, scan-out buffers, setup repair at global route (trial)
+     - snoop_filter
+     - global route and its repair
+     - -21.2 ps
+     - -25.2 ps
+     - +17.2 ps (SS), +11.6 ps (FF)
+     - 0
+     - not routed
+     - 68,191 cells, SLVT 15.6%
+     - Top: repair margins, scan-out buffers and setup repair at global route
 
 Records
 -------
@@ -381,3 +411,10 @@ Records
 - Top routed on the redrawn spine: the detailed route without an iteration
   cap, the threshold swaps by pin slack, the repair on the routed wires that
   was set aside, where the hold buffers stand, and the top's sign-off run
+- Detailed routes at fourteen threads: the routes' thread count, with the
+  slice route's markers per iteration at 8 and 14 threads
+- Release 1.0: the make signoff run from a clean clone, both levels' sign-off
+  and release verdicts, own checks, stage times, and the causes found for the
+  views' optimism and the error-log SRAM's drop
+- Top: repair margins, scan-out buffers and setup repair at global route:
+  two trials judged at global route

@@ -11,45 +11,62 @@ sequencer, the home port and the configuration with its error log.
 
 ![routed top](runs/snoop_filter_spine_route.png)
 
-The design is **not signed off**. The slice passes its whole sign-off run
-(`SIGNOFF PASS sf_slice`, every mode and corner). The top stands on a redrawn
-spine, a 76.5 um vertical arm that holds all of its logic and SRAMs and a
-4.86 um plain channel, on a die of 403.0 x 223.6 um within the 90,100 um2
-outline, and it routes over the slices only on M7 and the reserved M6 stripes.
-It is routed with the RTL of commit b653784 and the flow of 68ca3a1: the
-detailed route ends with no marker, and after 1,198 threshold swaps the
-extracted top misses setup by 13.6 ps at SS (TNS -37.2 ps), hold by 1.0 ps at
-FF on one endpoint in func, and the slew limit at 73 pins (record Top routed
-on the redrawn spine). Its sign-off run passes lock, placement, size, grid,
-structure, design, crossings, equivalence, bench, parasitics, coverage,
-corners, power, macros, rtl and gatesim; LVS and the router's rules find
-nothing (their pending rows from the first pass are removed); slack,
-electrical and IR drop stay open with the figures in `signoff/pending`. Its DRC
-had not finished when this README was written; a trial route of the same
-spine passed every DRC rule item.
+(The routed top, drawn by `flow/snoop_filter/route_image.tcl`; the release
+run's picture is the same file, byte for byte.)
+
+**Release 1.0, not signed off at the top.** Release 1.0 is the `make signoff`
+run from a fresh clone of commit 3c4a06b with an empty build folder, followed by
+`signoff run --release` at both levels (the slice's from 69c4b18, the top's
+from 19c19e1, which change only the pending list, the sign-off record's
+figures and run records; record "Release 1.0"). Every figure below is from
+that run unless its row says otherwise.
+
+- `sf_slice`: **SIGNOFF PASS**, every mode and corner (routed setup +23.2 ps
+  at SS, hold +5.1 ps at FF, IR drop 0.36%).
+- `snoop_filter`: **not signed off**. Of its checks, 26 pass, including
+  routing (no router marker), LVS, DRC, power, clocks and every function
+  check; three stay open with their figures in `signoff/pending`: slack
+  (setup -13.6 ps at SS on 4 endpoints, hold -0.4 ps on one scan-in
+  endpoint), electrical (slew over 320 ps at 60 pins at SS, 20 scan-out ports
+  without a buffer) and IR drop (3.34% VDD, 3.78% VSS against 2.0%). The
+  record check failed in `make signoff`, since the top's recorded figures were
+  the first full pass's; a run with `--record` renewed them, and the top's
+  `--release` run then passed 27 checks, record included, and failed ir,
+  slack and electrical.
+- Own checks: scan shift, four-state, memory BIST, utilization, SLVT share and
+  the whole-die M3/M4 wire check pass; flat timing fails (-43.5 ps across the
+  slice boundary) and the boundary skew check did not finish within its hour
+  at either corner, which counts as a failure.
+
+The top stands on a spine within the 90,100 um2 outline: a 76.5 um vertical arm
+that holds all of its logic and SRAMs and a 4.86 um plain channel, on a die of
+403.0 x 223.6 um, and it routes over the slices only on M7 and the reserved M6
+stripes.
 
 ## Targets and measured results
 
+Measured figures are from the release run of commit 3c4a06b (record "Release
+1.0") unless the row names another run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | run record Slice route with offset straps and padded cells |
-| Fabric clock, top, SS corner | the same | routed and extracted: -77.2 ps (TNS -7.0 ns), -13.6 ps after 1,198 threshold swaps (TNS -37.2 ps); hold -0.4 ps SS and -1.0 ps FF, one endpoint each, func (miss) | run record Top routed on the redrawn spine |
-| Top global route and detailed route | no overflow, no router marker | global route 0 overflow, 666,527 um; detailed route 0 markers after 9 iterations, 553,620 um | run record Top routed on the redrawn spine |
-| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | floorplan stage; run record Top spine drawn again |
-| Throughput | 2.0 requests a cycle | 2.000 | bench run workload |
-| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles, worse slot phase (9 before the fan-out registered every command) | bench run latency |
-| Core and home port budgets | 410 ps and 360 ps | in the SDC; early sign-off of the constraints passes | `signoff run --early`, both levels |
-| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% VDD, 0.33% VSS | run record Slice route with offset straps and padded cells |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | sign-off's ir, routed redrawn spine, power-virus power: 3.34% VDD, 3.78% VSS at the error-log SRAM (miss); the project's own solver reads 1.94% and 1.91% on the same database (see the IR table) | run record Top routed on the redrawn spine; `make ir-table` |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | 2.05% VDD, 2.36% VSS on the routed redrawn spine with the power-virus power, by the project's solver (3.75% and 3.45% without the SRAM grids' straps); this solver reads the top alone below sign-off | `make ir-table`; specification, section Power and IR drop |
-| SLVT share | at most 32% a level | slice 1.0% routed; top 17.6% routed, after its threshold swaps | slice sign-off run; run record Top routed on the redrawn spine |
-| Slice cells | about 26,000 | 23,292 at synthesis, 8 ways | run record Slice first synthesis and the number of ways |
-| Top cells | 49,600 as corrected at the first synthesis, at most 99,000 | 50,993 at synthesis of b653784; 66,921 routed, with the tree, repair and hold buffers | synthesis report; run record Top routed on the redrawn spine |
-| SRAMs | 35 | 35 | synthesis of both levels; `make check-bist-netlist` |
-| Bench | every run passes | every run at both levels (16 items at the top, 15 at the slice) | `signoff run --only bench` |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 29 and 18, top 28 and 20 | run records Mutant survivors, Top RTL for the routed slice's boundary |
-| Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks; top, routed redrawn spine: 16 checks pass, LVS and the router's rules clean, slack, electrical and ir open, DRC not finished when this was written (miss) | run records Slice route with offset straps and padded cells; Top routed on the redrawn spine |
+| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release run, slice sign-off |
+| Fabric clock, top, SS corner | the same | routed and extracted: -77.2 ps (TNS -6.96 ns) before the threshold swaps, -13.6 ps after 1,198 swaps (TNS -37.2 ps); hold -0.4 ps at SS on one endpoint (miss) | release run, top sign-off |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow, 666,527 um; detailed route 0 markers, 553,621 um | release run |
+| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | release run, size check |
+| Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release run, bench |
+| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release run, bench |
+| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release run, slice sign-off |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 3.34% VDD, 3.78% VSS at the error-log SRAM (miss); 17.5 mV of the VDD drop lies between the grid and the SRAM's one supply node | release run, top sign-off; record Release 1.0 |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 2.05% VDD, 2.36% VSS at the error-log SRAM by the project's solver (3.75% and 3.45% with the SRAM grids' straps removed) | release run, `make ir-table` |
+| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top 60 pins over at SS, 51 at TT, 60 at FF, 20 scan-out ports without a buffer (miss) | release run, electrical check |
+| SLVT share | at most 32% a level | slice 1.0%, top 17.6% | release run, own check |
+| Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release run |
+| Top cells | at most 99,000 | 50,986 at synthesis, 66,921 routed | release run |
+| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release run, own check |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release run, sign-off |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top not signed off: slack, electrical and ir open (miss) | release run; `signoff run --release`: slice SIGNOFF PASS, top SIGNOFF FAIL (27 pass; ir, slack, electrical) |
+| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14; 3 h 00 min to the top's sign-off verdict, then two hours in the boundary skew check's time-outs | release run, record Release 1.0 |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates.
@@ -66,7 +83,7 @@ closed but the reserved M6 stripes, Liberty one corner a session, netlist,
 SPEF, clock insertion record, mode constraints); the project's own checks, each
 shown to fail on a broken input; the reserved input bits listed under
 `[[allow]]`, which the structure check passes; the top's detailed route on the
-redrawn spine, with no router marker, no LVS short or open, and the scan shift,
+spine, with no router marker, no LVS short or open, DRC passing, and the scan shift,
 four-state and BIST checks passing on its netlist; the hand-off views of both
 levels written from the routed databases and read back in every mode
 (`make views`); the IR table before and after the SRAM grids' straps
@@ -83,62 +100,54 @@ goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um around a
 76.5 um vertical arm and a 4.86 um channel (specification, section Sizes and
 margins).
 
-Open, with their figures in `signoff/pending` where sign-off has judged them:
+Open, with their figures in `signoff/pending` where sign-off judges them:
 
 - Setup of the routed top: -13.6 ps at SS after the threshold swaps (TNS
-  -37.2 ps, a few endpoints); a second swap search finds nothing more to swap
-  on those paths. Before the swaps the routed top missed by 77.2 ps, mostly on
-  the command buffers' first_clear flag into the core snoop registers and on
-  the tracker's room flags into the new pick mask (record Top routed on the
-  redrawn spine).
-- Hold: -1.0 ps at FF and -0.4 ps at SS on one endpoint each in func after the
-  global route's 10 ps margin. The top carries about 11,000 hold buffers: the
-  input ports need the registers' clock spread above their mean arrival, and
-  the command buffers and tracker banks have short paths between registers of
-  different clock gates, whose branches are levelled at SS with RVT delay
-  cells and come 8 ps early at FF. Levelling the gates at both corners and a
-  shallower tree below the split are not yet tried. A repair stage on the
-  routed wires was tried and set aside: its detailed route works through the
-  whole die again, and two routes of the top do not fit in memory side by side.
-- Slew over 320 ps at 73 pins of the routed top at SS: one 99-load net in
-  slice 3's command buffer and 15 home input buffers whose inputs cross the
-  channel from the east edge.
-- Static IR drop of the top alone: 3.34% on VDD and 3.78% on VSS at 1.0 times
-  the power-virus power by sign-off, against 2.0%, worst at the error-log SRAM,
-  which stands at the arm's east side beside the channel. The project's own
-  solver reads 1.94% and 1.91% on the same database; the cause of the gap is
-  not found, and sign-off's figure counts.
-- Flat timing of the routed top, with the slices' netlists and parasitics,
-  misses setup by 43.5 ps at SS (TNS -7.8 ns), all of it across the slice
-  boundary (-43.5 ps into the slices, -30.9 ps out), where timing on the
-  slice's Liberty views reads +5.1 ps and +15.6 ps. The slice's model is
-  optimistic by about 45 to 50 ps at SS; the cause is not found.
-- The project's scan shift check failed on the routed top at first: its chain
-  tracer did not pass the AND gates that hold the scan ports low outside
-  shift. The tracer now follows an AND gate opened by the scan enable, and the
-  check passes (20 chains, 29,872 flip-flops). The boundary skew, utilization
-  and SLVT checks had not finished when this README was written.
-- DRC of the routed top, a tool item (pending row starting 'tool:'): the
-  sign-off command checks the top in 10 um windows and, at a window's edge,
-  keeps a router patch shape while dropping the wire and via that the patch
-  extends, so that the patch alone breaks M3.W.1, M3.A.1 and M4.W.5. The own
-  check `make check-drc-wires` runs those three rules on the whole GDS and
-  stands in for them; it passes on the routed top of 68ca3a1 and fails on a
-  GDS with an added sliver and stub (record Release 1.0).
-- The release run (`make signoff` from a clean checkout, then `signoff run
-  --release`) has not been started, since the top is not closed.
+  -37.2 ps, 4 endpoints), -77.2 ps before them; the flow repairs setup only
+  before the clock tree. A trial at global route with setup repair there and
+  20% slew and capacitance margins reads -21.2 ps (TNS -25.2 ps) against the
+  release run's -36.6 ps (TNS -1.28 ns) at the same stage; hold repair gives
+  back 41 ps of the setup repair's gain. It is not routed (record "Top: repair
+  margins, scan-out buffers and setup repair at global route").
+- Hold: -0.4 ps at SS on one scan-in endpoint; the top carries about 11,000
+  hold buffers (8,399 after the tree, 2,564 at global route).
+- Slew over 320 ps at 60 pins of the routed top at SS (worst 439 ps at a home
+  input buffer whose input crosses the channel from the east edge, 450 ps at
+  FF in the fan-out's slice-3 command buffer), and 20 scan-out ports that meet
+  their AND gates with no buffer; the trial above buffers all 20.
+- Static IR drop of the top alone: 3.34% VDD and 3.78% VSS at 1.0 times the
+  power-virus power, against 2.0%, at the error-log SRAM. Sign-off draws each
+  SRAM's power at one node at its centre; 17.5 mV of the 23.4 mV VDD drop lies
+  between the grid around the SRAM and that node, where one or two of the
+  spine's M6 straps cross it. M6 straps over the SRAMs are the next fix, not
+  yet tried. The project's own solver draws the SRAM at the same node and
+  reads 1.67% there (1.94% worst); the cause of the gap to sign-off is not
+  found.
+- Flat timing of the routed top misses setup by 43.5 ps at SS, all of it
+  across the slice boundary, where timing on the slice's views reads +5.1 ps
+  and +15.6 ps. At the slice alone, its SS view is 34.6 ps optimistic on
+  req_line[0] against its netlist, and the model writer leaves the SDC's
+  derates out of the arcs (23.7 ps of it); the other 10.9 ps are not
+  explained. The views are to carry the derates, or per-pin offsets taken
+  from the netlist, before the top is closed against them.
+- The boundary skew check did not finish within its one-hour time-out at
+  either corner on the routed flat top, so it counts as failed; it walks up
+  to 100,000 paths across the boundary with their points, and needs a faster
+  search.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
-  section Tracker); five mutants survive that no function test can see (run
-  record Mutant survivors); the BIST check counts an SRAM as exercised from its
-  pins, not from the controller's compare; a command buffer's queue entry is
-  written on every arrival and relies on the slice's credits to keep that entry
-  free, which the bench checks through the data it delivers but no assertion
-  states; the scan ports' gates cannot be seen by the bench, because the
-  slice's RTL ties its scan outputs to 0 and leaves its scan inputs unread; the
-  IR table's "before" grid removes the SRAM grids' straps from the routed
-  databases in memory, keeping the strap nearest each core strap place, and
-  leaves the slice's M5 offset, its other hot-spot fix, in place.
+  section Tracker); mutants that no function test can see survive (in the release run two at the
+  top, and one of the general draw and two of the control draw at the slice;
+  run record Mutant survivors); the BIST
+  check counts an SRAM as exercised from its pins, not from the controller's
+  compare; a command buffer's queue entry is written on every arrival and
+  relies on the slice's credits to keep that entry free, which the bench
+  checks through the data it delivers but no assertion states; the scan ports'
+  gates cannot be seen by the bench, because the slice's RTL ties its scan
+  outputs to 0 and leaves its scan inputs unread; the IR table's "before" grid
+  removes the SRAM grids' straps from the routed databases in memory, keeping
+  the strap nearest each core strap place, and leaves the slice's M5 offset,
+  its other hot-spot fix, in place.
 
 ## Building and testing
 
@@ -165,6 +174,10 @@ and an empty HOME in a fresh clone of commit d656905, on 15 cores shared with
 the top's detailed route (lint 12 s, the top's functional sign-off 526 s, the
 slice's flow through placement 608 s, the slice's functional sign-off 312 s and
 the top's synthesis and early sign-off 464 s, in two lanes).
+
+`make signoff` runs every stage at `THREADS=8` and the two detailed routes at
+`ROUTE_THREADS=14`; results repeat only at those counts (record "Detailed
+routes at fourteen threads").
 
 `build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
