@@ -46,7 +46,7 @@ top_report_slack global func {slow fast}
 # Repair slew and capacitance on the routed estimates, with the test enables free as in placement
 set test_ports [get_ports {test_mode test_scan_en test_mbist_en}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_ports
 
 # Drive the long port wires from strong buffers. The home pins stand on the east edge, about 165 um
@@ -71,10 +71,18 @@ foreach port [$block getBTerms] {
 }
 puts "global route: $upsized output buffers more than 100 um from their pins set to BUFx12f"
 
-# Repair hold at both corners, with a margin for the detailed route: on this spine's first detailed
-# route the hold slack fell by up to 11 ps at FF from the global route's
+# Repair setup at SS on the routed estimates, with a margin for the detailed route: the routed top of
+# the redrawn spine missed by 77.2 ps on extracted wires before its threshold swaps, on paths that the
+# global route's estimates passed.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
+top_report_slack setup_repaired func {slow fast}
+
+# Repair hold at both corners, with a margin for the detailed route: on this spine's first detailed
+# route the hold slack fell by up to 11 ps at FF from the global route's, and with a 10 ps margin the
+# routed top missed by 1.0 ps at FF on one endpoint, so the margin covers the fall and that miss.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 13 -max_buffer_percent 10
 
 # Legalize the repairs and route the nets that moved
 global_route -start_incremental
@@ -84,6 +92,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 top_report_slack repaired func {slow fast}
+puts "global route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses on the estimates"
 top_report_threshold_mix
 report_design_area
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1

@@ -15,9 +15,13 @@ estimate_parasitics -placement
 # Repair slew, capacitance and fanout with the test enables free, so that the scan enable, held by
 # case analysis in this mode, is buffered to its 11,000 flip-flops too. Then repair setup at the slow
 # corner.
+# The routed top of the redrawn spine broke the 320 ps slew limit at 60 pins on SS, where repair on
+# the estimates had left none: one 99-load net in a command buffer and the home inputs. So repair
+# with 20% of margin on slew and capacitance. (A fanout limit of 32 as well put 1,600 buffers on 281
+# nets and took placed setup from +32.9 to -14.3 ps, so the margins alone serve.)
 set test_ports [get_ports {test_mode test_scan_en test_mbist_en}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns 100 -max_passes 20
 

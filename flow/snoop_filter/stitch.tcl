@@ -48,4 +48,31 @@ foreach port $outputs {
   puts "scan: $port gated by [$enable getName]"
 }
 
+# Buffer every scan output after its gate: the RTL's AND gates on chains 0 to 15, which buffer_ports
+# passes by (their enable is held low in func), and the gates above on chains 16 to 19. The global
+# route stage upsizes a buffer that stands far from its pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+for {set chain 0} {$chain < 20} {incr chain} {
+  set bterm [$block findBTerm "test_scan_out\[$chain\]"]
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "scan: test_scan_out\[$chain\] has no driver"
+  }
+  set gate [$driver getInst]
+  if {[string match BUF* [[$gate getMaster] getName]]} continue
+  set gated [odb::dbNet_create $block test_scan_out_${chain}_gated]
+  set buffer [odb::dbInst_create $block $buffer_master test_scan_out_${chain}_port_buffer]
+  $driver disconnect
+  $driver connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "scan: $buffered scan outputs buffered after their gates"
+
 write_db $::env(TOP_DIR)/4_2_stitch.odb

@@ -108,7 +108,10 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   20% slew and capacitance margins reads -21.2 ps (TNS -25.2 ps) against the
   release run's -36.6 ps (TNS -1.28 ns) at the same stage; hold repair gives
   back 41 ps of the setup repair's gain. It is not routed (record "Top: repair
-  margins, scan-out buffers and setup repair at global route").
+  margins, scan-out buffers and setup repair at global route"). Its flow
+  changes (the stitch, place and global route stages of the top) are committed
+  after the release commit 60504b8, so `make` at a later commit builds them and
+  gives figures that differ from release 1.0's.
 - Hold: -0.4 ps at SS on one scan-in endpoint; the top carries about 11,000
   hold buffers (8,399 after the tree, 2,564 at global route).
 - Slew over 320 ps at 60 pins of the routed top at SS (worst 439 ps at a home
