@@ -40,7 +40,7 @@ include flow/ir_table.mk
 
 # Every level from the checkout to GDS, the sign-off command at both levels, then the project's own
 # checks on the final netlists. Keep going past a failure, so that every miss is reported.
-OWN_CHECKS := check-scan check-xprop check-bist-netlist check-flat-timing check-boundary check-utilization \
+OWN_CHECKS := check-scan check-xprop check-bist-netlist check-flat-timing check-boundary check-utilization slice-view-check \
 	check-ir-flat check-slvt-final check-drc-wires
 OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 

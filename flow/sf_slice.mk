@@ -233,3 +233,41 @@ SLICE_SIGNOFF_THREADS ?= 8
 
 slice-signoff: $(SLICE_DIR)/6_final.gds $(SLICE_VIEW_FILES)
 	signoff run signoff/sf_slice.toml -j $(SLICE_SIGNOFF_THREADS) --out $(BUILD)/signoff/sf_slice
+
+# Each view against the routed slice at every boundary pin, between the view's grid points. A
+# view may be pessimistic by at most VIEW_PESSIMISM_PS and never optimistic.
+VIEW_PESSIMISM_PS ?= 5
+VIEW_CHECK_DIR := $(SLICE_DIR)/view_check
+
+# One corner's check of the Liberty $(1): $(2) corner name, $(3) folder
+define view_check
+	@mkdir -p $(3) $(SLICE_DIR)/logs
+	@echo "== sf_slice view check $(2) of $(1)"
+	python3 scripts/view_compare.py wrapper $(1) $(3)/wrapper_$(2).v
+	@for source in netlist view; do \
+		SLICE_DIR=$(SLICE_DIR) THREADS=$(THREADS) SLICE_CORNER=$(word 2,$(subst :, ,$(filter $(2):%,SS:slow TT:typical FF:fast))) \
+		VIEW_CHECK_SOURCE=$$source VIEW_CHECK_LIB=$(1) VIEW_CHECK_WRAPPER=$(3)/wrapper_$(2).v \
+		VIEW_CHECK_CSV=$(3)/$${source}_$(2).csv \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(3)/$${source}_$(2).log \
+			$(SLICE_FLOW)/view_check.tcl > /dev/null || { tail -20 $(3)/$${source}_$(2).log; exit 1; }; \
+		if grep -E "^(\[ERROR|Error)" $(3)/$${source}_$(2).log; then echo "FAIL the $$source session erred"; exit 1; fi; \
+	done
+	python3 scripts/view_compare.py compare $(2) $(3)/netlist_$(2).csv $(3)/view_$(2).csv $(VIEW_PESSIMISM_PS) $(3)/table_$(2).txt
+endef
+
+$(VIEW_CHECK_DIR)/table_%.txt: $(SLICE_DIR)/views/sf_slice_%.lib $(SLICE_FLOW)/view_check.tcl $(SLICE_FLOW)/characterize.tcl \
+		scripts/view_compare.py
+	$(call view_check,$(SLICE_DIR)/views/sf_slice_$*.lib,$*,$(VIEW_CHECK_DIR))
+
+.PHONY: slice-view-check slice-view-check-fault
+slice-view-check: $(foreach corner,SS TT FF,$(VIEW_CHECK_DIR)/table_$(corner).txt)
+
+# The model writer's own view, without the rewritten arcs, must fail at SS
+slice-view-check-fault: $(SLICE_DIR)/views/sf_slice_SS.lib
+	@if $(MAKE) --no-print-directory view-check-base; then echo "FAIL the view check passed the model writer's own view"; exit 1; fi
+	@grep "^FAIL slice view SS" $(VIEW_CHECK_DIR)/fault/table_SS.txt
+	@echo "PASS the view check fails on the model writer's own view"
+
+.PHONY: view-check-base
+view-check-base:
+	$(call view_check,$(SLICE_DIR)/views/sf_slice_SS_base.lib,SS,$(VIEW_CHECK_DIR)/fault)

@@ -418,3 +418,5 @@ Records
   views' optimism and the error-log SRAM's drop
 - Top: repair margins, scan-out buffers and setup repair at global route:
   two trials judged at global route
+- Slice views with derates and slews: why the views were optimistic, the
+  characterized boundary arcs, and the view check against the routed slice

@@ -34,4 +34,18 @@ puts [exec cat $build/views/sf_slice_${name}_clock.txt]
 
 # Write the model with the slice's own insertion delay in its arcs and no source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sf_slice_$name -cell_name sf_slice $build/views/sf_slice_$name.lib
+set base $build/views/sf_slice_${name}_base.lib
+write_timing_model -library_name sf_slice_$name -cell_name sf_slice $base
+
+# Time every boundary pin over clock slew, data slew and load. The model writer leaves the derates
+# out and times its arcs at zero slew, which made the view up to 35 ps optimistic at an input.
+source flow/sf_slice/characterize.tcl
+set grid $build/views/sf_slice_${name}_grid.csv
+characterize_boundary $grid {5 10 20 30 40 60 80 120 160} {5 10 20 40 80 160 320} \
+  {1.44 2.88 5.76 11.52 17.28 23.04 28.8 34.56 46.08 57.6 69.12 80.64 92.16} [list read_spef $build/views/sf_slice_$name.spef]
+
+# Rewrite the boundary arcs from that timing, with margins for the tables' interpolation: 1 ps on
+# setup and hold, and 2.5 ps on clock-to-output, whose delay scatters by up to 2 ps off a straight line
+# between loads above 46 fF. The late and early derates are those of the top's SDC, which it applies
+# again to every clock-to-output arc.
+puts [exec python3 scripts/slice_liberty.py $base $grid 1.05 0.95 1.0 2.5 $build/views/sf_slice_$name.lib]
