@@ -29,11 +29,33 @@ proc clock_arrival {pin} {
   return [lmap time $times {expr {$time * 1e12}}]
 }
 
-# the clock pin of the register or SRAM that drives a pin
-proc clock_pin_of {output} {
-  foreach pin [get_pins -of_objects [get_cells -of_objects $output]] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-      return $pin
+# Earliest data arrival at a register's outputs, rising or falling, in ps
+proc output_arrival {clock} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $clock] -filter "direction == output"] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {\(clock (prop|ideal)\)} [$path tag]]} {
+          lappend found [$path arrival]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {[llength $found] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathfunc::min {*}$found] * 1e12}]
+}
+
+# the clock pin of the register, SRAM or clock gate that a pin belongs to
+proc clock_pin_of {pin} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other direction] eq "input" && [get_property $other is_clock]} {
+      return $other
     }
   }
   return ""
@@ -44,61 +66,150 @@ proc is_memory {pin} {
   string match fake* [get_property [get_cells -of_objects $pin] ref_name]
 }
 
-# Take the register pairs from the hold paths across the boundary, one path for each endpoint:
-# into a slice, a top register launches and the slice's port register captures, and the reverse
-# out of it. Paths that start or end at a port of the top or at an SRAM stay out.
-set pairs {}
-set fastest_launch ""
-set largest_hold ""
+# Take the registers on both sides of each slice pin from its fan-in and fan-out, through the top
+# and the slices alike but not through constants. Into a slice, each top register that reaches an
+# input pairs with the slice's port register behind it, and out of a slice the port register pairs
+# with each top register that the output reaches. Top ports, SRAMs and constant drivers stay out.
+set launches {}
+set captures {}
+set pair_slack {}
+set skipped [dict create port 0 memory 0 unclocked 0 untimed 0]
 foreach {direction pins} [list into $slice_inputs out_of $slice_outputs] {
-  set paths [find_timing_paths -path_delay min -through $pins -group_path_count 100000 -endpoint_path_count 1]
-  set count 0
-  foreach path $paths {
-    set output [get_property $path startpoint]
-    if {[get_property $output is_port] || [get_property [get_property $path endpoint] is_port]} continue
-    set capture [get_property $path endpoint_clock_pin]
-    if {$capture eq ""} continue
-    set start [clock_pin_of $output]
-    if {$start eq "" || [is_memory $start] || [is_memory $capture]} continue
-    set points [get_property $path points]
-    set required [expr {[get_property [lindex $points end] arrival] - [get_property $path slack]}]
-
-    set launch_times [clock_arrival $start]
-    set capture_times [clock_arrival $capture]
-    if {[llength $launch_times] != 2 || [llength $capture_times] != 2} continue
-    lassign $launch_times launch_early launch_late
-    lassign $capture_times capture_early capture_late
-    set clock_to_output [expr {[get_property [lindex $points 0] arrival] - $launch_early}]
-    set hold_time [expr {$required - $capture_late - 8.0}]
-    set skew [expr {($capture_early + $capture_late) / 2 - ($launch_early + $launch_late) / 2}]
-
-    if {$fastest_launch eq "" || $clock_to_output < $fastest_launch} {
-      set fastest_launch $clock_to_output
+  foreach pin $pins {
+    set starts {}
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        dict incr skipped port
+        continue
+      }
+      set clock [clock_pin_of $start]
+      if {$clock eq ""} {
+        dict incr skipped unclocked
+        continue
+      }
+      if {[is_memory $clock]} {
+        dict incr skipped memory
+        continue
+      }
+      lappend starts $clock
     }
-    if {$largest_hold eq "" || $hold_time > $largest_hold} {
-      set largest_hold $hold_time
+
+    set ends {}
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        dict incr skipped port
+        continue
+      }
+      set clock [clock_pin_of $end]
+      if {$clock eq ""} {
+        dict incr skipped unclocked
+        continue
+      }
+      if {[is_memory $clock]} {
+        dict incr skipped memory
+        continue
+      }
+      lappend ends [list $end $clock]
     }
-    set slice [lindex [split [get_full_name [expr {$direction eq "into" ? $capture : $start}]] /] 0]
-    lappend pairs [list $slice $direction [get_full_name $start] [get_full_name $capture] \
-      [expr {($launch_early + $launch_late) / 2}] [expr {($capture_early + $capture_late) / 2}] $skew [get_property $path slack]]
-    incr count
+    if {[llength $starts] == 0} continue
+
+    # Take each endpoint's required time and hold slack from its worst hold path alone
+    foreach item $ends {
+      lassign $item end capture
+      set end_name [get_full_name $end]
+      if {![dict exists $captures $end_name]} {
+        set paths [find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+          dict set captures $end_name {}
+          dict incr skipped untimed
+          continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set required [expr {[get_property [lindex [get_property $path points] end] arrival] - $slack}]
+        dict set captures $end_name [list [get_full_name $capture] $capture $required $slack]
+      }
+      set record [dict get $captures $end_name]
+      if {$record eq ""} continue
+      set capture_name [lindex $record 0]
+      set slack [lindex $record 3]
+      foreach start $starts {
+        set start_name [get_full_name $start]
+        dict set launches $start_name $start
+        set key [list $direction $start_name $capture_name]
+        if {![dict exists $pair_slack $key] || $slack < [dict get $pair_slack $key]} {
+          dict set pair_slack $key $slack
+        }
+      }
+    }
   }
-  progress "$count register pairs $direction the slices"
+  progress "[dict size [dict filter $pair_slack script {key value} {expr {[lindex $key 0] eq $direction}}]] register pairs $direction the slices"
 }
-if {[llength $pairs] == 0} {
+progress [format "left out: %d pins at top ports, %d at SRAMs, %d at constants or unclocked cells, %d endpoints without a hold path" \
+  {*}[dict values $skipped]]
+if {[dict size $pair_slack] == 0} {
   puts "FAIL no register pairs across the slice boundary"
   exit 1
 }
 
+# Clock arrivals at every register in a pair, with the launching registers' clock-to-output
+set arrivals {}
+set fastest_launch ""
+dict for {name start} $launches {
+  set times [clock_arrival $start]
+  set output [output_arrival $start]
+  if {[llength $times] != 2 || $output eq ""} {
+    puts "FAIL no clock or output arrival at $name"
+    exit 1
+  }
+  dict set arrivals $name $times
+  set clock_to_output [expr {$output - [lindex $times 0]}]
+  if {$fastest_launch eq "" || $clock_to_output < $fastest_launch} {
+    set fastest_launch $clock_to_output
+  }
+}
+set largest_hold ""
+dict for {end_name record} $captures {
+  if {$record eq ""} continue
+  lassign $record capture_name capture required slack
+  if {![dict exists $arrivals $capture_name]} {
+    set times [clock_arrival $capture]
+    if {[llength $times] != 2} {
+      puts "FAIL no clock arrival at $capture_name"
+      exit 1
+    }
+    dict set arrivals $capture_name $times
+  }
+  set hold_time [expr {$required - [lindex [dict get $arrivals $capture_name] 1] - 8.0}]
+  if {$largest_hold eq "" || $hold_time > $largest_hold} {
+    set largest_hold $hold_time
+  }
+}
+progress "clock arrivals at [dict size $arrivals] registers"
+
+# Skew of each pair, from the mean of early and late arrival on each side. A pair counts for the
+# slice whose port register it holds, and a pair from one slice to another through the top for the
+# slice it enters.
+set pairs {}
+dict for {key slack} $pair_slack {
+  lassign $key direction start capture
+  lassign [dict get $arrivals $start] launch_early launch_late
+  lassign [dict get $arrivals $capture] capture_early capture_late
+  set launch_time [expr {($launch_early + $launch_late) / 2}]
+  set capture_time [expr {($capture_early + $capture_late) / 2}]
+  set slice [lindex [split [expr {$direction eq "into" ? $capture : $start}] /] 0]
+  lappend pairs [list $slice $direction $start $capture $launch_time $capture_time \
+    [expr {$capture_time - $launch_time}] $slack]
+}
+
 # A port register pair joined by a bare wire keeps its hold while the capture clock is no later
 # than the launch clock by more than the fastest clock-to-output less the largest hold time and the
-# hold uncertainty. Take both from the boundary's own paths at this corner.
+# hold uncertainty. Take both from the boundary's own registers at this corner.
 set bound [expr {$fastest_launch - $largest_hold - 8.0}]
 progress [format "bound %.1f ps: clock-to-output %.1f ps, less hold time %.1f ps and 8 ps of uncertainty" \
   $bound $fastest_launch $largest_hold]
 
-# Spread at each slice's port registers and at the top's registers facing them, and the worst
-# pair. A pair from one slice to another through the top counts for the slice it enters.
+# Spread at each slice's port registers and at the top's registers facing them, and the worst pair
 set report [open $::env(BOUNDARY_REPORT) w]
 set worst ""
 foreach slice $slices {
@@ -119,7 +230,7 @@ foreach slice $slices {
       set slice_worst $pair
     }
   }
-  if {$slice_worst eq ""} {
+  if {$slice_worst eq "" || [dict size $slice_arrivals] == 0 || [dict size $top_arrivals] == 0} {
     puts "FAIL no register pairs across the boundary of $slice"
     exit 1
   }
@@ -127,7 +238,7 @@ foreach slice $slices {
   set outside [dict values $top_arrivals]
   lassign $slice_worst name direction start capture launch_time capture_time skew slack
   set line [format "%s: %d port registers at %.1f to %.1f ps (spread %.1f), %d top registers at %.1f to %.1f ps (spread %.1f);\
-worst pair %s %s -> %s, capture %.1f ps after launch, hold slack %.1f ps" \
+worst pair %s %s -> %s, capture %.1f ps after launch, endpoint hold slack %.1f ps" \
     $slice [llength $inside] [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside] \
     [expr {[tcl::mathfunc::max {*}$inside] - [tcl::mathfunc::min {*}$inside]}] \
     [llength $outside] [tcl::mathfunc::min {*}$outside] [tcl::mathfunc::max {*}$outside] \
@@ -141,6 +252,7 @@ worst pair %s %s -> %s, capture %.1f ps after launch, hold slack %.1f ps" \
 }
 
 # every pair, for the record
+puts $report [format "%d pairs, bound %.1f ps" [llength $pairs] $bound]
 foreach pair [lsort -real -decreasing -index 6 $pairs] {
   puts $report [format "%-8s %-7s %8.1f %8.1f %7.1f %7.1f  %s -> %s" {*}[lrange $pair 0 1] {*}[lrange $pair 4 7] {*}[lrange $pair 2 3]]
 }
@@ -148,6 +260,6 @@ close $report
 
 set skew [lindex $worst 6]
 set verdict [expr {$skew <= $bound ? "PASS" : "FAIL"}]
-puts [format "%s boundary skew %s: worst pair %.1f ps (%s -> %s), bound %.1f ps, top clock %s" \
-  $verdict $corner $skew [lindex $worst 2] [lindex $worst 3] $bound $clock_model]
+puts [format "%s boundary skew %s: worst pair %.1f ps (%s -> %s), bound %.1f ps, %d pairs, top clock %s" \
+  $verdict $corner $skew [lindex $worst 2] [lindex $worst 3] $bound [llength $pairs] $clock_model]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
