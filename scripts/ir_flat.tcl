@@ -16,7 +16,9 @@ if {$grid ni {before after}} {
 # Check every input before the long reads
 set top_table_path [ir_setting IR_TOP_POWER build/signoff/snoop_filter/power/instances.tsv]
 set slice_table_path [ir_setting IR_SLICE_POWER build/signoff/sf_slice/power/instances.tsv]
-foreach path [list $::env(IR_TOP_DB) $::env(IR_SLICE_DB) $top_table_path $slice_table_path] {
+set top_config [ir_setting IR_TOP_CONFIG signoff/snoop_filter.toml]
+set slice_config [ir_setting IR_SLICE_CONFIG signoff/sf_slice.toml]
+foreach path [list $::env(IR_TOP_DB) $::env(IR_SLICE_DB) $top_table_path $slice_table_path $top_config $slice_config] {
   if {![file readable $path]} {
     ir_fail "missing input $path"
   }
@@ -28,15 +30,18 @@ puts "ir flat: read [dict size $top_table] rows of $top_table_path"
 set slice_table [ir_read_power $slice_table_path]
 puts "ir flat: read [dict size $slice_table] rows of $slice_table_path"
 
-# Read the top with its SRAM views only
-ir_read_top $::env(IR_TOP_DB) {fakeregfile_64x64 fakeram7_64x28}
+# Read the power that each level's sign-off adds to its SRAMs, and the top's feed points
+set top_settings [ir_read_signoff_power $top_config]
+set slice_settings [ir_read_signoff_power $slice_config]
+
+# Read the top, and the way SRAM's abstract for the slices' copies
+ir_read_database $::env(IR_TOP_DB)
+read_lef -library $asap7_dir/lef/fakeram_256x64.lef
 puts "ir flat: read $::env(IR_TOP_DB)"
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set supply 0.7
 set scale 1.25
-set sram_power 2.5e-3
 set limit_pct [ir_setting IR_LIMIT_PCT 3.0]
 
 # the slice's database, with its own grid
@@ -49,16 +54,14 @@ if {$grid eq "before"} {
   ir_strip_sram_straps $slice_block "ir flat, slice"
 }
 
-# Give the top's own cells their workload power, and each SRAM its own, before the slices'
-# cells join the block
-set total [ir_table_power $block $top_table $scale $sram_power "ir flat, top" set]
+# Give the top's own cells and SRAMs their workload power, and each SRAM the power that sign-off
+# adds to it, before the slices' cells join the block
+set total [ir_table_power $block $top_table $scale [dict get $top_settings added] "ir flat, top" set]
 
-# Feed each net from bumps on a 50 um grid, each with a 16 um pad
-set pad 16.0
-lassign [ir_bumps $die 50.0 $pad] columns rows x0 y0 bumps
+# Feed each net at the top's sign-off points, on the M9 straps under its bumps
 foreach net {VDD VSS} {
-  ir_write_sources $out/$net.vsrc [dict get $bumps $net] $pad [expr {$net eq "VDD" ? $supply : 0.0}]
-  puts "ir flat: $net fed by [llength [dict get $bumps $net]] bumps"
+  set count [ir_write_points $block $net [dict get $top_settings sources $net] [expr {$net eq "VDD" ? $supply : 0.0}] $out/$net.vsrc]
+  puts "ir flat: $net fed at $count points of $top_config"
 }
 
 # Copy in the slices' powered cells and their grid
@@ -75,7 +78,7 @@ if {$copied != 4} {
 
 # Give each copy's cells the slice's workload power
 foreach slice $slices {
-  set total [expr {$total + [ir_table_power $slice_block $slice_table $scale $sram_power "ir flat, $slice" copied $slice/]}]
+  set total [expr {$total + [ir_table_power $slice_block $slice_table $scale [dict get $slice_settings added] "ir flat, $slice" copied $slice/]}]
 }
 puts [format "ir flat: %.1f mW at 1.0 x, %.1f mW at %.2f x" [expr {1e3 * $total}] [expr {1e3 * $scale * $total}] $scale]
 

@@ -1,7 +1,5 @@
 # Static IR drop of the slice or the top alone
 
-source flow/snoop_filter/views.tcl
-source flow/sf_slice/settings.tcl
 source flow/common/ir_flat.tcl
 source flow/common/ir_workload.tcl
 set_thread_count $::env(THREADS)
@@ -21,11 +19,13 @@ if {$grid ni {before after}} {
 # Check every input before the long reads
 set slice_database $::env(IR_SLICE_DB)
 set slice_table_path [ir_setting IR_SLICE_POWER build/signoff/sf_slice/power/instances.tsv]
-set inputs [list $slice_database $slice_table_path]
+set slice_config [ir_setting IR_SLICE_CONFIG signoff/sf_slice.toml]
+set inputs [list $slice_database $slice_table_path $slice_config]
 if {$level eq "top"} {
   set top_database $::env(IR_TOP_DB)
   set top_table_path [ir_setting IR_TOP_POWER build/signoff/snoop_filter/power/instances.tsv]
-  lappend inputs $top_database $top_table_path
+  set top_config [ir_setting IR_TOP_CONFIG signoff/snoop_filter.toml]
+  lappend inputs $top_database $top_table_path $top_config
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -34,25 +34,28 @@ foreach path $inputs {
 }
 set slice_table [ir_read_power $slice_table_path]
 puts "ir $level: read [dict size $slice_table] rows of $slice_table_path"
+set slice_settings [ir_read_signoff_power $slice_config]
 if {$level eq "top"} {
   set top_table [ir_read_power $top_table_path]
   puts "ir $level: read [dict size $top_table] rows of $top_table_path"
+  set top_settings [ir_read_signoff_power $top_config]
 }
 
 set supply 0.7
 set scale 1.0
-set sram_power 2.5e-3
 
-# Read the level's database, with an SRAM view for units
+# Read the level's database
 if {$level eq "slice"} {
-  read_liberty $asap7_dir/lib/NLDM/$sram_master.lib
-  read_db $slice_database
-  asap7_parasitics
+  ir_read_database $slice_database
   set block [ord::get_db_block]
+  set settings $slice_settings
+  set config $slice_config
   puts "ir slice: read $slice_database"
 } else {
-  ir_read_top $top_database $top_macros
+  ir_read_database $top_database
   set block [ord::get_db_block]
+  set settings $top_settings
+  set config $top_config
   puts "ir top: read $top_database"
   set slice_block [ir_read_block $slice_database]
   puts "ir top: read $slice_database"
@@ -63,12 +66,12 @@ if {$grid eq "before"} {
   ir_strip_sram_straps $block "ir $level"
 }
 
-# Give each cell its workload power and each SRAM its own
+# Give each cell and SRAM its workload power, and each SRAM the power that sign-off adds to it
 if {$level eq "slice"} {
-  set total [ir_table_power $block $slice_table $scale $sram_power "ir slice" set]
+  set total [ir_table_power $block $slice_table $scale [dict get $slice_settings added] "ir slice" set]
 } else {
-  set slice_power [ir_table_power $slice_block $slice_table $scale $sram_power "ir top, each slice" sum]
-  set total [ir_table_power $block $top_table $scale $sram_power "ir top, own" set]
+  set slice_power [ir_table_power $slice_block $slice_table $scale [dict get $slice_settings added] "ir top, each slice" sum]
+  set total [ir_table_power $block $top_table $scale [dict get $top_settings added] "ir top, own" set]
   set slices 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sf_slice"} {
@@ -84,35 +87,11 @@ if {$level eq "slice"} {
 }
 puts [format "ir %s: %.3f mW at %.2f x" $level [expr {1e3 * $scale * $total}] $scale]
 
-# Feed the slice at its M6 supply pins, as the top feeds a hardened block, and the top at bumps
-# on a 50 um grid, each with a 16 um pad
-set sources {}
-if {$level eq "slice"} {
-  foreach net {VDD VSS} {
-    set pins 0
-    foreach terminal [[$block findNet $net] getBTerms] {
-      foreach pin [$terminal getBPins] {
-        foreach box [$pin getBoxes] {
-          if {[[$box getTechLayer] getName] eq "M6"} {
-            incr pins
-          }
-        }
-      }
-    }
-    if {$pins == 0} {
-      ir_fail "$net has no M6 supply pins in $slice_database"
-    }
-    puts "ir slice: $net fed at $pins M6 pin shapes"
-    dict set sources $net {}
-  }
-} else {
-  set pad 16.0
-  lassign [ir_bumps [$block getDieArea] 50.0 $pad] columns rows x0 y0 bumps
-  foreach net {VDD VSS} {
-    ir_write_sources $out/$net.vsrc [dict get $bumps $net] $pad [expr {$net eq "VDD" ? $supply : 0.0}]
-    puts "ir top: $net fed by [llength [dict get $bumps $net]] bumps of $columns x $rows from ($x0, $y0) um"
-    dict set sources $net [list -vsrc $out/$net.vsrc]
-  }
+# Feed each net at the sign-off configuration's points: the slice on its M6 straps, as the top
+# feeds a hardened block, and the top on the M9 straps under its bumps
+foreach net {VDD VSS} {
+  set count [ir_write_points $block $net [dict get $settings sources $net] [expr {$net eq "VDD" ? $supply : 0.0}] $out/$net.vsrc]
+  puts "ir $level: $net fed at $count points of $config"
 }
 
 # Solve each rail and keep the worst drop at an instance pin, and at an SRAM's
@@ -122,7 +101,7 @@ foreach net {VDD VSS} {
   set voltages $out/${net}_voltage.csv
   file delete $voltages
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  analyze_power_grid -net $net -voltage_file $voltages {*}[dict get $sources $net]
+  analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $voltages
   set worst [ir_worst_place $block $voltages $net $supply]
   foreach kind {all sram} {
     lassign [dict get $worst $kind] drop instance cell x y

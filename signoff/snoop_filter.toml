@@ -79,12 +79,11 @@ names = ["home_in_data[2]", "home_in_data[3]", "home_in_data[10]", "home_in_data
 reason = "reserved home input bits [3:2] and [31:10], ignored (Catfish-SF interface, section Home port)"
 
 # Bumps on a 50 um grid over the die, VDD and VSS alternating, each feeding the M8 and M9 crossings of
-# its own net under its 16 um pad. Each SRAM of the top draws 2.5 mW, accessed every cycle. The
-# sources are those that the IR stage (flow/snoop_filter/ir.tcl) writes to ir/power_sources.toml for
-# the 403.002 x 223.56 um die.
+# its own net under its 16 um pad. The sources are those that the IR stage (flow/snoop_filter/ir.tcl)
+# writes to ir/power_sources.toml for the 403.002 x 223.56 um die. Each SRAM draws its Liberty power
+# at the workload's activity, 3.1 mW for the error log and 6.0 mW for a tracker bank, which is above
+# the specification's 2.5 mW an SRAM; macro_mw would add to that, not replace it, so none is set.
 [power]
-macro_mw.fakeregfile_64x64 = 2.5
-macro_mw.fakeram7_64x28 = 2.5
 sources.VDD = [
   ["M9", 22.0, 6.54], ["M9", 22.0, 14.54], ["M9", 30.0, 6.54], ["M9", 30.0, 14.54],
   ["M9", 22.0, 110.54], ["M9", 22.0, 118.54], ["M9", 30.0, 110.54], ["M9", 30.0, 118.54],

@@ -17,8 +17,9 @@ proc ir_cell_area {block} {
   return $area
 }
 
-# Read the SRAM views alone, for units. With the cells' Liberty loaded, the solver would add the
-# timer's own power estimate of every cell to the planned power.
+# Read the SRAM views alone, for units. The solver adds the timer's own power estimate of every
+# instance whose Liberty is loaded to the planned power, so the cells' views stay out, and the top's
+# three SRAMs draw about 1 mW more than planned.
 proc ir_read_top {database macros} {
   global asap7_dir
   foreach macro $macros {
@@ -28,11 +29,27 @@ proc ir_read_top {database macros} {
   read_lef -library $asap7_dir/lef/fakeram_256x64.lef
   asap7_parasitics
 
-  # The platform leaves V7, V8, M8 and M9 without resistance; use the extraction rules' figures.
+  # The platform leaves V7, V8, M8 and M9 without resistance. Give M8 and M9 M7's 0.401 ohm a
+  # square over their 40 nm width, as the sign-off command does.
   set_layer_rc -via V7 -resistance 8.20E-03
   set_layer_rc -via V8 -resistance 6.30E-03
-  set_layer_rc -layer M8 -resistance 8.4E-03
-  set_layer_rc -layer M9 -resistance 8.9E-03
+  set_layer_rc -layer M8 -resistance 1.0025E-02
+  set_layer_rc -layer M9 -resistance 1.0025E-02
+}
+
+# Read a database for the solver without any Liberty view, and give each layer the kit's
+# resistance in ohm a square or a cut. The solver adds the timer's own power of every instance
+# whose Liberty is loaded, the SRAMs' too, to the power set on it. The kit gives M8 and M9 no
+# resistance, and they take M7's, as the sign-off command does.
+proc ir_read_database {path} {
+  read_db $path
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+  } {
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 # Read a second database, such as the slice's, and return its block

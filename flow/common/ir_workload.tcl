@@ -42,29 +42,108 @@ proc ir_setting {name default} {
   return $default
 }
 
-# Give every instance of a source block its power from the table, times the scale. Each SRAM
-# draws sram_power (W) in place of its row, and the slices are left to the caller. The mode is
-# "set" to set each instance's power under its own name, "copied" to set it on the flat copy named
-# prefix plus its name, where fill and taps are not copied and must draw nothing, or "sum" to set
-# nothing. Returns the power in W at 1.0 times.
-proc ir_table_power {source table scale sram_power label mode {prefix ""}} {
+# Read the power settings of a sign-off configuration: the power added to each instance of a macro
+# (macro_mw, in W here) and each net's feed points (layer, x and y in um). Returns a dict with the
+# keys added and sources.
+proc ir_read_signoff_power {path} {
+  if {![file readable $path]} {
+    ir_fail "missing sign-off configuration $path"
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set added {}
+  set sources {}
+  set net ""
+  foreach line $lines {
+    if {$net ne ""} {
+      if {[string trim $line] eq "\]"} {
+        set net ""
+        continue
+      }
+      set entries [regexp -all -inline {\["([A-Za-z0-9]+)", *([-0-9.]+), *([-0-9.]+)\]} $line]
+      if {[llength $entries] / 4 != [regexp -all {\[} $line]} {
+        ir_fail "$path: unparsed source line: $line"
+      }
+      foreach {- layer x y} $entries {
+        dict lappend sources $net [list $layer $x $y]
+      }
+    } elseif {[regexp {^macro_mw} $line]} {
+      if {![regexp {^macro_mw\.([A-Za-z0-9_]+) *= *([0-9.]+) *$} $line - master milliwatts]} {
+        ir_fail "$path: unparsed macro power line: $line"
+      }
+      dict set added $master [expr {$milliwatts * 1e-3}]
+    } elseif {[regexp {^sources\.([A-Za-z0-9_]+) *= *\[ *$} $line - net]} {
+      dict set sources $net {}
+    } elseif {[regexp {^sources} $line]} {
+      ir_fail "$path: unparsed source line: $line"
+    }
+  }
+  foreach net {VDD VSS} {
+    if {![dict exists $sources $net] || [llength [dict get $sources $net]] == 0} {
+      ir_fail "$path gives no feed points for $net"
+    }
+  }
+  dict create added $added sources $sources
+}
+
+# Write a net's feed points as the solver's voltage sources, each a square as wide as the supply
+# strap that it lies on. Fails on a point that lies on no strap of the net on its layer. Returns
+# the number of points.
+proc ir_write_points {block net points voltage path} {
+  set file [open $path w]
+  foreach point $points {
+    lassign $point layer x y
+    set px [ord::microns_to_dbu $x]
+    set py [ord::microns_to_dbu $y]
+    set width 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+        if {$px >= [$shape xMin] && $px <= [$shape xMax] && $py >= [$shape yMin] && $py <= [$shape yMax]} {
+          set width [expr {max($width, min([$shape getDX], [$shape getDY]))}]
+        }
+      }
+    }
+    if {$width == 0} {
+      close $file
+      ir_fail "feed point $layer ($x, $y) lies on no $net strap"
+    }
+    puts $file "$x,$y,[ord::dbu_to_microns $width],$voltage"
+  }
+  close $file
+  llength $points
+}
+
+# Give every instance of a source block its power from the table, times the scale. Each SRAM draws
+# its row plus the power that the sign-off configuration adds to its master (added, in W), as the
+# sign-off command counts it. The slices are left to the caller. The mode is "set" to set each
+# instance's power under its own name, "copied" to set it on the flat copy named prefix plus its
+# name, where fill and taps are not copied and must draw nothing, or "sum" to set nothing. Returns
+# the power in W at 1.0 times.
+proc ir_table_power {source table scale added label mode {prefix ""}} {
   set missing {}
   set total 0.0
   set cells 0
   set drawing 0
   set srams 0
+  set sram_total 0.0
   foreach inst [$source getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "sf_slice"} continue
     set name [$inst getName]
-    if {[$master isBlock]} {
-      set power $sram_power
-      incr srams
-    } elseif {![dict exists $table [ir_key $name]]} {
+    if {![dict exists $table [ir_key $name]]} {
       lappend missing [ir_key $name]
       continue
+    }
+    set power [dict get $table [ir_key $name]]
+    if {[$master isBlock]} {
+      if {[dict exists $added [$master getName]]} {
+        set power [expr {$power + [dict get $added [$master getName]]}]
+      }
+      set sram_total [expr {$sram_total + $power}]
+      incr srams
     } else {
-      set power [dict get $table [ir_key $name]]
       if {$mode eq "copied" && ![ir_powered $master]} {
         if {$power > 0} {
           ir_fail "$label: $name ([$master getName]) draws $power W but is not copied in flat"
@@ -82,9 +161,10 @@ proc ir_table_power {source table scale sram_power label mode {prefix ""}} {
     set total [expr {$total + $power}]
   }
   if {[llength $missing] > 0} {
-    ir_fail "$label: no row in the power table for [llength $missing] of the cells, such as [lrange $missing 0 4]"
+    ir_fail "$label: no row in the power table for [llength $missing] of the instances, such as [lrange $missing 0 4]"
   }
-  puts [format "%s: %d cells (%d drawing power) and %d SRAMs draw %.3f mW at 1.0 x" $label $cells $drawing $srams [expr {1e3 * $total}]]
+  puts [format "%s: %d cells (%d drawing power) draw %.3f mW and %d SRAMs %.3f mW at 1.0 x" $label $cells $drawing \
+    [expr {1e3 * ($total - $sram_total)}] $srams [expr {1e3 * $sram_total}]]
   return $total
 }
 
