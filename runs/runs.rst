@@ -420,3 +420,7 @@ Records
   two trials judged at global route
 - Slice views with derates and slews: why the views were optimistic, the
   characterized boundary arcs, and the view check against the routed slice
+- Boundary skew check without path enumeration: the register pairs from each
+  slice pin's fan-in and fan-out, its run time and its figures on release 1.0
+- Own IR solver against sign-off's ir: the inputs that differed, the fix and
+  the corrected figures of release 1.0, and the SRAMs' power count
