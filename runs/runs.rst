@@ -424,3 +424,6 @@ Records
   slice pin's fan-in and fan-out, its run time and its figures on release 1.0
 - Own IR solver against sign-off's ir: the inputs that differed, the fix and
   the corrected figures of release 1.0, and the SRAMs' power count
+- Top clock tree and on-chip variation: where launch and capture clocks part
+  on release 1.0's routed top, what the reconvergence credit leaves, where the
+  hold buffers stand, and what a shared trunk would save
