@@ -353,6 +353,7 @@ top_report_slack cts func {slow fast}
 # Repair hold at both corners, with a small margin for routing. Setup is left to the placement's
 # repair: after the tree each pass over the worst paths took minutes for a few ps.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+place_home_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

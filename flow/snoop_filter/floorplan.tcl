@@ -134,10 +134,14 @@ foreach inst [$block getInsts] {
 
 # Keep rows in the channel only where the vertical arm crosses it, so that it stays a plain channel.
 # With rows along it the global placer spread the cells along the strip until the wire length grew
-# twelvefold and did not converge, and with rows at its ends for the port buffers it left cells in the
-# bare middle between, out of the legalizer's reach.
+# twelvefold and did not converge. The home port's pins stand at the channel's east end, 165 um from
+# the arm, and an outside driver over that wire gave 439 ps of slew at SS. So a short stretch of rows
+# at that end is kept for the home port's buffers alone, under a placement blockage that keeps every
+# other cell out of it.
+set home_rows_width 8.1
 set arm_low [ord::microns_to_dbu $arm_west]
 set arm_high [ord::microns_to_dbu $arm_east]
+set home_low [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die xMax]] - $home_rows_width}]]
 set channel_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -147,10 +151,14 @@ foreach row [$block getRows] {
   set low [expr {int(ceil(double($arm_low) / $site_width)) * $site_width}]
   set sites [expr {($arm_high - $low) / $site_width}]
   odb::dbRow_create $block [$row getName]_arm $site $low [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
+  set low [expr {int(ceil(double($home_low) / $site_width)) * $site_width}]
+  set sites [expr {([$die xMax] - $low) / $site_width}]
+  odb::dbRow_create $block [$row getName]_home $site $low [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
   odb::dbRow_destroy $row
   incr channel_rows
 }
-puts "floorplan: $channel_rows channel rows cut to the arm"
+puts "floorplan: $channel_rows channel rows cut to the arm and to $home_rows_width um at the home port"
+odb::dbBlockage_create $block [expr {int($home_low)}] [expr {int([ord::microns_to_dbu $arm_south])}] [$die xMax] [expr {int([ord::microns_to_dbu $arm_north])}]
 
 # Cut the rows under the macros and add taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo

@@ -82,11 +82,19 @@ top_report_slack setup_repaired func {slow fast}
 # route the hold slack fell by up to 11 ps at FF from the global route's, and with a 10 ps margin the
 # routed top missed by 1.0 ps at FF on one endpoint, so the margin covers the fall and that miss.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 13 -max_buffer_percent 10
+repair_timing -hold -hold_margin 13 -setup_margin 20 -max_buffer_percent 10
+
+# Repair setup again with the hold buffers in. On the trial before this pass, hold repair took the
+# slack from +20.0 to -21.2 ps, since it kept only positive setup slack and not the margin.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 
 # Legalize the repairs and route the nets that moved
+# The repairs put repeaters on the home port's wires in the bare channel, so the legalizer may move
+# a cell as far as in placement.
 global_route -start_incremental
-detailed_placement
+place_home_buffers
+detailed_placement -max_displacement {170 60}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_DIR)/reports/congestion_repaired.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

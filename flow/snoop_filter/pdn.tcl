@@ -35,12 +35,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name slices -macro -cells sf_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Feed each SRAM's M4 supply pins through M5 straps every 1.08 um over it, joined to the spine's M6
-# straps. The spine's own M5 pitch left two straps of a net over an SRAM, the worst drop of the first run.
+# Feed each SRAM's M4 supply pins through M5 straps every 1.08 um over it, those through M6 straps
+# every 2.16 um, and those through M7 straps every 4.32 um joined to the M8 straps, which cross every
+# SRAM at their 8 um pitch. (M6 straps alone over a tracker bank met no M7 strap of their net.) The spine's own M5 pitch left two straps of a net over
+# an SRAM, the worst drop of the first run, and its M6 pitch of 5.4 um left one strap of a net over
+# the 6 um error log, where 17.5 mV of the routed top's 23.4 mV lay between the grid and the SRAM.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_64x28} -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 write_db $::env(TOP_DIR)/3_1_pdn.odb

@@ -27,6 +27,7 @@ repair_timing -setup -repair_tns 100 -max_passes 20
 
 # Move the cells that stand outside the rows into the arm. The placer leaves some of the home port's
 # buffers in the bare channel near their pins, up to 163 um from the arm.
+place_home_buffers
 detailed_placement -max_displacement {170 60}
 optimize_mirroring
 check_placement -verbose

@@ -25,6 +25,103 @@ proc top_routing_layers {} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
+# Put the home port's buffers on the rows kept for them at the channel's east end, each on the free
+# sites nearest its pin, and fix them there. Placement blockages over the sites left free keep every
+# other cell out, so a stage that resizes the buffers runs this again before it legalizes. (A blockage
+# over the buffers themselves fails the legalizer's check that each cell stands on a row.)
+proc place_home_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach port [lsort -dictionary [lmap port [get_ports {home_in_* home_out_*}] {get_full_name $port}]] {
+    set bterm [$block findBTerm $port]
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[llength $iterms] != 1} {
+      error "home buffers: port $port reaches [llength $iterms] cells, not its buffer alone"
+    }
+    set inst [[lindex $iterms 0] getInst]
+    dict set buffers [$inst getName] [list $inst [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]]
+  }
+
+  # Clear the blockages over the home rows.
+  set rows [lmap row [$block getRows] {expr {[string match *_home [$row getName]] ? $row : [continue]}}]
+  set home_x [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] xMax] > $home_x} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+
+  # free sites of each home row, around its taps and end caps
+  set occupied {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $buffers [$inst getName]]} continue
+      set cell [$inst getBBox]
+      if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin] || [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
+      lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+    dict set occupied [$row getName] $taken
+  }
+
+  # Fill each row from its east end, nearest row to the pin first.
+  dict for {name entry} $buffers {
+    lassign $entry inst pin_y
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    foreach row [lsort -command [list apply {{y a b} {expr {abs([[$a getBBox] yMin] - $y) - abs([[$b getBBox] yMin] - $y)}}} $pin_y] $rows] {
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMax] - $width}]
+      set x [expr {$x - ($x - [$box xMin]) % $site}]
+      while {$x >= [$box xMin]} {
+        set clash 0
+        foreach span [dict get $occupied [$row getName]] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clash 1
+            set x [expr {[lindex $span 0] - $width}]
+            set x [expr {$x - ($x - [$box xMin]) % $site}]
+            break
+          }
+        }
+        if {!$clash} break
+      }
+      if {$x < [$box xMin]} continue
+      $inst setPlacementStatus PLACED
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      dict lappend occupied [$row getName] [list $x [expr {$x + $width}]]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "home buffers: no room for $name on the home rows"
+    }
+  }
+
+  # Block the sites that are left.
+  set blocked 0
+  foreach row $rows {
+    set box [$row getBBox]
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 [dict get $occupied [$row getName]]] {
+      if {[lindex $span 0] > $x} {
+        odb::dbBlockage_create $block $x [$box yMin] [lindex $span 0] [$box yMax]
+        incr blocked
+      }
+      set x [expr {max($x, [lindex $span 1])}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+      incr blocked
+    }
+  }
+  puts "home buffers: [dict size $buffers] buffers fixed on [llength $rows] rows at the home pins, $blocked gaps blocked"
+}
+
 # the slice's clock insertion record of one corner, as a dict
 proc top_slice_clock {corner} {
   set file [open $::env(SLICE_CLOCK_[string toupper $corner])]
