@@ -427,3 +427,5 @@ Records
 - Top clock tree and on-chip variation: where launch and capture clocks part
   on release 1.0's routed top, what the reconvergence credit leaves, where the
   hold buffers stand, and what a shared trunk would save
+- Top global-route estimate against the routed extraction: per-net ratios by
+  class and layer, the worst 200 paths both ways, and proposed layer settings
