@@ -53,12 +53,12 @@ dict for {mode corners} [dict get $figures flat] {
         "[difference [dict get $views hold_into] [dict get $record hold_into]] / [difference [dict get $views hold_out_of] [dict get $record hold_out_of]]"]
     }
 
-    # Judge setup at the slow corner and hold at the fast one
+    # Judge setup at the slow corner and hold at both, as sign-off does
     if {$corner eq "slow" && [dict get $record setup_wns] < -$setup_pending} {
       lappend failures "$mode setup [dict get $record setup_wns] ps"
     }
-    if {$corner eq "fast" && [dict get $record hold_wns] < -$hold_pending} {
-      lappend failures "$mode hold [dict get $record hold_wns] ps"
+    if {[dict get $record hold_wns] < -$hold_pending} {
+      lappend failures "$mode $corner hold [dict get $record hold_wns] ps"
     }
     if {[dict get $record bare_drivers] > 0} {
       puts "note: $mode $corner has [dict get $record bare_drivers] loaded drivers without parasitics"
