@@ -321,14 +321,15 @@ the chip's supply, comes out of the chip's budget.
    * - ``snoop_filter`` alone
      - 2.5%
      - 2.0%
-     - 3.34% and 3.78% at 1.0 x, routed redrawn spine, power-virus power
-       (miss)
-     - Top routed on the redrawn spine
+     - 2.47% and 2.45% at 1.0 x, routed top on the derated slice views,
+       power-virus power (miss)
+     - Top routed on the derated slice views
    * - Flat, all four slices
      - 3.0%
      -
-     - 2.05% and 2.36% at 1.25 x, routed redrawn spine, power-virus power,
-       by the project's solver, which reads the top alone below sign-off
+     - 1.68% and 1.97% at 1.25 x, routed top on the derated slice views,
+       power-virus power, by the project's solver, which agrees with
+       sign-off's pin by pin on each level
      - Catfish-SF specification, section Power and IR drop
 
 Layers
@@ -451,53 +452,52 @@ Known weaknesses and open items
 -------------------------------
 
 The slice passes its whole sign-off run (SIGNOFF PASS, release run, record
-"Release 1.0"). The top does not. Its sign-off run in the release finds no LVS
-short or open, no router marker and no DRC item, and passes 26 checks, among
-them every function check, power, clocks, corners and parasitics. These misses
-stand in the pending list of the sign-off configuration:
+"Release 1.0"). The top does not. Its latest sign-off run, on the top rebuilt
+on the derated slice views (record "Top routed on the derated slice views"),
+finds no LVS short or open, no router marker and no DRC item, and passes 26
+checks, among them every function check, power, clocks, corners and
+parasitics. These misses stand in the pending list of the sign-off
+configuration:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 56 24
 
    * - Check
-     - Release 1.0 (record "Release 1.0")
+     - Latest top run (record "Top routed on the derated slice views")
      - Limit
    * - Setup, SS
-     - -13.6 ps in func and mbist after 1,198 threshold swaps (4 of 23,547
-       endpoints, TNS -37.2 ps), from the tracker's complete-room flag into
-       its pick mask
+     - +5.0 ps in every mode after 250 threshold swaps (met)
      - 0 ps
    * - Hold
-     - -0.4 ps at SS in every mode on one scan-in connection; met at TT and FF
+     - -1.05 ps at SS in every mode on one scan-input endpoint behind the
+       home port; +3.9 ps at FF
      - 0 ps
    * - Slew
-     - 60 pins over the limit at SS, 51 at TT and 60 at FF (worst 450 ps), on
-       one net of slice 3's command buffer and at home input buffers whose
-       inputs cross the channel from the east edge
+     - 45 pins over the limit at SS, 33 at TT and 48 at FF (worst 476 ps),
+       all on the 165 um channel wires between the home port's buffers at its
+       pins and the arm
      - 320 ps
-   * - Port buffers
-     - the 20 scan-out ports are driven by their AND gates with no buffer
-     - a buffer at every port
    * - Static IR drop, top alone, 1.0 x
-     - 3.34% on VDD and 3.78% on VSS at the power-virus power, worst at the
-       error-log SRAM (231.4 um, 118.4 um)
+     - 2.47% on VDD and 2.45% on VSS at the power-virus power, worst at the
+       supply pins of slices 3 and 1 on the east side
      - 2.0%
 
-- The top's own setup and hold repairs leave about 11,000 hold buffers, most
-  on the input ports and inside the command buffers and tracker banks. Their
-  cause is recorded ("Top routed on the redrawn spine"), and the fix is open.
-- The project's IR solver reads the top alone at 1.94% and 1.91% on the same
-  database, below sign-off's 3.34% and 3.78%. Both draw each SRAM's power at
-  one node at its centre; in sign-off's solve 17.5 mV of the 23.4 mV drop on VDD
-  lies between the grid around the error-log SRAM and that node (record
-  "Release 1.0"). The sign-off figure is the one that counts.
-- The slice's Liberty views are optimistic against its netlist: 34.6 ps of
-  setup at SS on req_line[0], of which 23.7 ps because the model writer
-  leaves the on-chip-variation derates out of its arcs (record "Release
-  1.0"). Flat timing of the routed top, with the slices' netlists, misses
-  setup by 43.5 ps across the slice boundary where the views read +5.1 ps.
-  Until the views carry the derates, time the boundary flat.
+- The top's own setup and hold repairs leave several thousand hold buffers,
+  most on the input ports and inside the command buffers and tracker banks.
+  Where they stand and what a shared clock trunk would save is measured
+  (record "Top clock tree and on-chip variation"); the fix is open.
+- The top's clock tree leaves the boundary skew check failing: the top's
+  registers that face the slices spread over about 100 ps at SS, against a
+  hold bound of 27 ps (record "Boundary skew check without path
+  enumeration").
+- The slice's Liberty views are written from its routed netlist's own
+  boundary timing: setup and hold over clock and data slew with the derates
+  in, and the latest and earliest clock-to-output times over clock slew and
+  load as two arcs, conditioned on ``rst_n`` high and low. They are never
+  optimistic against the routed slice and at most 4.9 ps pessimistic (record
+  "Slice views with derates and slews"). An analysis that holds ``rst_n`` at
+  a constant loses one of the two arcs, so time such a mode flat.
 - A tracker bank picks ready entries round robin. Under load an owed Complete
   can therefore wait behind up to 63 others of its bank, sent at one every
   second cycle (specification, section Tracker).

@@ -368,6 +368,26 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 68,191 cells, SLVT 15.6%
      - Top: repair margins, scan-out buffers and setup repair at global route
+   * - slice views from the routed slice's boundary timing (439e38c)
+     - sf_slice
+     - views and view check
+     - view never optimistic, at most 4.9 ps pessimistic (SS, TT, FF)
+     -
+     -
+     -
+     -
+     - release 1.0's routed slice
+     - Slice views with derates and slews
+   * - derated slice views, home port rows, SRAM straps, hold repair with setup margin (de15213)
+     - snoop_filter
+     - sign-off (--record), own checks
+     - +5.0 ps (-34.4 before 250 swaps); -28.8 ps at global route
+     - 0.0 ps
+     - -1.05 ps (SS), +3.9 ps (FF)
+     - 0
+     - 0 markers; DRC passes
+     - 69,339 cells, SLVT 15.7%
+     - Top routed on the derated slice views
 
 Records
 -------
@@ -429,3 +449,6 @@ Records
   hold buffers stand, and what a shared trunk would save
 - Top global-route estimate against the routed extraction: per-net ratios by
   class and layer, the worst 200 paths both ways, and proposed layer settings
+- Top routed on the derated slice views: the top rebuilt on the new views with
+  the home port's buffers at its pins and straps over its SRAMs, its sign-off,
+  flat timing, boundary skew and IR figures

@@ -9,64 +9,71 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![routed top](runs/snoop_filter_spine_route.png)
+![routed top](runs/snoop_filter_derated_route.png)
 
-(The routed top, drawn by `flow/snoop_filter/route_image.tcl`; the release
-run's picture is the same file, byte for byte.)
+(The routed top of the run "Top routed on the derated slice views", drawn by
+`flow/snoop_filter/route_image.tcl`.)
 
-**Release 1.0, not signed off at the top.** Release 1.0 is the `make signoff`
-run from a fresh clone of commit 3c4a06b with an empty build folder, followed by
-`signoff run --release` at both levels (the slice's from 69c4b18, the top's
-from 19c19e1, which change only the pending list, the sign-off record's
-figures and run records; record "Release 1.0"). Every figure below is from
-that run unless its row says otherwise.
+**Not signed off at the top.** The last release is release 1.0, the `make
+signoff` run from a fresh clone of commit 3c4a06b (record "Release 1.0"). Since
+then the slice's timing views, the top's port buffers, SRAM grid and repairs,
+the own IR solver and two own checks have changed, and the top has been
+rebuilt once from its floorplan on the flow of commit de15213, stage by stage
+in a build folder that kept the release run's slice, and signed off with
+`signoff run --record` (record "Top routed on the derated slice views"). That
+run is not a clean-checkout `make signoff`; release 1.1 is still to be run.
 
-- `sf_slice`: **SIGNOFF PASS**, every mode and corner (routed setup +23.2 ps
-  at SS, hold +5.1 ps at FF, IR drop 0.36%).
-- `snoop_filter`: **not signed off**. Of its checks, 26 pass, including
-  routing (no router marker), LVS, DRC, power, clocks and every function
-  check; three stay open with their figures in `signoff/pending`: slack
-  (setup -13.6 ps at SS on 4 endpoints, hold -0.4 ps on one scan-in
-  endpoint), electrical (slew over 320 ps at 60 pins at SS, 20 scan-out ports
-  without a buffer) and IR drop (3.34% VDD, 3.78% VSS against 2.0%). The
-  record check failed in `make signoff`, since the top's recorded figures were
-  the first full pass's; a run with `--record` renewed them, and the top's
-  `--release` run then passed 27 checks, record included, and failed ir,
-  slack and electrical.
-- Own checks: scan shift, four-state, memory BIST, utilization, SLVT share and
-  the whole-die M3/M4 wire check pass; flat timing fails (-43.5 ps across the
-  slice boundary) and the boundary skew check did not finish within its hour
-  at either corner, which counts as a failure.
+- `sf_slice`: **SIGNOFF PASS** in release 1.0, every mode and corner (routed
+  setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
+  unchanged since. Its Liberty views are now written from its own boundary
+  timing and are never optimistic against its routed netlist (at most 4.9 ps
+  pessimistic at SS, TT and FF; record "Slice views with derates and slews").
+- `snoop_filter`: **SIGNOFF OPEN**, 26 checks pass, three are open with their
+  figures in `signoff/pending`: slack (setup met, +5.0 ps at SS; hold -1.05 ps
+  at SS on one scan-input endpoint), electrical (slew over 320 ps at 45 pins
+  at SS, all on the home port's 165 um channel wires) and IR drop (2.47% VDD,
+  2.45% VSS against 2.0%, at the slices' supply pins).
+- Own checks on that run: the slice views, scan shift, four-state
+  simulation, SLVT share, utilization, the whole-die M3/M4 wire check and flat
+  IR (1.68% VDD, 1.97% VSS at 1.25 times) pass; flat timing meets setup across the slice
+  boundary (+5.9 ps into the slices, +13.8 ps out, where release 1.0 missed by
+  43.5 ps) and fails on hold at SS (-2.0 ps); the boundary skew check now
+  finishes in minutes and fails (62.2 ps against 27.1 ps at SS).
 
 The top stands on a spine within the 90,100 um2 outline: a 76.5 um vertical arm
-that holds all of its logic and SRAMs and a 4.86 um plain channel, on a die of
+that holds all of its logic and SRAMs and a 4.86 um channel, plain but for 8 um
+of rows at its east end that hold only the home port's buffers, on a die of
 403.0 x 223.6 um, and it routes over the slices only on M7 and the reserved M6
 stripes.
 
 ## Targets and measured results
 
-Measured figures are from the release run of commit 3c4a06b (record "Release
-1.0") unless the row names another run.
+"Release 1.0" is the release run of commit 3c4a06b. "Derated views" is the
+top run of record "Top routed on the derated slice views" (flow of commit
+de15213) with its sign-off and own checks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release run, slice sign-off |
-| Fabric clock, top, SS corner | the same | routed and extracted: -77.2 ps (TNS -6.96 ns) before the threshold swaps, -13.6 ps after 1,198 swaps (TNS -37.2 ps); hold -0.4 ps at SS on one endpoint (miss) | release run, top sign-off |
-| Top global route and detailed route | no overflow, no router marker | global route 0 overflow, 666,527 um; detailed route 0 markers, 553,621 um | release run |
-| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | release run, size check |
-| Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release run, bench |
-| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release run, bench |
-| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release run, slice sign-off |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 3.34% VDD, 3.78% VSS at the error-log SRAM (miss); 17.5 mV of the VDD drop lies between the grid and the SRAM's one supply node | release run, top sign-off; record Release 1.0 |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | 2.05% VDD, 2.36% VSS at the error-log SRAM by the project's solver (3.75% and 3.45% with the SRAM grids' straps removed) | release run, `make ir-table` |
-| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top 60 pins over at SS, 51 at TT, 60 at FF, 20 scan-out ports without a buffer (miss) | release run, electrical check |
-| SLVT share | at most 32% a level | slice 1.0%, top 17.6% | release run, own check |
-| Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release run |
-| Top cells | at most 99,000 | 50,986 at synthesis, 66,921 routed | release run |
-| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release run, own check |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release run, sign-off |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top not signed off: slack, electrical and ir open (miss) | release run; `signoff run --release`: slice SIGNOFF PASS, top SIGNOFF FAIL (27 pass; ir, slack, electrical) |
-| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14; 3 h 00 min to the top's sign-off verdict, then two hours in the boundary skew check's time-outs | release run, record Release 1.0 |
+| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release 1.0, slice sign-off |
+| Fabric clock, top, SS corner | the same | routed and extracted: -34.4 ps before the threshold swaps, +5.0 ps after 250 swaps; hold -1.05 ps at SS on one endpoint (miss), +3.9 ps at FF | derated views, top sign-off |
+| Slice views against the routed slice | never optimistic, at most 5 ps pessimistic | 0 optimistic arcs, at most 4.9 ps pessimistic, at SS, TT and FF | `make slice-view-check` on release 1.0's slice |
+| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +5.0 ps (+5.9 into the slices, +13.8 out); hold -2.0 ps at SS in func and mbist, -1.0 ps in shift (miss), +3.9 ps at FF | derated views, `make check-flat-timing` |
+| Boundary skew | each pair within the hold bound | 62.2 ps against 27.1 ps at SS, 31.7 ps against 11.2 ps at FF (miss) | derated views, `make check-boundary` |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers, 560,439 um | derated views |
+| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | derated views, size check |
+| Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release 1.0 and derated views, bench |
+| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and derated views, bench |
+| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release 1.0, slice sign-off |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 2.47% VDD, 2.45% VSS at the slices' supply pins on the east side (miss) | derated views, top sign-off |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.68% VDD at a tracker bank, 1.97% VSS at the error-log SRAM, by the project's solver, which now agrees with sign-off pin by pin on each level; lower than the top alone because the slices' current spreads over their own grids here, where the top alone sinks it at their supply pins | derated views, `make check-ir-flat` |
+| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top slew over at 45 pins at SS, 33 at TT, 48 at FF, all on the home channel wires (miss); capacitance, fanout and port buffers pass | derated views, electrical check |
+| SLVT share | at most 32% a level | slice 1.0%, top 15.7% | derated views, own check |
+| Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release 1.0 |
+| Top cells | at most 99,000 | 50,986 at synthesis, 69,339 routed | derated views |
+| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0, own check |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in derated views |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF OPEN: slack, electrical and ir (miss) | release 1.0 (slice), derated views (top) |
+| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 | release 1.0 |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates.
@@ -79,7 +86,8 @@ reference model, which passes every run at both levels, prints both figures and
 meets both mutant bars; coverage at both levels; constraints for the func,
 shift and mbist modes; the slice from synthesis to routed GDS with its whole
 sign-off run passing, and its hand-off views (LEF abstract with every track
-closed but the reserved M6 stripes, Liberty one corner a session, netlist,
+closed but the reserved M6 stripes, Liberty one corner a session from the
+slice's own boundary timing and checked against its routed netlist, netlist,
 SPEF, clock insertion record, mode constraints); the project's own checks, each
 shown to fail on a broken input; the reserved input bits listed under
 `[[allow]]`, which the structure check passes; the top's detailed route on the
@@ -100,43 +108,32 @@ goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um around a
 76.5 um vertical arm and a 4.86 um channel (specification, section Sizes and
 margins).
 
-Open, with their figures in `signoff/pending` where sign-off judges them:
+Open, with their figures in `signoff/pending`:
 
-- Setup of the routed top: -13.6 ps at SS after the threshold swaps (TNS
-  -37.2 ps, 4 endpoints), -77.2 ps before them; the flow repairs setup only
-  before the clock tree. A trial at global route with setup repair there and
-  20% slew and capacitance margins reads -21.2 ps (TNS -25.2 ps) against the
-  release run's -36.6 ps (TNS -1.28 ns) at the same stage; hold repair gives
-  back 41 ps of the setup repair's gain. It is not routed (record "Top: repair
-  margins, scan-out buffers and setup repair at global route"). Its flow
-  changes (the stitch, place and global route stages of the top) are committed
-  after the release commit 60504b8, so `make` at a later commit builds them and
-  gives figures that differ from release 1.0's.
-- Hold: -0.4 ps at SS on one scan-in endpoint; the top carries about 11,000
-  hold buffers (8,399 after the tree, 2,564 at global route).
-- Slew over 320 ps at 60 pins of the routed top at SS (worst 439 ps at a home
-  input buffer whose input crosses the channel from the east edge, 450 ps at
-  FF in the fan-out's slice-3 command buffer), and 20 scan-out ports that meet
-  their AND gates with no buffer; the trial above buffers all 20.
-- Static IR drop of the top alone: 3.34% VDD and 3.78% VSS at 1.0 times the
-  power-virus power, against 2.0%, at the error-log SRAM. Sign-off draws each
-  SRAM's power at one node at its centre; 17.5 mV of the 23.4 mV VDD drop lies
-  between the grid around the SRAM and that node, where one or two of the
-  spine's M6 straps cross it. M6 straps over the SRAMs are the next fix, not
-  yet tried. The project's own solver draws the SRAM at the same node and
-  reads 1.67% there (1.94% worst); the cause of the gap to sign-off is not
-  found.
-- Flat timing of the routed top misses setup by 43.5 ps at SS, all of it
-  across the slice boundary, where timing on the slice's views reads +5.1 ps
-  and +15.6 ps. At the slice alone, its SS view is 34.6 ps optimistic on
-  req_line[0] against its netlist, and the model writer leaves the SDC's
-  derates out of the arcs (23.7 ps of it); the other 10.9 ps are not
-  explained. The views are to carry the derates, or per-pin offsets taken
-  from the netlist, before the top is closed against them.
-- The boundary skew check did not finish within its one-hour time-out at
-  either corner on the routed flat top, so it counts as failed; it walks up
-  to 100,000 paths across the boundary with their points, and needs a faster
-  search.
+- Hold of the routed top: -1.05 ps at SS in every mode on one scan-input
+  endpoint behind the home port (sign-off), and -2.0 ps at SS flat at a home
+  input register. Setup is met at sign-off (+5.0 ps at SS). A hold step in the
+  routed database's ECO is the planned fix.
+- Slew over 320 ps at 45 pins of the routed top at SS, all on the 165 um
+  channel wires between the home port's buffers, now fixed at its pins, and
+  the arm. The channel has no rows at its middle, so the repairs' repeaters
+  were legalized into the arm. A second island of rows for repeaters is the
+  planned fix.
+- Static IR drop of the top alone: 2.47% VDD and 2.45% VSS at 1.0 times the
+  power-virus power, against 2.0%, at the supply pins of slices 3 and 1 on the
+  east side. The error-log SRAM, worst in release 1.0, has M6 and M7 straps
+  over it now. The own solver now agrees with sign-off pin by pin (record "Own
+  IR solver against sign-off's ir"), and the flat figure comes from it.
+- The boundary skew check fails at both corners: the top's registers facing
+  the slices spread over about 100 ps at SS. The measurement of the top's
+  clock tree (record "Top clock tree and on-chip variation") supports a shared
+  trunk with the levelling delay in it; that rebuild, with its design review,
+  is not yet done.
+- The global route's estimates are up to 40 ps optimistic against the routed
+  extraction; corrected layer settings are measured (record "Top global-route
+  estimate against the routed extraction") and not yet applied.
+- Release 1.1, a clean-checkout `make signoff` of the current flow, is not yet
+  run.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); mutants that no function test can see survive (in the release run two at the
@@ -164,7 +161,7 @@ and the SRAM macros.
 | --- | --- |
 | `make ci` | The test command that `.ci/run` calls: RTL lint, functional sign-off with coverage and mutants at both levels, the slice from synthesis through placement with its checks and early sign-off, and the top's early sign-off, in two lanes side by side |
 | `make signoff` | Both levels to GDS, the whole `signoff run` at each level, then the project's own checks |
-| `make own-checks` | Scan shift through every chain, four-state simulation, memory BIST of all 35 SRAMs on the netlist, flat timing, boundary skew, slice utilization, flat IR and the SLVT share; `make own-check-faults` shows each failing on a broken input |
+| `make own-checks` | Scan shift through every chain, four-state simulation, memory BIST of all 35 SRAMs on the netlist, flat timing, boundary skew, slice utilization, the slice's views against its routed netlist, flat IR and the SLVT share; `make own-check-faults` shows each failing on a broken input |
 | `make slice-final slice-views` | The slice to routed GDS and its hand-off views, with the threshold-swap stage after routing |
 | `make top-place`, `make top-cts` | The top through detailed placement and its clock tree |
 | `make top-ir` | Early IR estimate of the placed top, alone and flat, with the planned power |
