@@ -612,34 +612,41 @@ about 13 mA a VDD bump.
 
 The hot-spot fix in both grids is the SRAM grid: M5 straps every 1.08 um over
 each SRAM, joined to its M4 pins and to M6, beside the core's straps at a
-5.4 um pitch. The slice's M5 straps are also offset so that each SRAM channel
-holds two pairs. ``make ir-table`` solves each level on the routed databases
-with every cell at its own power from the sign-off runs' power-virus tables
-and each SRAM at 2.5 mW, once as built (after) and once with the SRAM grids'
-straps and their vias removed in memory (before), keeping the SRAM-grid strap
-nearest each core strap place. The offset of the slice's straps stays in both.
-The worst drop per rail, in % of 0.7 V (routed top of commit 68ca3a1, slice of
-the passing sign-off run; record "Top routed on the redrawn spine"; the release
-run of commit 3c4a06b gave the same figures, record "Release 1.0"):
+5.4 um pitch. At the top the SRAM grid also has M6 straps every 2.16 um and M7
+straps every 4.32 um, joined to the M8 straps, since one M6 strap of a net over
+the 6 um error log left most of its drop between the grid and the SRAM. The
+slice's M5 straps are also offset so that each SRAM channel holds two pairs.
+``make ir-table`` solves each level on the routed databases with every cell and
+SRAM at its own power from the sign-off runs' power-virus tables, which count
+each SRAM at its Liberty power (3.1 to 6.0 mW, above the 2.5 mW above), fed at
+the sign-off configurations' points, once as built (after) and once with the
+SRAM grids' M5 straps and their vias removed in memory (before), keeping the
+SRAM-grid strap nearest each core strap place. The offset of the slice's straps
+and the top's M6 and M7 straps over its SRAMs stay in both. The solver agrees
+with sign-off's own IR check within 0.11 mV at every pin of each level (record
+"Own IR solver against sign-off's ir"). The worst drop per rail, in % of 0.7 V
+(routed top of record "Top routed on the derated slice views", slice of the
+release 1.0 run):
 
-==================  =====  ================  ================  =========================
-Run                 Scale  Before, VDD/VSS   After, VDD/VSS    Worst place, after
-==================  =====  ================  ================  =========================
-slice alone         1.0 x  0.34% / 0.31%     0.34% / 0.31%     clock leaf buffer at
-                                                               (66.6, 81.8) um
-top alone           1.0 x  3.06% / 2.79%     1.94% / 1.91%     slice 3's supply pins at
-                                                               (321.4, 56.6) um
-flat, four slices   1.25 x 3.75% / 3.45%     2.05% / 2.36%     error-log SRAM at
-                                                               (231.4, 118.4) um
-==================  =====  ================  ================  =========================
+==================  ======  ================  ================  ===========================
+Run                 Scale   Before, VDD/VSS   After, VDD/VSS    Worst place, after
+==================  ======  ================  ================  ===========================
+slice alone         1.0 x   0.36% / 0.33%     0.36% / 0.33%     row channel at
+                                                                (66.6, 81.8) um
+top alone           1.0 x   2.47% / 2.45%     2.47% / 2.45%     supply pins of slices 3
+                                                                and 1 at x 321.4 um
+flat, four slices   1.25 x  2.85% / 2.60%     1.68% / 1.97%     a tracker bank (VDD), the
+                                                                error-log SRAM (VSS)
+==================  ======  ================  ================  ===========================
 
 The slice is fed at its M6 supply pins, as its own sign-off feeds it, so its
 worst drop, in a row channel, does not move; the SRAM pins' own drop falls from
-1.16 mV to 0.42 mV. Before the fix the worst drop of the top and of the flat
-block is at the error-log SRAM. Sign-off's own IR check of the routed top reads
-higher than this solver: 3.34% on VDD and 3.78% on VSS at 1.0 times, at the
-error-log SRAM. It is the figure that counts against the 2.0% limit, and the
-top misses it.
+0.28% to 0.14%. The top alone counts each slice as one sink at its supply pins,
+so its worst drop lies there on the east side, between bumps, with or without
+the SRAM grid; at the top's SRAM pins the grid takes the drop from 2.26% to
+1.33% on VDD. Sign-off reads the same 2.47% and 2.45% for the top alone, over
+its 2.0% limit. The flat solve spreads each slice's current over the slice's own
+grid, so it reads less than 1.25 times the top alone, and meets its 3% limit.
 
 Protocol model findings
 -----------------------

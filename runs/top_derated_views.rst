@@ -108,8 +108,15 @@ Causes and next steps
   the other, with nothing between. The legalizer took the repair's
   repeaters out of the bare channel into the arm. The channel needs a second
   island of rows at its middle for repeaters, with the same blockages.
-- Hold: two endpoints behind the home port miss by 1 to 2 ps at SS. A hold
-  step in the routed database's ECO is the planned fix.
+- Hold: two endpoints behind the home port miss by 1 to 2 ps at SS. A
+  threshold swap cannot mend the sign-off endpoint: its launching register
+  (``u_home_port/u_output/read_pointer``, SDFHx4 LVT) drives the scan input
+  directly and has -34.4 ps of setup slack on its functional paths before the
+  swaps, so an RVT twin would break setup. A trial search for such swaps in
+  the ECO stage found no cell (it also showed that a pin's ``slack_min`` in a
+  session with both corners loaded reads the FF figure, +10.4 ps there), and
+  was not kept. A delay buffer at the scan input, placed and routed by a
+  routed-database ECO, is the planned fix.
 - IR: the worst drop moved to the slices' supply pins on the east side,
   between bumps, which the grid over the slices (M7 every 10.8 um) has to
   carry.
