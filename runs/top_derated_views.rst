@@ -128,8 +128,8 @@ Not run: the make signoff of a clean checkout, the TT and shift-fast
 figures of flat timing beyond those listed, and the hand-off views of this
 top.
 
-Further own checks on this run: scan shift through all 20 chains and the
-four-state simulation pass on its netlist, the SLVT share is 15.7%, the
+Further own checks on this run: scan shift through all 20 chains, the
+four-state simulation and memory BIST of all 35 SRAMs pass on its netlist, the SLVT share is 15.7%, the
 M3/M4 wire check finds no marker, and the flat IR solve at 1.25 times reads
 1.68% on VDD (at a tracker bank) and 1.97% on VSS (at the error-log SRAM),
 against 3%. The flat figure lies below the top alone's because the flat solve

@@ -34,8 +34,9 @@ run is not a clean-checkout `make signoff`; release 1.1 is still to be run.
   at SS, all on the home port's 165 um channel wires) and IR drop (2.47% VDD,
   2.45% VSS against 2.0%, at the slices' supply pins).
 - Own checks on that run: the slice views, scan shift, four-state
-  simulation, SLVT share, utilization, the whole-die M3/M4 wire check and flat
-  IR (1.68% VDD, 1.97% VSS at 1.25 times) pass; flat timing meets setup across the slice
+  simulation, memory BIST of all 35 SRAMs, SLVT share, utilization, the
+  whole-die M3/M4 wire check and flat IR (1.68% VDD, 1.97% VSS at 1.25 times)
+  pass; flat timing meets setup across the slice
   boundary (+5.9 ps into the slices, +13.8 ps out, where release 1.0 missed by
   43.5 ps) and fails on hold at SS (-2.0 ps); the boundary skew check now
   finishes in minutes and fails (62.2 ps against 27.1 ps at SS).
@@ -70,7 +71,7 @@ de15213) with its sign-off and own checks.
 | SLVT share | at most 32% a level | slice 1.0%, top 15.7% | derated views, own check |
 | Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release 1.0 |
 | Top cells | at most 99,000 | 50,986 at synthesis, 69,339 routed | derated views |
-| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0, own check |
+| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and derated views, own check |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in derated views |
 | Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF OPEN: slack, electrical and ir (miss) | release 1.0 (slice), derated views (top) |
 | make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 | release 1.0 |
