@@ -234,3 +234,19 @@ Not checked
 - Layer assignment of the long arm buses and of the 99-sink u_snoop_fanout
   buffer nets, or wider spacing on them, was not tried. These nets cause the
   largest remaining differences.
+
+Trial at global route
+---------------------
+
+The proposed layer settings were tried once at global route on the clock-tree
+database of the top run "Top routed on the derated slice views" (a copy of
+``global_route.tcl`` with the six ``set_layer_rc`` lines after
+``asap7_parasitics``, outside the repository, 8 threads). Before repair the
+estimate read -104.0 ps at SS (TNS -15.0 ns), against -65.6 ps (TNS -5.1 ns)
+with the flow's settings on the same database. That run repaired to +20.2 ps
+on the flow's settings and then read -34.4 ps on its routed, extracted wires,
+so the flow's estimate was about 55 ps optimistic at the worst path after
+repair, in line with the measurement above. With the proposed settings,
+``repair_design`` alone took over 30 minutes and had not finished when the
+trial was stopped, so setup repair on them was not seen. The settings are not
+in the flow.
