@@ -6,7 +6,9 @@ concrete cases through it, at limits, on errors and across mode changes, and by
 recomputing its budgets. Cases 1 to 13 come from the review of the first plan,
 cases 14 to 18 from a second review of the revised plan, and cases 19 to 24 from
 a review of the spine drawn again after the first full pass, which received only
-the requirements, the specification and the proposed spine. Every case has a
+the requirements, the specification and the proposed spine, and cases 25 to 36
+from a review of the proposed clock trunk of the top, which received only the
+requirements, the specification and the proposal. Every case has a
 fix in the specification and a test or run that covers it. Runs marked planned
 have not yet been run. Bench runs are named as in the top-level testbench, and
 the run table names the records of the physical runs.
@@ -248,3 +250,121 @@ the run table names the records of the physical runs.
      - None needed: on the new spine no bus has to cross a slice, and the
        stripes carry only what the router spills beside the channel.
      - top global route on the new spine (record Top spine drawn again)
+   * - 25
+     - The boundary check's windows at FF leave no margin for the trunk's
+       groups: the capture group at 148.4 +/- 5.7 ps and the launch group at
+       171.6 - 8.4 ps below the slice's pin both land on the limits (154.1 and
+       163.2 ps), and the chain length moves every group by a whole stage
+       (11.6 ps at FF). Leaf cells track at 0.51 to 0.575 from SS to FF, not
+       0.6, and the four slice pins stand 10.7 ps apart at FF today.
+     - serious
+     - A trim that does not hang on the chain length (the pin buffers' size
+       moves all four slices by 1 to 3 ps at FF), group steps set by cell
+       size, 2 ps of margin at FF on each limit and a budget for the pins'
+       mismatch. The slice's own port-register spread (inputs 150.6 to 174.4
+       ps below its pin at FF) is the root cause, which the slice's next
+       rebuild should balance.
+     - boundary check at both corners on the trunk trial (record Top clock
+       trunk trial); slice rebuild planned
+   * - 26
+     - Under one leaf driver, a register behind a buffered clock gate sees the
+       gate and a BUFx16f (74 ps at SS) and a free register a BUFx8 (40 ps),
+       so the two kinds stand 34 ps (SS) and 20 ps (FF) apart, more than the
+       capture group's window.
+     - serious
+     - Buffered gates hang on the region net, unbuffered gates on the leaf
+       driver's net, so that both kinds pass the same number of stages, and
+       the gate's lead is stated for each kind.
+     - arrivals by group and kind at the tree stage (record Top clock trunk
+       trial)
+   * - 27
+     - Between the two outer groups, launch-group registers into capture-group
+       registers lose 38 ps nominal (57 ps derated) at SS, and capture into
+       launch needs about 44 ps of hold at FF. The top's reset register, which
+       drives the slices' rst_n, would join the launch group by query.
+     - moderate
+     - Setup and hold are reported as a table of launching against capturing
+       group, and a register that serves a slice and the top is split by role.
+     - planned: group table at the tree stage and routed
+   * - 28
+     - On the boundary paths the clock costs about 112 ps at SS setup (52 ps
+       skew, 33 ps derate, 27 ps uncertainty) and 38 to 40 ps at FF hold, and
+       sign-off with the slice's views leaves the slice's insertion without derate,
+       13 ps (SS) and 8 ps (FF) less than flat timing.
+     - minor
+     - The flat figures are the budget, and hold on the boundary bits is
+       repaired in the top, not in the released slice.
+     - flat timing check (record Top routed with repeaters and a hold ECO)
+   * - 29
+     - Scan hops between groups see the groups' steps: capture to launch needs
+       about 17.6 ps of hold delay at FF, capture to rest about 5 ps, and the
+       chains, stitched by place, cross groups often.
+     - minor
+     - Each top chain runs from later to earlier clock (launch, rest,
+       capture), so that it crosses a group at most twice and always in the
+       hold-safe direction.
+     - planned: hops between groups counted after stitching, shift hold at FF
+   * - 30
+     - Hold in shift mode is checked but not repaired after the tree, and the
+       shift ports have no minimum delay in the specification, so the first
+       register of a chain, about 300 ps after the test_clk port at FF, could
+       need up to 300 ps of hold delay at its scan input.
+     - moderate
+     - Hold is repaired in shift mode at the tree stage and after the route,
+       under func setup, and the specification gives the shift ports' minimum
+       delays.
+     - shift hold of the routed hold ECO (record Top routed with repeaters and
+       a hold ECO); specification change planned
+   * - 31
+     - test_scan_en is held at 0 in func and at 1 in shift, and the scan
+       capture cycle is not a timed mode, so no mode times the scan enable to
+       the registers' SE pins and the clock gates' SE pins.
+     - moderate
+     - Time the shift mode with only test_mode held, which leaves test_scan_en
+       a data input on test_clk and covers shift and capture.
+     - planned
+   * - 32
+     - With LVT gates parted low, enable setup at SS is 49.2 ps (ICGx2) and
+       47.2 ps (ICGx4) against 64.1 ps for ICGx1 RVT, and enable hold at FF
+       keeps 29 ps or more. A slice-launched enable into a command-buffer gate
+       sees 154 ps of skew and derate and still leaves 680 ps.
+     - minor
+     - The gate's lead is stated for each kind, and slice-launched enables are
+       reported as a family of their own.
+     - planned: enable setup at SS and hold at FF by group
+   * - 33
+     - The 36 registers that launch into and capture from the slices have a
+       window of 163.2 to 179.2 ps at FF, which the launch group's budget
+       (171.6 +/- 8.4 ps) overruns, and the SS margins are 11.4 and 8.9 ps,
+       not the proposal's 8 and 13.
+     - minor
+     - These registers get a limit of their own (171.2 +/- 8.0 ps at FF), and
+       the SS limits are derived from the FF spreads.
+     - planned: boundary check per register at both corners
+   * - 34
+     - The tracker SRAMs, written from capture-group registers, would hang on
+       a rest-group net and lose their 20 ps clock lead, so about 70 write
+       inputs a bank would need one more hold buffer each at FF.
+     - minor
+     - Each tracker SRAM hangs on a capture-group leaf net 20 ps ahead of its
+       writers, and the error-log SRAM stays with the rest group.
+     - planned: hold at every SRAM input at FF
+   * - 35
+     - Groups found by a timing query in one mode can miss pairs that exist
+       only in mbist or shift, and no rule covers a clock gate whose registers
+       fall in two groups.
+     - minor
+     - The groups are found structurally, without case values, and a gate
+       whose registers span groups is cloned.
+     - planned: count of mixed-group gates, boundary check in mbist
+   * - 36
+     - The specification does not give the boundary check's bounds (27.1 ps
+       SS, 11.2 ps FF) or its pair rule, places the clock multiplexer in two
+       different places, gives no clock transition limit, and does not say
+       which mean clock arrival the port budgets count from once the tree has
+       several levels.
+     - minor
+     - The clocking section gives the bounds, the pair rule, the levels'
+       derivation, the multiplexer's place, a clock transition limit and the
+       arrival that the port budgets use.
+     - planned: specification's clocking section with the trunk

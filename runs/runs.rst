@@ -388,6 +388,16 @@ the tree. The records beside this table give the cause and the fix.
      - 0 markers; DRC passes
      - 69,339 cells, SLVT 15.7%
      - Top routed on the derated slice views
+   * - clock trunk with boundary groups, trial on that top's placement (not in the flow)
+     - snoop_filter
+     - clock tree
+     - -62.4 ps (flow's tree -37.4 ps)
+     -
+     - +5.0 ps (FF), every mode
+     - not routed
+     - not routed
+     - 9,883 hold buffers at the tree
+     - Top clock trunk, trial at the tree stage
 
 Records
 -------
@@ -452,3 +462,6 @@ Records
 - Top routed on the derated slice views: the top rebuilt on the new views with
   the home port's buffers at its pins and straps over its SRAMs, its sign-off,
   flat timing, boundary skew and IR figures
+- Top clock trunk, trial at the tree stage: the boundary windows below the
+  slices' pins, the proposed trunk and its review, the tree built as a trial,
+  and why it is not taken
