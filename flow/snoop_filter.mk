@@ -9,7 +9,7 @@ TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP
 
 TOP_SDC    := constraints/snoop_filter_func.sdc constraints/snoop_filter_shift.sdc constraints/snoop_filter_mbist.sdc \
 	constraints/snoop_filter_common.sdc
-TOP_COMMON := flow/common/asap7.tcl $(TOP_FLOW)/views.tcl
+TOP_COMMON := flow/common/asap7.tcl $(TOP_FLOW)/views.tcl $(TOP_FLOW)/repeaters.tcl
 
 # The routed slice's hand-off views and GDS, as the slice's own targets write them. Point SLICE_VIEWS
 # at $(TOP_DIR)/slice/views for provisional views of the placed slice (top-slice-views).

@@ -160,6 +160,11 @@ foreach row [$block getRows] {
 puts "floorplan: $channel_rows channel rows cut to the arm and to $home_rows_width um at the home port"
 odb::dbBlockage_create $block [expr {int($home_low)}] [expr {int([ord::microns_to_dbu $arm_south])}] [$die xMax] [expr {int([ord::microns_to_dbu $arm_north])}]
 
+# The channel wire from a home buffer at its pin to the arm, 165 um, still broke the slew limit at SS
+# (476 ps routed). So a second island of rows as wide as the home rows stands at the channel's middle,
+# for one repeater on each home wire and nothing else.
+add_repeater_rows $home_rows_width
+
 # Cut the rows under the macros and add taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
 

@@ -35,6 +35,7 @@ foreach port [get_ports {home_in_* home_out_*}] {
   }
 }
 place_home_buffers
+place_home_repeaters
 
 # Place for timing only. The placer's routability model counts the slices' closed M1 to M6 as tracks
 # in use, so that nearly half of its tiles overflow wherever the cells stand. The global route after the

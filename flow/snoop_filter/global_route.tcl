@@ -101,6 +101,7 @@ estimate_parasitics -global_routing
 
 top_report_slack repaired func {slow fast}
 puts "global route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses on the estimates"
+report_home_repeaters {slow fast}
 top_report_threshold_mix
 report_design_area
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1

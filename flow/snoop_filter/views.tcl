@@ -1,6 +1,7 @@
 # snoop_filter views
 
 source flow/common/asap7.tcl
+source flow/snoop_filter/repeaters.tcl
 set top_macros {fakeregfile_64x64 fakeram7_64x28}
 
 # kit, SRAM and slice abstracts
@@ -120,6 +121,7 @@ proc place_home_buffers {} {
     }
   }
   puts "home buffers: [dict size $buffers] buffers fixed on [llength $rows] rows at the home pins, $blocked gaps blocked"
+  fix_home_repeaters
 }
 
 # the slice's clock insertion record of one corner, as a dict
