@@ -14,14 +14,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine rails and straps, and the M7 to M9 mesh over the whole die
+# M8 and M9 are at the kit's 2 um maximum width, on the centres of the bumps' feed points.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -31,9 +32,16 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the slices' M6 supply straps to the M7 straps over them.
+# Give each slice its own M7 straps, at the core's 10.8 um pitch, with one VSS and VDD pair
+# straddling the slice's vertical centre line. The top-alone IR solve draws each slice's current
+# from its M6 supply straps at that line, and with the core's straps 5.3 um away on either side,
+# that M6 set most of the worst drop (17.3 mV of 0.7 V).
+set slice_width [ord::dbu_to_microns [[[ord::get_db] findMaster sf_slice] getWidth]]
+set slice_offset [expr {fmod($slice_width / 2 - (0.544 + 0.096) / 2, 10.8)}]
 define_pdn_grid -name slices -macro -cells sf_slice -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $slice_offset -snap_to_grid
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # Feed each SRAM's M4 supply pins through M5 straps every 1.08 um over it, those through M6 straps
 # every 2.16 um, and those through M7 straps every 4.32 um joined to the M8 straps, which cross every
