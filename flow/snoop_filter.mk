@@ -56,7 +56,7 @@ endef
 
 
 .PHONY: top top-timing top-synth top-slice-views top-floorplan top-pdn top-pins top-scan top-global top-stitch top-place top-image top-ir top-early \
-	top-cts top-route top-final top-stage-timing top-signoff
+	top-cts top-route top-eco top-final top-stage-timing top-signoff
 
 top: top-place top-image
 
@@ -186,8 +186,38 @@ top-route: $(TOP_DIR)/6_route.odb
 $(TOP_DIR)/eco_swaps.txt: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/eco.tcl flow/common/eco_vt.tcl $(TOP_LATE)
 	$(call top_stage,eco)
 
+# Hold delay cells on the routed database with the swaps applied, where a swap cannot help. Each mode
+# lists its endpoints below the hold margin at SS or FF in a session of its own; the cells go in,
+# placed and routed incrementally; then every mode is checked again on the extracted wires, and the
+# ECO database takes its place only when setup and hold are met. The margin (ps) covers the flat
+# timing check's gap to the top's own timing, which reached 6.6 ps at one home input register.
+TOP_ECO_HOLD_MARGIN ?= 8
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+TOP_ECO_DELAY_PS ?= 25
+
+# Nets whose wires the ECO's detailed route drops as well, each named by a DRT-1231 on an earlier
+# attempt on the same routed database, to spare the route's retry.
+TOP_ECO_REROUTE_NETS ?=
+TOP_ECO = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_DELAY_PS=$(TOP_ECO_DELAY_PS) TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)"
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/eco_swaps.txt $(TOP_FLOW)/eco_timing.tcl $(TOP_FLOW)/eco_route.tcl \
+		flow/common/eco_vt.tcl flow/common/eco_hold.tcl $(TOP_LATE)
+	@rm -rf $(TOP_DIR)/eco
+	$(call top_stage,eco_timing,eco_search_func,TOP_MODE=func TOP_ECO_STEP=search $(TOP_ECO))
+	$(call top_stage,eco_timing,eco_search_shift,TOP_MODE=shift TOP_ECO_STEP=search $(TOP_ECO))
+	$(call top_stage,eco_timing,eco_search_mbist,TOP_MODE=mbist TOP_ECO_STEP=search $(TOP_ECO))
+	$(call top_stage,eco_route,,$(TOP_ECO))
+	$(call top_stage,eco_timing,eco_check_func,TOP_MODE=func TOP_ECO_STEP=check $(TOP_ECO))
+	$(call top_stage,eco_timing,eco_check_shift,TOP_MODE=shift TOP_ECO_STEP=check $(TOP_ECO))
+	$(call top_stage,eco_timing,eco_check_mbist,TOP_MODE=mbist TOP_ECO_STEP=check $(TOP_ECO))
+	mv $(TOP_DIR)/eco/6_eco.odb $@
+
+top-eco: $(TOP_DIR)/6_eco.odb
+
 # fill, final database, DEF, netlist and parasitics
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/eco_swaps.txt $(TOP_FLOW)/final.tcl flow/common/eco_vt.tcl $(TOP_LATE)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_eco.odb $(TOP_FLOW)/final.tcl $(TOP_LATE)
 	$(call top_stage,final)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/snoop_filter.v $(TOP_DIR)/snoop_filter.spef: $(TOP_DIR)/6_final.odb

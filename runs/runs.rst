@@ -398,6 +398,16 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 9,883 hold buffers at the tree
      - Top clock trunk, trial at the tree stage
+   * - routed ECO stage on the derated-views top: 21 hold delay cells, incremental route (copy of that run)
+     - snoop_filter
+     - sign-off slack, flat timing at SS and FF
+     - +5.0 ps
+     - 0.0 ps
+     - +9.9 ps (SS), +8.0 ps (FF)
+     - 0
+     - 0 markers
+     - 69,360 cells, SLVT 15.7%
+     - Hold delay cells on the routed top
 
 Records
 -------
@@ -465,3 +475,6 @@ Records
 - Top clock trunk, trial at the tree stage: the boundary windows below the
   slices' pins, the proposed trunk and its review, the tree built as a trial,
   and why it is not taken
+- Hold delay cells on the routed top: the routed ECO stage, its hold margin
+  from the flat check's gap, the DRT-1231 retry, and its sign-off slack and
+  flat timing

@@ -7,12 +7,8 @@ set_thread_count $::env(THREADS)
 # on a few XOR and half-adder cells (STA-1111). Both corners are read as the platform ships them.
 suppress_message STA 1111
 top_read_libs {slow fast}
-read_db $::env(TOP_DIR)/6_route.odb
+read_db $::env(TOP_DIR)/6_eco.odb
 asap7_parasitics
-
-# Apply the threshold swaps that the routed timing called for
-source flow/common/eco_vt.tcl
-eco_vt_apply [eco_vt_read $::env(TOP_DIR)/eco_swaps.txt]
 
 # Fill every gap in the rows with plain fillers of each threshold, so that a gap takes its neighbours'
 # implant. Decap cells carry M1 of their own, which would meet the routed M1 wires.

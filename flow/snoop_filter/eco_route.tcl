@@ -1,0 +1,115 @@
+# snoop_filter hold delay cells on the routed database
+
+source flow/snoop_filter/views.tcl
+source flow/common/eco_vt.tcl
+source flow/common/eco_hold.tcl
+set_thread_count $::env(THREADS)
+
+# The FF Liberty of the platform is a later release than the SS one, with arcs that SS lacks
+# on a few XOR and half-adder cells (STA-1111). Both corners are read as the platform ships them.
+suppress_message STA 1111
+top_read_libs {slow fast}
+read_db $::env(TOP_DIR)/6_route.odb
+asap7_parasitics
+top_routing_layers
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Apply the threshold swaps that the routed timing called for
+eco_vt_apply [eco_vt_read $::env(TOP_DIR)/eco_swaps.txt]
+
+# Choose the endpoints for delay cells from every mode's list. A cell goes only where the setup
+# slack leaves room for its delay at SS and the setup margin, since a register that launches a path
+# with no setup room cannot be swapped to a slower threshold either.
+set margin $::env(TOP_ECO_SETUP_MARGIN)
+set delay_cell $::env(TOP_ECO_DELAY_CELL)
+set delay_estimate $::env(TOP_ECO_DELAY_PS)
+set endpoints [eco_hold_read [glob $::env(TOP_DIR)/eco/hold_search_*.txt]]
+set pins {}
+set refused 0
+dict for {name figures} [lsort -stride 2 -dictionary $endpoints] {
+  if {[dict get $figures setup] < $delay_estimate + $margin} {
+    puts [format "hold ECO: %s left alone, hold %.1f ps, setup %.1f ps" $name [dict get $figures hold] [dict get $figures setup]]
+    incr refused
+    continue
+  }
+  lappend pins $name
+}
+puts "hold ECO: [llength $pins] endpoints get a $delay_cell, $refused have no setup room"
+
+# Insert and legalize the delay cells with every other cell locked
+global_route -start_incremental
+lassign [eco_hold_insert $pins $delay_cell] added nets
+eco_hold_place $added
+check_placement -verbose
+
+# Drop the wires of the nets whose pins changed, and of any net named by a DRT-1231 on an earlier
+# attempt, and route them again
+set block [ord::get_db_block]
+foreach name [concat $nets $::env(TOP_ECO_REROUTE_NETS)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 46 "hold ECO: no net $name to route again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold ECO: wires of [llength $nets] changed nets and [llength $::env(TOP_ECO_REROUTE_NETS)] named nets destroyed"
+global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/congestion_eco.rpt
+
+# Route the changed nets. A detailed route of a routed database can stop with DRT-1231 on a pin
+# that it cannot reach through the wires left in place, on a net that was not touched, so drop that
+# net's wires too and route again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(TOP_DIR)/reports/eco_route_drc.rpt \
+    -output_maze $::env(TOP_DIR)/reports/eco_route_maze.log -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+    utl::error FLW 42 "hold ECO: detailed route failed: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "hold ECO: no access point at $inst_name/$pin_name, wires of [$net getName] destroyed, attempt [expr {$attempt + 1}]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Stop on router markers, antennas or open nets
+set markers 0
+if {[file exists $::env(TOP_DIR)/reports/eco_route_drc.rpt]} {
+  set channel [open $::env(TOP_DIR)/reports/eco_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "hold ECO: $markers router markers"
+if {$markers > 0} {
+  utl::error FLW 43 "hold ECO: $markers router markers, see reports/eco_route_drc.rpt"
+}
+set violations [check_antennas -report_file $::env(TOP_DIR)/reports/eco_antennas.rpt]
+if {$violations > 0} {
+  utl::error FLW 44 "hold ECO: $violations antenna violations"
+}
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  utl::error FLW 45 "hold ECO: $open nets have no routed wire"
+}
+top_report_threshold_mix
+report_design_area
+
+# Write the database before extraction, which drops the router's patches
+write_db $::env(TOP_DIR)/eco/6_eco.odb
+
+# Extract the routed wires for the check of every mode
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $::env(TOP_DIR)/eco/6_eco.spef
