@@ -231,7 +231,7 @@ TOP_GDS_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TOP_PLATFORM)/lef/fakeram7_64x28.lef $(abspath $(SLICE_LEF))
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_FLOW)/gds.py $(SLICE_GDS) $(SLICE_LEF)
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_FLOW)/gds.py $(SLICE_GDS) $(SLICE_LEF)
 	@echo "== snoop_filter GDS"
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 		--output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_DIR)
