@@ -10,6 +10,12 @@ top_read_libs {slow fast}
 read_db $::env(TOP_DIR)/6_eco.odb
 asap7_parasitics
 
+# The placement blockages that keep other cells out of the channel's islands would keep the fill out
+# too, and an island's n-wells then reach no tap, so they go first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill every gap in the rows with plain fillers of each threshold, so that a gap takes its neighbours'
 # implant. Decap cells carry M1 of their own, which would meet the routed M1 wires.
 set fill_cells {}
