@@ -555,8 +555,17 @@ for a core port path, from the pin to a register's setup or from a register's
 clock to the pin, and 522 ps for a home port path. The core port registers stand
 at the ends of the vertical arm under their pins, so their wires are at most a
 few tens of micrometres. The home port's registers stand in the arm, and their
-wires run 163 um along the channel to the pins, about 110 to 190 ps unrepeated
-at the slow corner by estimate, well within the 522 ps. The reset and test ports allow half the period outside in the func
+wires run 163 um along the channel to the pins, well within the 522 ps in
+delay, but over the 320 ps slew limit when driven from one end (476 ps routed
+at the slow corner). Each home wire therefore has a buffer fixed at its pin, on
+8 rows 8.1 um wide at the channel's east end, and a repeater fixed on an
+island of 8 rows of the same width at the channel's middle, 73.5 um from the
+arm and from the pins (BUFx6f on inputs, BUFx4f on outputs). Placement
+blockages over the sites that these cells leave free keep every other cell
+out of both islands, so the channel stays plain elsewhere. The reset and test
+wires at the west end are as long, and get the same treatment: their port
+buffers on 8 rows 8.1 um wide at the west end and a repeater island at the
+middle of the west half. The two clock ports are left to the clock tree. The reset and test ports allow half the period outside in the func
 and mbist modes, and in shift mode every port allows 40% of the 10 ns period.
 
 Hold on the SRAM inputs

@@ -313,8 +313,10 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts [format "register tree: %d delay buffers; the slices' registers %.1f ps from the top's (slow)" $tree_delay_count [slice_lag]]
 
-# Legalize the tree buffers
-detailed_placement
+# Legalize the tree buffers. The tree's repair of the clk wire puts a buffer in the bare channel,
+# 57 um from the arm beside the west repeater rows, so the legalizer may move a cell as far as in
+# placement.
+detailed_placement -max_displacement {170 60}
 estimate_parasitics -placement
 
 # Read the constraints again, so that the port budgets count from the built tree
@@ -353,7 +355,7 @@ top_report_slack cts func {slow fast}
 # Repair hold at both corners, with a small margin for routing. Setup is left to the placement's
 # repair: after the tree each pass over the worst paths took minutes for a few ps.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 25
-place_home_buffers
+place_channel_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

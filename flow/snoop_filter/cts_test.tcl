@@ -29,7 +29,7 @@ top_report_slack cts $mode {slow fast}
 
 # Repair hold at both corners
 repair_timing -hold -hold_margin 5 -max_buffer_percent 25
-place_home_buffers
+place_channel_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

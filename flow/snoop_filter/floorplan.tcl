@@ -137,11 +137,13 @@ foreach inst [$block getInsts] {
 # twelvefold and did not converge. The home port's pins stand at the channel's east end, 165 um from
 # the arm, and an outside driver over that wire gave 439 ps of slew at SS. So a short stretch of rows
 # at that end is kept for the home port's buffers alone, under a placement blockage that keeps every
-# other cell out of it.
+# other cell out of it. The clock, reset and test pins at the west end, as far from the arm, get a
+# stretch of the same width for theirs.
 set home_rows_width 8.1
 set arm_low [ord::microns_to_dbu $arm_west]
 set arm_high [ord::microns_to_dbu $arm_east]
 set home_low [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die xMax]] - $home_rows_width}]]
+set west_high [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die xMin]] + $home_rows_width}]]
 set channel_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -154,16 +156,20 @@ foreach row [$block getRows] {
   set low [expr {int(ceil(double($home_low) / $site_width)) * $site_width}]
   set sites [expr {([$die xMax] - $low) / $site_width}]
   odb::dbRow_create $block [$row getName]_home $site $low [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
+  set sites [expr {int(round(double($west_high - [$die xMin]) / $site_width))}]
+  odb::dbRow_create $block [$row getName]_west $site [$die xMin] [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
   odb::dbRow_destroy $row
   incr channel_rows
 }
-puts "floorplan: $channel_rows channel rows cut to the arm and to $home_rows_width um at the home port"
+puts "floorplan: $channel_rows channel rows cut to the arm and to $home_rows_width um at each end"
 odb::dbBlockage_create $block [expr {int($home_low)}] [expr {int([ord::microns_to_dbu $arm_south])}] [$die xMax] [expr {int([ord::microns_to_dbu $arm_north])}]
+odb::dbBlockage_create $block [$die xMin] [expr {int([ord::microns_to_dbu $arm_south])}] [expr {int($west_high)}] [expr {int([ord::microns_to_dbu $arm_north])}]
 
 # The channel wire from a home buffer at its pin to the arm, 165 um, still broke the slew limit at SS
-# (476 ps routed). So a second island of rows as wide as the home rows stands at the channel's middle,
-# for one repeater on each home wire and nothing else.
-add_repeater_rows $home_rows_width
+# (476 ps routed). So a second island of rows as wide as the home rows stands at the middle of each
+# half of the channel, for one repeater on each wire and nothing else.
+add_repeater_rows home $home_rows_width
+add_repeater_rows west $home_rows_width
 
 # Cut the rows under the macros and add taps.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo

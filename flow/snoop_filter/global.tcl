@@ -25,17 +25,11 @@ foreach port {test_mode test_scan_en test_mbist_en} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
-# Size the home port's buffers, the inputs' to drive the 165 um wire to the arm, and fix them at
-# their pins.
-foreach port [get_ports {home_in_* home_out_*}] {
-  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set master [expr {[$bterm getIoType] eq "INPUT" ? "BUFx6f_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_R"}]
-    [$iterm getInst] swapMaster [[ord::get_db] findMaster $master]
-  }
-}
-place_home_buffers
-place_home_repeaters
+# Size the home port's buffers, the inputs' to drive the wire to the repeaters, and fix them and the
+# repeaters in the channel. The west end waits for the scan chains' port buffers, which stitching adds.
+size_port_buffers home
+place_port_buffers home
+place_port_repeaters home
 
 # Place for timing only. The placer's routability model counts the slices' closed M1 to M6 as tracks
 # in use, so that nearly half of its tiles overflow wherever the cells stand. The global route after the

@@ -93,7 +93,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 # The repairs put repeaters on the home port's wires in the bare channel, so the legalizer may move
 # a cell as far as in placement.
 global_route -start_incremental
-place_home_buffers
+place_channel_buffers
 detailed_placement -max_displacement {170 60}
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_DIR)/reports/congestion_repaired.rpt
 check_placement -verbose
@@ -101,7 +101,9 @@ estimate_parasitics -global_routing
 
 top_report_slack repaired func {slow fast}
 puts "global route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses on the estimates"
-report_home_repeaters {slow fast}
+foreach end {home west} {
+  report_port_repeaters $end {slow fast}
+}
 top_report_threshold_mix
 report_design_area
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1

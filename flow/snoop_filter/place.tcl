@@ -10,6 +10,12 @@ read_sdc constraints/snoop_filter_func.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Size the west end's port buffers, the scan chains' included, and fix them and their repeaters in
+# the channel.
+size_port_buffers west
+place_port_buffers west
+place_port_repeaters west
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout with the test enables free, so that the scan enable, held by
@@ -27,7 +33,7 @@ repair_timing -setup -repair_tns 100 -max_passes 20
 
 # Move the cells that stand outside the rows into the arm. The placer leaves some of the home port's
 # buffers in the bare channel near their pins, up to 163 um from the arm.
-place_home_buffers
+place_channel_buffers
 detailed_placement -max_displacement {170 60}
 optimize_mirroring
 check_placement -verbose

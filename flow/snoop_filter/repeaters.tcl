@@ -1,64 +1,100 @@
-# snoop_filter home channel repeaters
+# snoop_filter channel repeaters
 
 set repeater_input_cell BUFx6f_ASAP7_75t_R
 set repeater_output_cell BUFx4f_ASAP7_75t_R
 
-# rows of the block whose names end in a suffix
-proc rows_named {suffix} {
-  lmap row [[ord::get_db_block] getRows] {expr {[string match *$suffix [$row getName]] ? $row : [continue]}}
+# Ends of the horizontal channel: the die edge, the suffixes of the rows kept for the port buffers
+# and for the repeaters, and the ports. The clock ports clk and test_clk stand at the west end too but
+# are left to the clock tree.
+set channel_ends {
+  home {edge east rows home repeater_rows repeater ports {home_in_* home_out_*}}
+  west {edge west rows west repeater_rows west_repeater ports {rst_n test_mode test_scan_en test_scan_in* test_scan_out* test_mbist_*}}
 }
 
-# Add rows of a given width at the channel's middle, level with the home rows, and block them whole
-# until the repeaters are placed.
-proc add_repeater_rows {width} {
+proc channel_end {end key} {
+  dict get $::channel_ends $end $key
+}
+
+# channel rows with a suffix, as the floorplan names them after the row they were cut from
+proc rows_named {suffix} {
+  lmap row [[ord::get_db_block] getRows] {expr {[regexp "^ROW_\[0-9\]+_$suffix\$" [$row getName]] ? $row : [continue]}}
+}
+
+# Add rows of a given width at the middle of the channel between an end's rows and the arm, level with
+# the end's rows, and block them whole until the repeaters are placed.
+proc add_repeater_rows {end width} {
   set block [ord::get_db_block]
-  set home_rows [rows_named _home]
-  set arm_east [tcl::mathfunc::max {*}[lmap row [rows_named _arm] {[$row getBBox] xMax}]]
-  set home_west [tcl::mathfunc::min {*}[lmap row $home_rows {[$row getBBox] xMin}]]
-  set site [[lindex $home_rows 0] getSite]
+  set end_rows [rows_named [channel_end $end rows]]
+  set arm_rows [rows_named arm]
+  if {[channel_end $end edge] eq "east"} {
+    set west_edge [tcl::mathfunc::max {*}[lmap row $arm_rows {[$row getBBox] xMax}]]
+    set east_edge [tcl::mathfunc::min {*}[lmap row $end_rows {[$row getBBox] xMin}]]
+  } else {
+    set west_edge [tcl::mathfunc::max {*}[lmap row $end_rows {[$row getBBox] xMax}]]
+    set east_edge [tcl::mathfunc::min {*}[lmap row $arm_rows {[$row getBBox] xMin}]]
+  }
+  set site [[lindex $end_rows 0] getSite]
   set site_width [$site getWidth]
   set sites [expr {int(round([ord::microns_to_dbu $width] / double($site_width)))}]
-  set low [expr {($arm_east + $home_west - $sites * $site_width) / 2}]
+  set low [expr {($west_edge + $east_edge - $sites * $site_width) / 2}]
   set low [expr {$low - $low % $site_width}]
-  foreach row $home_rows {
+  foreach row $end_rows {
     set box [$row getBBox]
-    odb::dbRow_create $block [regsub {_home$} [$row getName] _repeater] $site $low [$box yMin] [$row getOrient] \
-      HORIZONTAL $sites $site_width
+    odb::dbRow_create $block [regsub "_[channel_end $end rows]\$" [$row getName] _[channel_end $end repeater_rows]] \
+      $site $low [$box yMin] [$row getOrient] HORIZONTAL $sites $site_width
   }
-  set south [tcl::mathfunc::min {*}[lmap row $home_rows {[$row getBBox] yMin}]]
-  set north [tcl::mathfunc::max {*}[lmap row $home_rows {[$row getBBox] yMax}]]
+  set south [tcl::mathfunc::min {*}[lmap row $end_rows {[$row getBBox] yMin}]]
+  set north [tcl::mathfunc::max {*}[lmap row $end_rows {[$row getBBox] yMax}]]
   odb::dbBlockage_create $block $low $south [expr {$low + $sites * $site_width}] $north
-  puts [format "repeater rows: %.3f um wide at x %.3f um, %.1f um from the arm and %.1f um from the home rows" \
-    [ord::dbu_to_microns [expr {$sites * $site_width}]] [ord::dbu_to_microns $low] \
-    [ord::dbu_to_microns [expr {$low - $arm_east}]] [ord::dbu_to_microns [expr {$home_west - $low - $sites * $site_width}]]]
+  puts [format "%s repeater rows: %.3f um wide at x %.3f um, %.1f um from the rows to the west and %.1f um from those to the east" \
+    $end [ord::dbu_to_microns [expr {$sites * $site_width}]] [ord::dbu_to_microns $low] \
+    [ord::dbu_to_microns [expr {$low - $west_edge}]] [ord::dbu_to_microns [expr {$east_edge - $low - $sites * $site_width}]]]
 }
 
-# repeaters on the home wires, by name
-proc home_repeaters {} {
-  lmap inst [[ord::get_db_block] getInsts] {expr {[string match *home_repeater_* [$inst getName]] ? $inst : [continue]}}
+# repeaters on an end's wires, by name in whichever module insert_buffer put them
+proc port_repeaters {end} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[string match ${end}_repeater_* [lindex [split [$inst getName] /] end]] ? $inst : [continue]}}
 }
 
-# Put a repeater on each home wire between the home port's buffer and the arm, at the channel's middle
-# level with the wire's pin, then fix it on the repeater rows. The wires between the pins, the home
-# buffers and the repeaters are kept from the resizer, since a repair buffer on them would stand in the
-# bare channel and the legalizer would take it into the arm. The repeaters themselves can't be kept:
+# Give each of an end's port buffers the drive for its wire to the repeaters: the inputs' a BUFx6f,
+# the outputs' a BUFx4f. Cells other than buffers on a port (the scan outputs' gates before
+# stitching) are left alone.
+proc size_port_buffers {end} {
+  set block [ord::get_db_block]
+  foreach port [get_ports [channel_end $end ports]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set master [expr {[$bterm getIoType] eq "INPUT" ? "BUFx6f_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_R"}]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+
+# Put a repeater on each of an end's wires between the port's buffer and the arm, at the middle of the
+# channel level with the wire's pin, then fix it on the repeater rows. The wires between the pins, the
+# port buffers and the repeaters are kept from the resizer, since a repair buffer on them would stand in
+# the bare channel and the legalizer would take it into the arm. The repeaters themselves can't be kept:
 # repair_design fails on a net that it would buffer before a load marked dont_touch (RSZ-3006).
-proc place_home_repeaters {} {
+proc place_port_repeaters {end} {
   global repeater_input_cell repeater_output_cell
   set block [ord::get_db_block]
-  set island [[lindex [rows_named _repeater] 0] getBBox]
+  set island [[lindex [rows_named [channel_end $end repeater_rows]] 0] getBBox]
   set middle_x [ord::dbu_to_microns [expr {([$island xMin] + [$island xMax]) / 2}]]
 
-  # Insert the repeaters, the inputs' before the home buffers' loads and the outputs' before the home
+  # Insert the repeaters, the inputs' before the port buffers' loads and the outputs' before the port
   # buffers.
   set count 0
-  foreach port [lsort -dictionary [lmap port [get_ports {home_in_* home_out_*}] {get_full_name $port}]] {
+  foreach port [lsort -dictionary [lmap port [get_ports [channel_end $end ports]] {get_full_name $port}]] {
     set bterm [$block findBTerm $port]
+    if {[$bterm getNet] eq "NULL"} continue
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] == 0} continue
     set buffer [[lindex $iterms 0] getInst]
     set pin_y [ord::dbu_to_microns [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]]
-    set name home_repeater_[regsub -all {[][]} $port _]
+    set name ${end}_repeater_[regsub -all {[][]} $port _]
     set kept [list [$bterm getNet]]
     if {[$bterm getIoType] eq "INPUT"} {
       set net [get_nets -of_objects [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]]
@@ -78,17 +114,17 @@ proc place_home_repeaters {} {
     }
     incr count
   }
-  puts "home repeaters: $count inserted, [expr {2 * $count}] channel nets kept from the resizer"
-  fix_home_repeaters
+  puts "$end repeaters: $count inserted, [expr {2 * $count}] channel nets kept from the resizer"
+  fix_port_repeaters $end
 }
 
-# Fix each repeater on the free site of the repeater rows nearest where it stands, and block the sites
-# left free. A stage that resizes the repeaters runs this again before it legalizes, through
-# place_home_buffers.
-proc fix_home_repeaters {} {
+# Fix each of an end's repeaters on the free site of its repeater rows nearest where it stands, and
+# block the sites left free. A stage that resizes the repeaters runs this again before it legalizes,
+# through place_port_buffers.
+proc fix_port_repeaters {end} {
   set block [ord::get_db_block]
-  set rows [rows_named _repeater]
-  set repeaters [home_repeaters]
+  set rows [rows_named [channel_end $end repeater_rows]]
+  set repeaters [port_repeaters $end]
   if {[llength $rows] == 0 || [llength $repeaters] == 0} return
   set island [[lindex $rows 0] getBBox]
 
@@ -107,7 +143,7 @@ proc fix_home_repeaters {} {
     set box [$row getBBox]
     set taken {}
     foreach inst [$block getInsts] {
-      if {[string match *home_repeater_* [$inst getName]] || ![$inst isFixed]} continue
+      if {[string match ${end}_repeater_* [lindex [split [$inst getName] /] end]] || ![$inst isFixed]} continue
       set cell [$inst getBBox]
       if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin] || [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
       lappend taken [list [$cell xMin] [$cell xMax]]
@@ -153,7 +189,7 @@ proc fix_home_repeaters {} {
       break
     }
     if {!$placed} {
-      error "home repeaters: no room for [$inst getName] on the repeater rows"
+      error "$end repeaters: no room for [$inst getName] on the repeater rows"
     }
   }
 
@@ -174,13 +210,13 @@ proc fix_home_repeaters {} {
       incr blocked
     }
   }
-  puts "home repeaters: [llength $repeaters] fixed on [llength $rows] rows, $moved moved, $blocked gaps blocked"
+  puts "$end repeaters: [llength $repeaters] fixed on [llength $rows] rows, $moved moved, $blocked gaps blocked"
 }
 
-# Report the repeaters' places and the slew on the home wires at each corner
-proc report_home_repeaters {corners} {
+# Report an end's repeaters, their places and the slew on the end's wires at each corner
+proc report_port_repeaters {end corners} {
   set block [ord::get_db_block]
-  set repeaters [home_repeaters]
+  set repeaters [port_repeaters $end]
   set loose 0
   set masters {}
   foreach inst $repeaters {
@@ -189,17 +225,19 @@ proc report_home_repeaters {corners} {
     }
     dict incr masters [[$inst getMaster] getName]
   }
-  set rows [rows_named _repeater]
+  set rows [rows_named [channel_end $end repeater_rows]]
   if {[llength $rows] > 0} {
     set box [[lindex $rows 0] getBBox]
-    puts [format "home repeaters: %d, %d not fixed, on rows at x %.3f to %.3f um, cells %s" [llength $repeaters] $loose \
+    puts [format "%s repeaters: %d, %d not fixed, on rows at x %.3f to %.3f um, cells %s" $end [llength $repeaters] $loose \
       [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] $masters]
   }
 
-  # Collect the input pins on the nets of the home buffers and the repeaters.
+  # Collect the input pins on the nets of the port buffers and the repeaters.
   set cells $repeaters
-  foreach port [get_ports {home_in_* home_out_*}] {
-    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+  foreach port [get_ports [channel_end $end ports]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
       lappend cells [$iterm getInst]
     }
   }
@@ -230,6 +268,6 @@ proc report_home_repeaters {corners} {
         }
       }
     }
-    puts [format "home wires %s: worst slew %.1f ps at %s over %d input pins" $corner $worst $worst_pin [llength $inputs]]
+    puts [format "%s wires %s: worst slew %.1f ps at %s over %d input pins" $end $corner $worst $worst_pin [llength $inputs]]
   }
 }

@@ -26,40 +26,43 @@ proc top_routing_layers {} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
-# Put the home port's buffers on the rows kept for them at the channel's east end, each on the free
-# sites nearest its pin, and fix them there. Placement blockages over the sites left free keep every
-# other cell out, so a stage that resizes the buffers runs this again before it legalizes. (A blockage
-# over the buffers themselves fails the legalizer's check that each cell stands on a row.)
-proc place_home_buffers {} {
+# Put an end's port buffers on the rows kept for them at the channel's end, each on the free sites
+# nearest its pin, and fix them there. Placement blockages over the sites left free keep every other
+# cell out, so a stage that resizes the buffers runs this again before it legalizes. (A blockage over
+# the buffers themselves fails the legalizer's check that each cell stands on a row.)
+proc place_port_buffers {end} {
   set block [ord::get_db_block]
   set buffers {}
-  foreach port [lsort -dictionary [lmap port [get_ports {home_in_* home_out_*}] {get_full_name $port}]] {
+  foreach port [lsort -dictionary [lmap port [get_ports [channel_end $end ports]] {get_full_name $port}]] {
     set bterm [$block findBTerm $port]
+    if {[$bterm getNet] eq "NULL"} continue
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] == 0} continue
     if {[llength $iterms] != 1} {
-      error "home buffers: port $port reaches [llength $iterms] cells, not its buffer alone"
+      error "$end buffers: port $port reaches [llength $iterms] cells, not its buffer alone"
     }
     set inst [[lindex $iterms 0] getInst]
     dict set buffers [$inst getName] [list $inst [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]]
   }
 
-  # Clear the blockages over the home rows.
-  set rows [lmap row [$block getRows] {expr {[string match *_home [$row getName]] ? $row : [continue]}}]
-  set home_x [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+  # Clear the blockages over the end's rows.
+  set rows [rows_named [channel_end $end rows]]
+  set rows_west [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+  set rows_east [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
   foreach blockage [$block getBlockages] {
-    if {[[$blockage getBBox] xMax] > $home_x} {
+    if {[[$blockage getBBox] xMax] > $rows_west && [[$blockage getBBox] xMin] < $rows_east} {
       odb::dbBlockage_destroy $blockage
     }
   }
 
-  # free sites of each home row, around its taps and end caps
+  # Find the free sites of each row around its taps and end caps. Other cells that the global placer
+  # left there (the clock multiplexer, by the west pins) are moved out by the legalizer.
   set occupied {}
   foreach row $rows {
     set box [$row getBBox]
     set taken {}
     foreach inst [$block getInsts] {
-      if {[dict exists $buffers [$inst getName]]} continue
+      if {[dict exists $buffers [$inst getName]] || ![$inst isFixed]} continue
       set cell [$inst getBBox]
       if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin] || [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
       lappend taken [list [$cell xMin] [$cell xMax]]
@@ -67,7 +70,8 @@ proc place_home_buffers {} {
     dict set occupied [$row getName] $taken
   }
 
-  # Fill each row from its east end, nearest row to the pin first.
+  # Fill each row from its end at the die edge, nearest row to the pin first.
+  set from_east [expr {[channel_end $end edge] eq "east"}]
   dict for {name entry} $buffers {
     lassign $entry inst pin_y
     set width [[$inst getMaster] getWidth]
@@ -75,21 +79,29 @@ proc place_home_buffers {} {
     foreach row [lsort -command [list apply {{y a b} {expr {abs([[$a getBBox] yMin] - $y) - abs([[$b getBBox] yMin] - $y)}}} $pin_y] $rows] {
       set box [$row getBBox]
       set site [[$row getSite] getWidth]
-      set x [expr {[$box xMax] - $width}]
-      set x [expr {$x - ($x - [$box xMin]) % $site}]
-      while {$x >= [$box xMin]} {
+      if {$from_east} {
+        set x [expr {[$box xMax] - $width}]
+        set x [expr {$x - ($x - [$box xMin]) % $site}]
+      } else {
+        set x [$box xMin]
+      }
+      while {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
         set clash 0
         foreach span [dict get $occupied [$row getName]] {
           if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
             set clash 1
-            set x [expr {[lindex $span 0] - $width}]
-            set x [expr {$x - ($x - [$box xMin]) % $site}]
+            if {$from_east} {
+              set x [expr {[lindex $span 0] - $width}]
+              set x [expr {$x - ($x - [$box xMin]) % $site}]
+            } else {
+              set x [expr {[lindex $span 1] + ($site - ([lindex $span 1] - [$box xMin]) % $site) % $site}]
+            }
             break
           }
         }
         if {!$clash} break
       }
-      if {$x < [$box xMin]} continue
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
       $inst setPlacementStatus PLACED
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
@@ -99,7 +111,7 @@ proc place_home_buffers {} {
       break
     }
     if {!$placed} {
-      error "home buffers: no room for $name on the home rows"
+      error "$end buffers: no room for $name on the $end rows"
     }
   }
 
@@ -120,8 +132,15 @@ proc place_home_buffers {} {
       incr blocked
     }
   }
-  puts "home buffers: [dict size $buffers] buffers fixed on [llength $rows] rows at the home pins, $blocked gaps blocked"
-  fix_home_repeaters
+  puts "$end buffers: [dict size $buffers] buffers fixed on [llength $rows] rows at the $end pins, $blocked gaps blocked"
+  fix_port_repeaters $end
+}
+
+# Fix the port buffers and repeaters at both ends of the channel
+proc place_channel_buffers {} {
+  foreach end [dict keys $::channel_ends] {
+    place_port_buffers $end
+  }
 }
 
 # the slice's clock insertion record of one corner, as a dict
