@@ -408,6 +408,26 @@ the tree. The records beside this table give the cause and the fix.
      - 0 markers
      - 69,360 cells, SLVT 15.7%
      - Hold delay cells on the routed top
+   * - home repeaters, 2.0 um M8/M9 and slice M7 straps, ECO stage (c71d1b0; ECO stopped, swaps alone)
+     - snoop_filter
+     - sign-off (--record), own checks
+     - +4.9 ps (-16.7 before 191 swaps); -8.5 ps at global route
+     - 0.0 ps
+     - +8.3 ps (SS), +3.2 ps (FF)
+     - 0
+     - 0 markers; DRC passes
+     - 68,789 cells, SLVT 15.7%
+     - Top routed with home repeaters and the wider grid
+   * - west end port buffers and repeater island (b469380)
+     - snoop_filter
+     - global route
+     - +16.4 ps
+     - 0.0 ps
+     - +12.4 ps (SS), +10.5 ps (FF)
+     - 0
+     - not routed
+     - 0 slew misses on the estimates
+     - Top routed with home repeaters and the wider grid
 
 Records
 -------
@@ -478,3 +498,7 @@ Records
 - Hold delay cells on the routed top: the routed ECO stage, its hold margin
   from the flat check's gap, the DRT-1231 retry, and its sign-off slack and
   flat timing
+- Top routed with home repeaters and the wider grid: the repeater island on
+  the home wires, the wider grid, the ECO stage's stop on router markers, the
+  fill of the islands, the top's sign-off, flat timing, boundary skew and IR
+  figures, and the west end judged at global route

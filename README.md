@@ -9,37 +9,42 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![routed top](runs/snoop_filter_derated_route.png)
+![routed top](runs/snoop_filter_channel_route.png)
 
-(The routed top of the run "Top routed on the derated slice views", drawn by
-`flow/snoop_filter/route_image.tcl`.)
+(The routed top of the run "Top routed with home repeaters and the wider
+grid", drawn by `flow/snoop_filter/route_image.tcl`; the repeater island
+stands at the middle of the east channel.)
 
 **Not signed off at the top.** The last release is release 1.0, the `make
 signoff` run from a fresh clone of commit 3c4a06b (record "Release 1.0"). Since
 then the slice's timing views, the top's port buffers, SRAM grid and repairs,
 the own IR solver and two own checks have changed, and the top has been
-rebuilt once from its floorplan on the flow of commit de15213, stage by stage
-in a build folder that kept the release run's slice, and signed off with
-`signoff run --record` (record "Top routed on the derated slice views"). That
-run is not a clean-checkout `make signoff`; release 1.1 is still to be run.
+rebuilt twice from its floorplan in a build folder that kept the release run's
+slice. The latest rebuild carries a repeater on each home wire, the wider
+grid and the routed ECO stage, and was signed off with `signoff run --record`
+(record "Top routed with home repeaters and the wider grid"). Its ECO stage
+stopped on 15 router markers, so its database holds the threshold swaps but
+no hold delay cells. It is not a clean-checkout `make signoff`; release 1.1 is
+still to be run.
 
 - `sf_slice`: **SIGNOFF PASS** in release 1.0, every mode and corner (routed
   setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
   unchanged since. Its Liberty views are now written from its own boundary
   timing and are never optimistic against its routed netlist (at most 4.9 ps
   pessimistic at SS, TT and FF; record "Slice views with derates and slews").
-- `snoop_filter`: **SIGNOFF OPEN**, 26 checks pass, three are open with their
-  figures in `signoff/pending`: slack (setup met, +5.0 ps at SS; hold -1.05 ps
-  at SS on one scan-input endpoint), electrical (slew over 320 ps at 45 pins
-  at SS, all on the home port's 165 um channel wires) and IR drop (2.47% VDD,
-  2.45% VSS against 2.0%, at the slices' supply pins).
-- Own checks on that run: the slice views, scan shift, four-state
-  simulation, memory BIST of all 35 SRAMs, SLVT share, utilization, the
-  whole-die M3/M4 wire check and flat IR (1.68% VDD, 1.97% VSS at 1.25 times)
-  pass; flat timing meets setup across the slice
-  boundary (+5.9 ps into the slices, +13.8 ps out, where release 1.0 missed by
-  43.5 ps) and fails on hold at SS (-2.0 ps); the boundary skew check now
-  finishes in minutes and fails (62.2 ps against 27.1 ps at SS).
+- `snoop_filter`: **SIGNOFF FAIL** as run, 25 checks pass. Setup and hold
+  are met in every mode and corner (+4.9 ps at SS, hold +3.2 ps at FF) and the
+  IR drop is 1.27% VDD and 1.32% VSS against 2.0%; those two checks failed
+  only on their pending rows, which are now removed. Still open, with their
+  figures in `signoff/pending`: electrical (one pin over the slew limit at SS,
+  334.2 ps on a west channel wire) and clocks (clock slew 66.0 ps against 60 ps
+  at TT at 5 of 11,452 register clock pins), which failed for the first time
+  in this run.
+- Own checks on that run: flat timing passes in every mode at both corners
+  (setup +4.9 ps, +15.3 ps into the slices and +22.7 ps out; hold +16.7 ps at
+  SS and +3.2 ps at FF); the boundary skew check passes at SS (50.8 ps
+  against 51.9 ps) and fails at FF (45.3 ps against 11.1 ps). The others are
+  listed in the table below.
 
 The top stands on a spine within the 90,100 um2 outline: a 76.5 um vertical arm
 that holds all of its logic and SRAMs and a 4.86 um channel, plain but for 8 um
@@ -51,29 +56,32 @@ stripes.
 
 "Release 1.0" is the release run of commit 3c4a06b. "Derated views" is the
 top run of record "Top routed on the derated slice views" (flow of commit
-de15213) with its sign-off and own checks.
+de15213). "Repeaters" is the top run of record "Top routed with home repeaters
+and the wider grid" (flow of commit c71d1b0, its ECO stage replaced by the
+threshold swaps alone as that record says), with its sign-off and own checks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release 1.0, slice sign-off |
-| Fabric clock, top, SS corner | the same | routed and extracted: -34.4 ps before the threshold swaps, +5.0 ps after 250 swaps; hold -1.05 ps at SS on one endpoint (miss), +3.9 ps at FF | derated views, top sign-off |
+| Fabric clock, top, SS corner | the same | routed and extracted: -16.7 ps before the threshold swaps, +4.9 ps after 191 swaps; hold +8.3 ps at SS, +3.2 ps at FF, every mode | repeaters, top sign-off |
 | Slice views against the routed slice | never optimistic, at most 5 ps pessimistic | 0 optimistic arcs, at most 4.9 ps pessimistic, at SS, TT and FF | `make slice-view-check` on release 1.0's slice |
-| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +5.0 ps (+5.9 into the slices, +13.8 out); hold -2.0 ps at SS in func and mbist, -1.0 ps in shift (miss), +3.9 ps at FF | derated views, `make check-flat-timing` |
-| Boundary skew | each pair within the hold bound | 62.2 ps against 27.1 ps at SS, 31.7 ps against 11.2 ps at FF (miss) | derated views, `make check-boundary` |
-| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers, 560,439 um | derated views |
-| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | derated views, size check |
-| Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release 1.0 and derated views, bench |
-| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and derated views, bench |
+| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +4.9 ps (+15.3 into the slices, +22.7 out); hold +16.7 ps at SS, +3.2 ps at FF, every mode | repeaters, `make check-flat-timing` |
+| Boundary skew | each pair within the hold bound | 50.8 ps against 51.9 ps at SS; 45.3 ps against 11.1 ps at FF (miss) | repeaters, `make check-boundary` |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers, 554,644 um; the ECO stage's incremental route left 15 markers (miss, its database not used) | repeaters |
+| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | repeaters, size check |
+| Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release 1.0 and repeaters, bench |
+| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and repeaters, bench |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release 1.0, slice sign-off |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 2.47% VDD, 2.45% VSS at the slices' supply pins on the east side (miss) | derated views, top sign-off |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.68% VDD at a tracker bank, 1.97% VSS at the error-log SRAM, by the project's solver, which now agrees with sign-off pin by pin on each level; lower than the top alone because the slices' current spreads over their own grids here, where the top alone sinks it at their supply pins | derated views, `make check-ir-flat` |
-| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top slew over at 45 pins at SS, 33 at TT, 48 at FF, all on the home channel wires (miss); capacitance, fanout and port buffers pass | derated views, electrical check |
-| SLVT share | at most 32% a level | slice 1.0%, top 15.7% | derated views, own check |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.27% VDD at slice 3's supply pins, 1.32% VSS at the error-log SRAM | repeaters, top sign-off |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.44% VDD at the clock wire's buffer at the west side of the arm, 1.68% VSS at the error-log SRAM, by the project's solver, which agrees with sign-off pin by pin on each level | repeaters, `make check-ir-flat` |
+| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top slew over at 1 pin at SS, 334.2 ps on a west channel wire (miss), none at TT and FF and none on the home wires; capacitance, fanout and port buffers pass | repeaters, electrical check |
+| Clock slew | 60 ps at the register clock pins | slice passes; top 66.0 ps at TT at 5 of 11,452 pins (miss), SS and FF pass | repeaters, clocks check |
+| SLVT share | at most 32% a level | slice 1.0%, top 15.7% | repeaters, own check |
 | Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release 1.0 |
-| Top cells | at most 99,000 | 50,986 at synthesis, 69,339 routed | derated views |
-| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and derated views, own check |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in derated views |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF OPEN: slack, electrical and ir (miss) | release 1.0 (slice), derated views (top) |
+| Top cells | at most 99,000 | 50,986 at synthesis, 68,789 routed | repeaters |
+| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and repeaters, own check |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in repeaters |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF FAIL: clocks and electrical open, slack and ir failing only on their pending rows, since removed (miss) | release 1.0 (slice), repeaters (top) |
 | make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 | release 1.0 |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
@@ -111,25 +119,26 @@ margins).
 
 Open, with their figures in `signoff/pending`:
 
-- Hold of the routed top: -1.05 ps at SS in every mode on one scan-input
-  endpoint behind the home port (sign-off), and -2.0 ps at SS flat at a home
-  input register. Setup is met at sign-off (+5.0 ps at SS). A hold step in the
-  routed database's ECO is the planned fix.
-- Slew over 320 ps at 45 pins of the routed top at SS, all on the 165 um
-  channel wires between the home port's buffers, now fixed at its pins, and
-  the arm. The channel has no rows at its middle, so the repairs' repeaters
-  were legalized into the arm. A second island of rows for repeaters is the
-  planned fix.
-- Static IR drop of the top alone: 2.47% VDD and 2.45% VSS at 1.0 times the
-  power-virus power, against 2.0%, at the supply pins of slices 3 and 1 on the
-  east side. The error-log SRAM, worst in release 1.0, has M6 and M7 straps
-  over it now. The own solver now agrees with sign-off pin by pin (record "Own
-  IR solver against sign-off's ir"), and the flat figure comes from it.
-- The boundary skew check fails at both corners: the top's registers facing
-  the slices spread over about 100 ps at SS. The measurement of the top's
-  clock tree (record "Top clock tree and on-chip variation") supports a shared
-  trunk with the levelling delay in it; that rebuild, with its design review,
-  is not yet done.
+- Slew over 320 ps at one pin of the routed top at SS (334.2 ps), a buffer at
+  the arm's west edge on a reset or test wire that crosses 164 um of bare
+  channel from the west pins. The home wires, with a repeater each at the
+  channel's middle, no longer miss. The west end's port buffers fixed at its
+  pins and a second repeater island are written and judged at global route
+  only (no slew, capacitance or fanout miss on the estimates at SS, TT and FF),
+  not yet routed.
+- Clock slew of 66.0 ps against 60 ps at TT at 5 of the top's 11,452 register
+  clock pins, first seen in this run.
+- The routed ECO stage's incremental route left 15 markers among the north
+  core ports, so the stage stopped and the signed-off database has no hold
+  delay cells; hold is met without them at sign-off and flat. A retry that
+  drops the wires of every net that a marker names is not yet proven.
+- The boundary skew check fails at FF (45.3 ps against 11.1 ps). The slice's
+  own port registers spread over 24 ps at FF below its clock pin, wider than
+  the bound, so no single level of the top's boundary registers serves both
+  directions. A clock trunk with two boundary levels, reviewed (design review
+  cases 25 to 36) and built as a trial at the tree stage, passed the check
+  there but lost 25 ps of setup at SS (record "Top clock trunk, trial at the
+  tree stage"); it is not in the flow.
 - The global route's estimates are up to 40 ps optimistic against the routed
   extraction; corrected layer settings are measured (record "Top global-route
   estimate against the routed extraction") and not yet applied.
@@ -148,7 +157,10 @@ Open, with their figures in `signoff/pending`:
   outputs to 0 and leaves its scan inputs unread; the IR table's "before" grid
   removes the SRAM grids' straps from the routed databases in memory, keeping
   the strap nearest each core strap place, and leaves the slice's M5 offset,
-  its other hot-spot fix, in place.
+  its other hot-spot fix, in place; the slice's threshold-swap search passes
+  its 5 ps margin through a second unit conversion, so the margin acts as
+  about 0 ps (the slice's route is unchanged since release 1.0, whose
+  sign-off passed with it).
 
 ## Building and testing
 
