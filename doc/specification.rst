@@ -633,29 +633,37 @@ SRAM grids' M5 straps and their vias removed in memory (before), keeping the
 SRAM-grid strap nearest each core strap place. The offset of the slice's straps
 and the top's M6 and M7 straps over its SRAMs stay in both. The solver agrees
 with sign-off's own IR check within 0.11 mV at every pin of each level (record
-"Own IR solver against sign-off's ir"). The worst drop per rail, in % of 0.7 V
-(routed top of record "Top routed on the derated slice views", slice of the
-release 1.0 run):
+"Own IR solver against sign-off's ir"). The top's M8 and M9 straps are 2.0 um,
+the kit's widest, and each slice has M7 straps of its own at the core's
+10.8 um pitch with one pair on the slice's centre line, where the top-alone
+solve draws the slice's current from its M6 straps. The worst drop per rail,
+in % of 0.7 V (routed top of record "Top routed with home repeaters and the
+wider grid", slice of the release 1.0 run):
 
 ==================  ======  ================  ================  ===========================
 Run                 Scale   Before, VDD/VSS   After, VDD/VSS    Worst place, after
 ==================  ======  ================  ================  ===========================
 slice alone         1.0 x   0.36% / 0.33%     0.36% / 0.33%     row channel at
                                                                 (66.6, 81.8) um
-top alone           1.0 x   2.47% / 2.45%     2.47% / 2.45%     supply pins of slices 3
-                                                                and 1 at x 321.4 um
-flat, four slices   1.25 x  2.85% / 2.60%     1.68% / 1.97%     a tracker bank (VDD), the
+top alone           1.0 x   2.02% / 1.83%     1.27% / 1.32%     slice 3's supply pin at
+                                                                (321.4, 56.6) um (VDD), the
                                                                 error-log SRAM (VSS)
+flat, four slices   1.25 x  2.55% / 2.32%     1.44% / 1.68%     the clock wire's buffer
+                                                                at the arm's west side
+                                                                (VDD), the error-log SRAM
+                                                                (VSS)
 ==================  ======  ================  ================  ===========================
 
 The slice is fed at its M6 supply pins, as its own sign-off feeds it, so its
 worst drop, in a row channel, does not move; the SRAM pins' own drop falls from
 0.28% to 0.14%. The top alone counts each slice as one sink at its supply pins,
-so its worst drop lies there on the east side, between bumps, with or without
-the SRAM grid; at the top's SRAM pins the grid takes the drop from 2.26% to
-1.33% on VDD. Sign-off reads the same 2.47% and 2.45% for the top alone, over
-its 2.0% limit. The flat solve spreads each slice's current over the slice's own
-grid, so it reads less than 1.25 times the top alone, and meets its 3% limit.
+so with the SRAM grid its worst VDD drop lies at slice 3's pin, between bumps;
+at the top's SRAM pins the grid takes the drop from 2.02% to 1.10% on VDD.
+Sign-off reads the same 1.27% and 1.32% for the top alone, within its 2.0%
+limit (on the grid before the wider M8 and M9 and the slices' own M7 straps it
+read 2.47% and 2.45%). The flat solve spreads each slice's current over the
+slice's own grid, so it reads less than 1.25 times the top alone, and meets its
+3% limit.
 
 Protocol model findings
 -----------------------
