@@ -475,9 +475,9 @@ abstract shows the stripes open.
 Supply bumps stand on a 50 um grid on M9 over the whole die, VDD and VSS
 alternating, and are the top's only sources. Each bump feeds the grid over the
 area of its pad, through source points on the M9 straps under it. The slices are
-fed where the top's M7 straps cross their M6 straps. The hot spots over the SRAM
-rows and the decode channels get denser straps, wider M8 and M9 over each slice's
-SRAM half, and via arrays.
+fed where the M7 straps over them, a grid of each slice's own, cross their M6
+straps. The hot spots over the SRAM rows and the decode channels get denser
+straps and via arrays, and the M8 and M9 straps are 2.0 um wide everywhere.
 
 The clock pins enter at the west end of the channel, and the top's clock tree
 runs from the multiplexer in the vertical arm to its own registers and SRAMs and
