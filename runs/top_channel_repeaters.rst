@@ -58,8 +58,27 @@ The stage stopped, as it must (FLW-0043).
 So that the other changes could be judged, ``6_eco.odb`` was written by hand
 from the routed database with the 191 swaps alone, as the final stage applied
 them before the ECO stage existed, and the final stage, GDS and sign-off ran
-on it. The database of this record therefore has no hold delay cells. A retry
-that drops the wires of every net that a marker names is being tried on a copy.
+on it. The database of this record therefore has no hold delay cells.
+
+The stage now also retries on markers that the router's iterations leave: it
+drops the wires of every net that a marker names and routes again, at most
+twice. On a copy of this run's routed database, at 8 threads with the
+DRT-1231 net named up front (``TOP_ECO_REROUTE_NETS=net9581``), the same 27
+cells routed to 0 markers without that retry (1,203 s, 25.0 GB), so the retry
+itself has not yet run. The stage's checks on that copy:
+
+======  ======  ==============  ==============  ===========  ==========
+Mode    Corner  Setup before    Setup after     Hold before  Hold after
+======  ======  ==============  ==============  ===========  ==========
+func    SS      +4.9            +4.9            +8.3         +8.3
+func    FF      +173.4          +173.4          +3.2         +8.0
+shift   SS      +647.9          +647.9          +8.6         +8.6
+shift   FF      +1,074.9        +1,074.8        +3.2         +8.0
+mbist   SS      +4.9            +4.9            +8.3         +8.3
+mbist   FF      +196.2          +196.2          +3.2         +8.0
+======  ======  ==============  ==============  ===========  ==========
+
+That database was not signed off.
 
 The final stage's fill also failed at first: ``filler_placement`` keeps out of
 placement blockages, so the repeater island's gaps were left open, and

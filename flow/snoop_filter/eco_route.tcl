@@ -61,30 +61,43 @@ global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/co
 
 # Route the changed nets. A detailed route of a routed database can stop with DRT-1231 on a pin
 # that it cannot reach through the wires left in place, on a net that was not touched, so drop that
-# net's wires too and route again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
+# net's wires too and route again, at most three times. Markers that the router's own iterations
+# leave (15 among the north core ports on the first rebuilt top) are treated the same way: the
+# wires of every net that a marker names are dropped and routed again, at most twice.
+set report $::env(TOP_DIR)/reports/eco_route_drc.rpt
+set access_retries 0
+set marker_retries 0
+while {1} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(TOP_DIR)/reports/eco_route_drc.rpt \
+  set failed [catch {detailed_route -output_drc $report \
     -output_maze $::env(TOP_DIR)/reports/eco_route_maze.log -verbose 1} message]
   set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 3 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
-    utl::error FLW 42 "hold ECO: detailed route failed: $message"
+  if {$failed} {
+    if {$access_retries == 2 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+      utl::error FLW 42 "hold ECO: detailed route failed: $message"
+    }
+    incr access_retries
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "hold ECO: no access point at $inst_name/$pin_name, wires of [$net getName] destroyed, access retry $access_retries"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "hold ECO: no access point at $inst_name/$pin_name, wires of [$net getName] destroyed, attempt [expr {$attempt + 1}]"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set markers [eco_count_markers $report]
+  if {$markers == 0 || $marker_retries == 2} break
+  incr marker_retries
+  file copy -force $report $::env(TOP_DIR)/reports/eco_route_drc_$marker_retries.rpt
+  set nets [eco_marker_nets $report]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "hold ECO: $markers router markers, wires of [llength $nets] nets that they name destroyed, marker retry $marker_retries"
 }
 
 # Stop on router markers, antennas or open nets
-set markers 0
-if {[file exists $::env(TOP_DIR)/reports/eco_route_drc.rpt]} {
-  set channel [open $::env(TOP_DIR)/reports/eco_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
 puts "hold ECO: $markers router markers"
 if {$markers > 0} {
   utl::error FLW 43 "hold ECO: $markers router markers, see reports/eco_route_drc.rpt"
