@@ -367,4 +367,6 @@ the run table names the records of the physical runs.
      - The clocking section gives the bounds, the pair rule, the levels'
        derivation, the multiplexer's place, a clock transition limit and the
        arrival that the port budgets use.
-     - planned: specification's clocking section with the trunk
+     - specification, section Floorplan and clocking: the bounds, the pair
+       rule, the multiplexer's place, the clock transition limit and the port
+       budgets' arrival; the levels' derivation comes with the trunk

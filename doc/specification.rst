@@ -367,8 +367,8 @@ Clock           Port            Period                           Modes
 ``test_clk``    ``test_clk``    10 ns (100 MHz), asynchronous    shift
 ==============  ==============  ===============================  =============
 
-The clock multiplexer (``sf_clock_mux``) at the west end of the spine selects
-``test_clk`` when ``test_mode`` is 1 and drives every register, every SRAM and
+The clock multiplexer (``sf_clock_mux``), placed in the vertical arm where the
+channel meets it, selects ``test_clk`` when ``test_mode`` is 1 and drives every register, every SRAM and
 each slice's ``clk`` pin. ``test_clk`` clocks no state of its own, and in every
 mode exactly one clock runs, so the block has no clock-domain crossing and no
 synchronizer. Uncertainty is 27 ps for setup and 8 ps for hold on every clock,
@@ -483,7 +483,33 @@ The clock pins enter at the west end of the channel, and the top's clock tree
 runs from the multiplexer in the vertical arm to its own registers and SRAMs and
 to each slice's ``clk`` pin. Each slice has
 its own tree, so the top's registers are balanced against the clock latency that
-the slices' timing views give.
+the slices' timing views give. The clock transition at every register's clock
+pin must stay within 60 ps at the typical corner, at both levels.
+
+Clock skew across the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice input and output is registered beside its pin, and the top's
+registers on the other side of each slice pin are joined to those port
+registers by wires and buffers alone. The boundary skew check (``make
+check-boundary``) pairs each slice port register with every top register in
+the fan-in or fan-out of its pin, in both directions, and takes each
+register's clock arrival as the mean of its early and late arrival. A pair
+passes when the capture register's clock is no later than the launch
+register's by more than the bound:
+
+  bound = fastest clock-to-output - largest hold time - 8 ps
+
+where the clock-to-output and hold time are those of the boundary's own
+registers at the corner checked. With the release's cells this gives about
+50 ps at SS and 11 ps at FF. Within that bound a pair holds without any
+delay in its data path, so the slice's hand-off needs no hold margin for the
+top that it sits in. Hold itself is judged on the flat netlist, which also
+counts the data path's delay.
+
+The port budgets count from the mean clock arrival at the block's own
+registers, after the tree is built, and the top's SDC reads that mean from
+the tree in each mode.
 
 Sizes and margins
 -----------------

@@ -183,32 +183,31 @@ $(TOP_DIR)/6_route.odb: private override THREADS := $(ROUTE_THREADS)
 top-route: $(TOP_DIR)/6_route.odb
 
 # threshold swaps on the routed database, chosen on extracted wires
-$(TOP_DIR)/eco_swaps.txt: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/eco.tcl flow/common/eco_vt.tcl $(TOP_LATE)
+$(TOP_DIR)/eco_swaps.txt: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_swaps.tcl flow/common/eco_vt.tcl $(TOP_LATE)
 	$(call top_stage,eco)
 
 # Hold delay cells on the routed database with the swaps applied, where a swap cannot help. Each mode
-# lists its endpoints below the hold margin at SS or FF in a session of its own; the cells go in,
-# placed and routed incrementally; then every mode is checked again on the extracted wires, and the
+# lists its endpoints below the hold margin at SS or FF in a session of its own; the cells go in and
+# are placed, and the whole top is routed again in detail on its global routes, at the route's thread
+# count; cells near a setup miss on the new wires are swapped to SLVT again; then every mode is
+# checked again on the extracted wires, and the
 # ECO database takes its place only when setup and hold are met. The margin (ps) covers the flat
 # timing check's gap to the top's own timing, which reached 6.6 ps at one home input register.
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
 TOP_ECO_DELAY_PS ?= 25
-
-# Nets whose wires the ECO's detailed route drops as well, each named by a DRT-1231 on an earlier
-# attempt on the same routed database, to spare the route's retry.
-TOP_ECO_REROUTE_NETS ?=
 TOP_ECO = TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_DELAY_PS=$(TOP_ECO_DELAY_PS) TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)"
+	TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) TOP_ECO_DELAY_PS=$(TOP_ECO_DELAY_PS)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/eco_swaps.txt $(TOP_FLOW)/eco_timing.tcl $(TOP_FLOW)/eco_route.tcl \
-		flow/common/eco_vt.tcl flow/common/eco_hold.tcl $(TOP_LATE)
+		$(TOP_FLOW)/eco_swaps.tcl flow/common/eco_vt.tcl flow/common/eco_hold.tcl $(TOP_LATE)
 	@rm -rf $(TOP_DIR)/eco
 	$(call top_stage,eco_timing,eco_search_func,TOP_MODE=func TOP_ECO_STEP=search $(TOP_ECO))
 	$(call top_stage,eco_timing,eco_search_shift,TOP_MODE=shift TOP_ECO_STEP=search $(TOP_ECO))
 	$(call top_stage,eco_timing,eco_search_mbist,TOP_MODE=mbist TOP_ECO_STEP=search $(TOP_ECO))
-	$(call top_stage,eco_route,,$(TOP_ECO))
+	$(call top_stage,eco_route,,$(TOP_ECO) THREADS=$(ROUTE_THREADS))
+	$(call top_stage,eco_timing,eco_swap,TOP_MODE=func TOP_ECO_STEP=swap $(TOP_ECO))
 	$(call top_stage,eco_timing,eco_check_func,TOP_MODE=func TOP_ECO_STEP=check $(TOP_ECO))
 	$(call top_stage,eco_timing,eco_check_shift,TOP_MODE=shift TOP_ECO_STEP=check $(TOP_ECO))
 	$(call top_stage,eco_timing,eco_check_mbist,TOP_MODE=mbist TOP_ECO_STEP=check $(TOP_ECO))

@@ -126,27 +126,6 @@ proc eco_hold_place {added} {
   }
 }
 
-# nets that the markers of a detailed route's report name
-proc eco_marker_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $channel
-  return [dict values $nets]
-}
-
 # markers in a detailed route's report
 proc eco_count_markers {report} {
   if {![file exists $report]} {

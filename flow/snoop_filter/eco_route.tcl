@@ -44,58 +44,32 @@ lassign [eco_hold_insert $pins $delay_cell] added nets
 eco_hold_place $added
 check_placement -verbose
 
-# Drop the wires of the nets whose pins changed, and of any net named by a DRT-1231 on an earlier
-# attempt, and route them again
+# Drop the wires of the nets whose pins changed and route them again globally
 set block [ord::get_db_block]
-foreach name [concat $nets $::env(TOP_ECO_REROUTE_NETS)] {
+foreach name $nets {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 46 "hold ECO: no net $name to route again"
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "hold ECO: wires of [llength $nets] changed nets and [llength $::env(TOP_ECO_REROUTE_NETS)] named nets destroyed"
+puts "hold ECO: wires of [llength $nets] changed nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/congestion_eco.rpt
 
-# Route the changed nets. A detailed route of a routed database can stop with DRT-1231 on a pin
-# that it cannot reach through the wires left in place, on a net that was not touched, so drop that
-# net's wires too and route again, at most three times. Markers that the router's own iterations
-# leave (15 among the north core ports on the first rebuilt top) are treated the same way: the
-# wires of every net that a marker names are dropped and routed again, at most twice.
-set report $::env(TOP_DIR)/reports/eco_route_drc.rpt
-set access_retries 0
-set marker_retries 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report \
-    -output_maze $::env(TOP_DIR)/reports/eco_route_maze.log -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    if {$access_retries == 2 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
-      utl::error FLW 42 "hold ECO: detailed route failed: $message"
-    }
-    incr access_retries
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "hold ECO: no access point at $inst_name/$pin_name, wires of [$net getName] destroyed, access retry $access_retries"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    continue
-  }
-  set markers [eco_count_markers $report]
-  if {$markers == 0 || $marker_retries == 2} break
-  incr marker_retries
-  file copy -force $report $::env(TOP_DIR)/reports/eco_route_drc_$marker_retries.rpt
-  set nets [eco_marker_nets $report]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "hold ECO: $markers router markers, wires of [llength $nets] nets that they name destroyed, marker retry $marker_retries"
+# Drop every other signal and clock wire as well and route the whole top again on its global routes.
+# Routed incrementally around the wires left in place, the changed nets of the rebuilt top ended on
+# the same 5 shorts three times over, twice after the wires of every net within a micron of each
+# short had been dropped too, and a net it had not touched lost its pin access (DRT-1231). The full
+# detailed route converges on the same global routes.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr dropped
 }
+puts "hold ECO: wires of $dropped nets destroyed for the full detailed route"
+set report $::env(TOP_DIR)/reports/eco_route_drc.rpt
+detailed_route -output_drc $report -output_maze $::env(TOP_DIR)/reports/eco_route_maze.log -verbose 1
+set markers [eco_count_markers $report]
 
 # Stop on router markers, antennas or open nets
 puts "hold ECO: $markers router markers"

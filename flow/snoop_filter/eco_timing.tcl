@@ -3,6 +3,7 @@
 source flow/snoop_filter/views.tcl
 source flow/common/eco_vt.tcl
 source flow/common/eco_hold.tcl
+source flow/snoop_filter/eco_swaps.tcl
 set_thread_count $::env(THREADS)
 set mode $::env(TOP_MODE)
 set step $::env(TOP_ECO_STEP)
@@ -38,6 +39,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 top_report_slack eco_$step $mode {slow fast}
+
+# Swap again on the rerouted wires, and keep the database's router patches, which an extraction in
+# this session would drop. The full route of the ECO moved the worst setup path of the rebuilt top
+# from +5.1 to -3.1 ps at SS.
+if {$step eq "swap"} {
+  set swaps [top_vt_swaps 5]
+  eco_vt_apply $swaps
+  top_report_slack eco_swapped $mode {slow fast}
+  top_report_threshold_mix
+  eco_vt_write $swaps $::env(TOP_DIR)/eco/eco_swaps_rerouted.txt
+  write_db $::env(TOP_DIR)/eco/6_eco.odb
+  exit
+}
 
 # List the endpoints below the hold margin at either corner
 set margin $::env(TOP_ECO_HOLD_MARGIN)
