@@ -428,6 +428,16 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 0 slew misses on the estimates
      - Top routed with home repeaters and the wider grid
+   * - slice port registers on a branch of their own (trial, copy of the slice's placement)
+     - sf_slice
+     - clock tree, placement estimate
+     - +11.8 ps
+     - 0
+     - +9.7 ps (FF)
+     - not routed
+     - not routed
+     - 10,077 um2; port-register spread 9.7 ps (SS), 7.1 ps (FF)
+     - Slice port registers on a clock branch of their own
 
 Records
 -------
@@ -502,3 +512,6 @@ Records
   the home wires, the wider grid, the ECO stage's stop on router markers, the
   fill of the islands, the top's sign-off, flat timing, boundary skew and IR
   figures, and the west end judged at global route
+- Slice port registers on a clock branch of their own: where the slice's port
+  registers stand below its clock pin, the branch built for them at the tree
+  stage, and its spread, slack and buffer counts against the flow's tree
