@@ -187,8 +187,9 @@ $(TOP_DIR)/eco_swaps.txt: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)
 	$(call top_stage,eco)
 
 # Hold delay cells on the routed database with the swaps applied, where a swap cannot help. Each mode
-# lists its endpoints below the hold margin at SS or FF in a session of its own; the cells go in and
-# are placed, and the whole top is routed again in detail on its global routes, at the route's thread
+# lists its endpoints below the hold margin at SS or FF in a session of its own; slew and capacitance
+# are repaired on the routed extraction with a margin; the cells go in and are placed, and the whole
+# top is routed again in detail on its global routes, at the route's thread
 # count; cells near a setup miss on the new wires are swapped to SLVT again; then every mode is
 # checked again on the extracted wires, and the
 # ECO database takes its place only when setup and hold are met. The margin (ps) covers the flat

@@ -19,6 +19,32 @@ foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05} {
 # Apply the threshold swaps that the routed timing called for
 eco_vt_apply [eco_vt_read $::env(TOP_DIR)/eco_swaps.txt]
 
+# Repair slew and capacitance on the routed extraction, with the test enables free, before the whole
+# top is routed again. The full route of the first ECO took a scan enable net of 76 loads in tracker
+# bank 0 from 266 ps to 349 ps at its far loads, so the routed extraction gets a margin of a quarter.
+set ::clock_tree_built 1
+read_sdc constraints/snoop_filter_func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TOP_DIR)/eco.spef
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set test_ports [get_ports {test_mode test_scan_en test_mbist_en}]
+unset_case_analysis $test_ports
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 20
+set_case_analysis 0 $test_ports
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend repaired $inst
+  }
+}
+puts "hold ECO: [llength $repaired] buffers from the repair of slew and capacitance"
+
 # Choose the endpoints for delay cells from every mode's list. A cell goes only where the setup
 # slack leaves room for its delay at SS and the setup margin, since a register that launches a path
 # with no setup room cannot be swapped to a slower threshold either.
@@ -39,13 +65,11 @@ dict for {name figures} [lsort -stride 2 -dictionary $endpoints] {
 puts "hold ECO: [llength $pins] endpoints get a $delay_cell, $refused have no setup room"
 
 # Insert and legalize the delay cells with every other cell locked
-global_route -start_incremental
 lassign [eco_hold_insert $pins $delay_cell] added nets
-eco_hold_place $added
+eco_hold_place [concat $repaired $added]
 check_placement -verbose
 
 # Drop the wires of the nets whose pins changed and route them again globally
-set block [ord::get_db_block]
 foreach name $nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
