@@ -438,6 +438,26 @@ the tree. The records beside this table give the cause and the fix.
      - not routed
      - 10,077 um2; port-register spread 9.7 ps (SS), 7.1 ps (FF)
      - Slice port registers on a clock branch of their own
+   * - top with the west island, ECO routed in full (flow 9f065cf)
+     - snoop_filter
+     - routed, ECO, signed off
+     - +7.6 ps (-11.7 ps before 243 swaps)
+     - 0
+     - +7.2 ps (SS), +6.5 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc passes; 6 M4.W.5 markers by the wire check
+     - 69,482 cells, SLVT 15.6%
+     - Top routed with the west island and the ECO routed in full
+   * - ECO stage with slew repair before its full route (copy of the run above)
+     - snoop_filter
+     - routed ECO database, not finished or signed off
+     - +8.5 ps
+     - 0
+     - +2.3 ps (SS), +7.1 ps (FF), flow's extraction
+     - 0
+     - 0 router markers
+     - 70 repair buffers; no slew miss by the flow's timing
+     - Top routed with the west island and the ECO routed in full
 
 Records
 -------
@@ -515,3 +535,7 @@ Records
 - Slice port registers on a clock branch of their own: where the slice's port
   registers stand below its clock pin, the branch built for them at the tree
   stage, and its spread, slack and buffer counts against the flow's tree
+- Top routed with the west island and the ECO routed in full: the west end
+  routed, the incremental ECO route's repeated shorts and the full route that
+  replaced it, the swaps after it, the scan enable net's slew and the repair
+  before the route, the west pins' M4 stubs, the top's sign-off and own checks

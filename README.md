@@ -9,42 +9,42 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![routed top](runs/snoop_filter_channel_route.png)
+![routed top](runs/snoop_filter_eco_route.png)
 
-(The routed top of the run "Top routed with home repeaters and the wider
-grid", drawn by `flow/snoop_filter/route_image.tcl`; the repeater island
-stands at the middle of the east channel.)
+(The routed top of the run "Top routed with the west island and the ECO routed
+in full", drawn by `flow/snoop_filter/route_image.tcl`; the repeater islands
+stand at the middle of each half of the channel.)
 
 **Not signed off at the top.** The last release is release 1.0, the `make
 signoff` run from a fresh clone of commit 3c4a06b (record "Release 1.0"). Since
 then the slice's timing views, the top's port buffers, SRAM grid and repairs,
 the own IR solver and two own checks have changed, and the top has been
-rebuilt twice from its floorplan in a build folder that kept the release run's
-slice. The latest rebuild carries a repeater on each home wire, the wider
-grid and the routed ECO stage, and was signed off with `signoff run --record`
-(record "Top routed with home repeaters and the wider grid"). Its ECO stage
-stopped on 15 router markers, so its database holds the threshold swaps but
-no hold delay cells. It is not a clean-checkout `make signoff`; release 1.1 is
-still to be run.
+rebuilt three times from its floorplan in a build folder that kept the release
+run's slice. The latest rebuild adds the west end's port buffers at its pins
+and a second repeater island, and is the first whose routed ECO stage ran
+through: 26 hold delay cells, the whole top routed again in detail, 243
+threshold swaps in all. It was signed off with `signoff run --record` (record
+"Top routed with the west island and the ECO routed in full"). It is not a
+clean-checkout `make signoff`; release 1.1 is still to be run.
 
 - `sf_slice`: **SIGNOFF PASS** in release 1.0, every mode and corner (routed
   setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
   unchanged since. Its Liberty views are now written from its own boundary
   timing and are never optimistic against its routed netlist (at most 4.9 ps
   pessimistic at SS, TT and FF; record "Slice views with derates and slews").
-- `snoop_filter`: **SIGNOFF FAIL** as run, 25 checks pass. Setup and hold
-  are met in every mode and corner (+4.9 ps at SS, hold +3.2 ps at FF) and the
-  IR drop is 1.27% VDD and 1.32% VSS against 2.0%; those two checks failed
-  only on their pending rows, which are now removed. Still open, with their
-  figures in `signoff/pending`: electrical (one pin over the slew limit at SS,
-  334.2 ps on a west channel wire) and clocks (clock slew 66.0 ps against 60 ps
-  at TT at 5 of 11,452 register clock pins), which failed for the first time
-  in this run.
+- `snoop_filter`: **SIGNOFF FAIL** as run, 27 checks pass. Setup and hold
+  are met in every mode and corner (+7.6 ps at SS, hold +7.2 ps at SS and
+  +6.5 ps at FF), no west wire misses its slew any more, and the clock
+  transition at TT is 45.0 ps (the clocks check failed only on its pending
+  row, since removed). Still open: electrical, 28 to 36 scan inputs in tracker
+  bank 0 at 349 to 370 ps on one scan enable net, which the ECO stage's full
+  route lengthened. The flow now repairs slew before that route; on a copy of
+  the database that left no miss by the flow's own timing, not yet signed off.
 - Own checks on that run: flat timing passes in every mode at both corners
-  (setup +4.9 ps, +15.3 ps into the slices and +22.7 ps out; hold +16.7 ps at
-  SS and +3.2 ps at FF); the boundary skew check passes at SS (50.8 ps
-  against 51.9 ps) and fails at FF (45.3 ps against 11.1 ps). The others are
-  listed in the table below.
+  (setup +8.5 ps; hold +8.3 ps at SS and +6.4 ps at FF); the wire check fails
+  on 40 nm of M4 at three west pins, because the GDS draws top-level pins only
+  on the pin purpose; the boundary skew check fails at both corners (58.6 ps
+  against 30.5 ps at SS, 34.5 ps against 10.8 ps at FF).
 
 The top stands on a spine within the 90,100 um2 outline: a 76.5 um vertical arm
 that holds all of its logic and SRAMs and a 4.86 um channel, plain but for 8 um
@@ -59,29 +59,31 @@ top run of record "Top routed on the derated slice views" (flow of commit
 de15213). "Repeaters" is the top run of record "Top routed with home repeaters
 and the wider grid" (flow of commit c71d1b0, its ECO stage replaced by the
 threshold swaps alone as that record says), with its sign-off and own checks.
+"ECO route" is the top run of record "Top routed with the west island and the
+ECO routed in full" (flow of commit 9f065cf), with its sign-off and own checks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release 1.0, slice sign-off |
-| Fabric clock, top, SS corner | the same | routed and extracted: -16.7 ps before the threshold swaps, +4.9 ps after 191 swaps; hold +8.3 ps at SS, +3.2 ps at FF, every mode | repeaters, top sign-off |
+| Fabric clock, top, SS corner | the same | routed and extracted: -11.7 ps before the threshold swaps, +7.6 ps after 243 swaps and 26 hold delay cells; hold +7.2 ps at SS, +6.5 ps at FF, every mode | ECO route, top sign-off |
 | Slice views against the routed slice | never optimistic, at most 5 ps pessimistic | 0 optimistic arcs, at most 4.9 ps pessimistic, at SS, TT and FF | `make slice-view-check` on release 1.0's slice |
-| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +4.9 ps (+15.3 into the slices, +22.7 out); hold +16.7 ps at SS, +3.2 ps at FF, every mode | repeaters, `make check-flat-timing` |
-| Boundary skew | each pair within the hold bound | 50.8 ps against 51.9 ps at SS; 45.3 ps against 11.1 ps at FF (miss) | repeaters, `make check-boundary` |
-| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers, 554,644 um; the ECO stage's incremental route left 15 markers (miss, its database not used) | repeaters |
+| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +8.5 ps (+8.5 into the slices, +10.1 out); hold +8.3 ps at SS, +6.4 ps at FF, every mode | ECO route, `make check-flat-timing` |
+| Boundary skew | each pair within the hold bound | 58.6 ps against 30.5 ps at SS; 34.5 ps against 10.8 ps at FF (miss) | ECO route, `make check-boundary` |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers; the ECO stage's full route 0 markers, 555,776 um | ECO route |
 | Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | repeaters, size check |
 | Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release 1.0 and repeaters, bench |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and repeaters, bench |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release 1.0, slice sign-off |
 | Static IR drop, top alone, 1.0 x | at most 2.0% | 1.27% VDD at slice 3's supply pins, 1.32% VSS at the error-log SRAM | repeaters, top sign-off |
 | Static IR drop, flat, 1.25 x | at most 3% per rail | 1.44% VDD at the clock wire's buffer at the west side of the arm, 1.68% VSS at the error-log SRAM, by the project's solver, which agrees with sign-off pin by pin on each level | repeaters, `make check-ir-flat` |
-| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top slew over at 1 pin at SS, 334.2 ps on a west channel wire (miss), none at TT and FF and none on the home wires; capacitance, fanout and port buffers pass | repeaters, electrical check |
-| Clock slew | 60 ps at the register clock pins | slice passes; top 66.0 ps at TT at 5 of 11,452 pins (miss), SS and FF pass | repeaters, clocks check |
-| SLVT share | at most 32% a level | slice 1.0%, top 15.7% | repeaters, own check |
+| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top slew over at 28, 28 and 36 scan inputs at SS, TT and FF, up to 370.1 ps, on one scan enable net in tracker bank 0 (miss); none on the home and west wires; capacitance, fanout and port buffers pass | ECO route, electrical check |
+| Clock slew | 60 ps at the register clock pins | slice passes; top 45.0 ps at TT | ECO route, clocks check |
+| SLVT share | at most 32% a level | slice 1.0%, top 15.6% | ECO route, own check |
 | Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release 1.0 |
-| Top cells | at most 99,000 | 50,986 at synthesis, 68,789 routed | repeaters |
+| Top cells | at most 99,000 | 50,986 at synthesis, 69,482 routed | ECO route |
 | SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and repeaters, own check |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in repeaters |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF FAIL: clocks and electrical open, slack and ir failing only on their pending rows, since removed (miss) | release 1.0 (slice), repeaters (top) |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF FAIL: electrical open, clocks failing only on its pending row, since removed (miss) | release 1.0 (slice), ECO route (top) |
 | make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 | release 1.0 |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
@@ -119,29 +121,35 @@ margins).
 
 Open, with their figures in `signoff/pending`:
 
-- Slew over 320 ps at one pin of the routed top at SS (334.2 ps), a buffer at
-  the arm's west edge on a reset or test wire that crosses 164 um of bare
-  channel from the west pins. The home wires, with a repeater each at the
-  channel's middle, no longer miss. The west end's port buffers fixed at its
-  pins and a second repeater island are written and judged at global route
-  only (no slew, capacitance or fanout miss on the estimates at SS, TT and FF),
-  not yet routed.
-- Clock slew of 66.0 ps against 60 ps at TT at 5 of the top's 11,452 register
-  clock pins, first seen in this run.
-- The routed ECO stage's incremental route left 15 markers among the north
-  core ports, so the stage stopped and the signed-off database has no hold
-  delay cells; hold is met without them at sign-off and flat. A retry that
-  drops the wires of every net that a marker names is not yet proven.
-- The boundary skew check fails at FF (45.3 ps against 11.1 ps). The slice's
+- Slew over 320 ps at 28 scan inputs of tracker bank 0 at SS and TT and 36 at
+  FF (up to 370.1 ps), at the far end of one scan enable net of 76 loads that
+  the ECO stage's full detailed route lengthened (266 ps after the route
+  stage). The home and west wires, with their port buffers at the pins and a
+  repeater island each, no longer miss. The ECO stage now repairs slew on the
+  routed extraction with a 25% margin before its full route; on a copy of
+  this run's database that left no slew, capacitance or fanout miss at SS, TT
+  or FF by the flow's own timing, and it is not yet signed off.
+- The wire check fails on 40 nm of M4 at three west scan input pins, where
+  the router leaves the pin through a via at once and the pin's own metal is
+  drawn only on the pin purpose of the GDS (40/251). Drawing each top-level
+  pin on its drawing layer too is the planned fix.
+- The boundary skew check fails at SS (58.6 ps against 30.5 ps) and at FF
+  (34.5 ps against 10.8 ps). The slice's
   own port registers spread over 24 ps at FF below its clock pin, wider than
   the bound, so no single level of the top's boundary registers serves both
   directions. A clock trunk with two boundary levels, reviewed (design review
   cases 25 to 36) and built as a trial at the tree stage, passed the check
   there but lost 25 ps of setup at SS (record "Top clock trunk, trial at the
-  tree stage"); it is not in the flow.
-- The global route's estimates are up to 40 ps optimistic against the routed
-  extraction; corrected layer settings are measured (record "Top global-route
-  estimate against the routed extraction") and not yet applied.
+  tree stage"); it is not in the flow. A branch of the slice's own tree for
+  its 622 port registers brought their spread from 53.1 to 9.7 ps at SS and
+  from 33.8 to 7.1 ps at FF at the tree stage (record "Slice port registers
+  on a clock branch of their own"), also not yet in the flow.
+- The global route's estimates are 28 to 40 ps optimistic against the routed
+  extraction (records "Top global-route estimate against the routed
+  extraction" and "Top routed with the west island and the ECO routed in
+  full"). The flow keeps its layer settings with a 20 ps setup margin at
+  global route and closes the rest by threshold swaps on the routed database;
+  the measured layer settings are not applied.
 - Release 1.1, a clean-checkout `make signoff` of the current flow, is not yet
   run.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
@@ -160,7 +168,9 @@ Open, with their figures in `signoff/pending`:
   its other hot-spot fix, in place; the slice's threshold-swap search passes
   its 5 ps margin through a second unit conversion, so the margin acts as
   about 0 ps (the slice's route is unchanged since release 1.0, whose
-  sign-off passed with it).
+  sign-off passed with it; the fix is in the patch beside record "Slice port
+  registers on a clock branch of their own", to go in with the slice's next
+  rebuild).
 
 ## Building and testing
 
