@@ -18,6 +18,21 @@ layout.read(in_def, technology.load_layout_options)
 top = layout.cell(design_name)
 print(f"gds: read {in_def}")
 
+# The reader puts the top-level pins on the pin purpose (datatype 251) alone, but a pin is metal: a
+# wire that leaves a pin through a via at once has no other metal there on its layer. Draw each pin
+# shape of the top cell on its layer's drawing purpose (datatype 0) as well.
+pin_shapes = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    drawing = layout.layer(info.layer, 0)
+    for shape in top.shapes(index).each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            top.shapes(drawing).insert(shape.polygon)
+            pin_shapes += 1
+print(f"gds: {pin_shapes} top-level pin shapes drawn on their drawing layers")
+
 # Empty every cell below the top but the vias, whose shapes come from the DEF, and fill the
 # kit's cells from the kit's GDS.
 for cell in layout.each_cell():
