@@ -458,6 +458,16 @@ the tree. The records beside this table give the cause and the fix.
      - 0 router markers
      - 70 repair buffers; no slew miss by the flow's timing
      - Top routed with the west island and the ECO routed in full
+   * - top from the ECO stage again with the slew repair, pins on metal (flow 3eb8c40)
+     - snoop_filter
+     - routed, ECO, signed off: SIGNOFF PASS, 30 checks
+     - +8.5 ps (-11.7 ps before 238 swaps)
+     - 0
+     - +12.9 ps (SS), +7.4 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc passes; 0 markers by the wire check
+     - 69,552 cells, SLVT 15.6%; no slew miss; boundary skew 57.9/34.8 ps against 30.7/10.7 ps
+     - Top with the slew repair in the ECO stage and its pins drawn on metal
 
 Records
 -------
@@ -539,3 +549,7 @@ Records
   routed, the incremental ECO route's repeated shorts and the full route that
   replaced it, the swaps after it, the scan enable net's slew and the repair
   before the route, the west pins' M4 stubs, the top's sign-off and own checks
+- Top with the slew repair in the ECO stage and its pins drawn on metal: the
+  ECO stage run again with the slew repair on the routed extraction, the GDS
+  with the top-level pins on their drawing layers, the top's first SIGNOFF
+  PASS, its own checks, and where the boundary pairs stand by unit

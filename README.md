@@ -9,13 +9,13 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![routed top](runs/snoop_filter_eco_route.png)
+![routed top](runs/snoop_filter_eco_slew.png)
 
-(The routed top of the run "Top routed with the west island and the ECO routed
-in full", drawn by `flow/snoop_filter/route_image.tcl`; the repeater islands
-stand at the middle of each half of the channel.)
+(The routed top of the run "Top with the slew repair in the ECO stage and its
+pins drawn on metal", drawn by `flow/snoop_filter/route_image.tcl`; the
+repeater islands stand at the middle of each half of the channel.)
 
-**Not signed off at the top.** The last release is release 1.0, the `make
+**The top signs off in a build folder; no release yet at the top.** The last release is release 1.0, the `make
 signoff` run from a fresh clone of commit 3c4a06b (record "Release 1.0"). Since
 then the slice's timing views, the top's port buffers, SRAM grid and repairs,
 the own IR solver and two own checks have changed, and the top has been
@@ -23,28 +23,30 @@ rebuilt three times from its floorplan in a build folder that kept the release
 run's slice. The latest rebuild adds the west end's port buffers at its pins
 and a second repeater island, and is the first whose routed ECO stage ran
 through: 26 hold delay cells, the whole top routed again in detail, 243
-threshold swaps in all. It was signed off with `signoff run --record` (record
-"Top routed with the west island and the ECO routed in full"). It is not a
-clean-checkout `make signoff`; release 1.1 is still to be run.
+threshold swaps in all (record "Top routed with the west island and the ECO
+routed in full"). Its ECO stage was then run again with the slew repair on the
+routed extraction, and its GDS drawn with the top-level pins on metal (record
+"Top with the slew repair in the ECO stage and its pins drawn on metal"); that
+database gives **SIGNOFF PASS** at the top. It is not a clean-checkout `make
+signoff`; release 1.1 is still to be run.
 
 - `sf_slice`: **SIGNOFF PASS** in release 1.0, every mode and corner (routed
   setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
   unchanged since. Its Liberty views are now written from its own boundary
   timing and are never optimistic against its routed netlist (at most 4.9 ps
   pessimistic at SS, TT and FF; record "Slice views with derates and slews").
-- `snoop_filter`: **SIGNOFF FAIL** as run, 27 checks pass. Setup and hold
-  are met in every mode and corner (+7.6 ps at SS, hold +7.2 ps at SS and
-  +6.5 ps at FF), no west wire misses its slew any more, and the clock
-  transition at TT is 45.0 ps (the clocks check failed only on its pending
-  row, since removed). Still open: electrical, 28 to 36 scan inputs in tracker
-  bank 0 at 349 to 370 ps on one scan enable net, which the ECO stage's full
-  route lengthened. The flow now repairs slew before that route; on a copy of
-  the database that left no miss by the flow's own timing, not yet signed off.
-- Own checks on that run: flat timing passes in every mode at both corners
-  (setup +8.5 ps; hold +8.3 ps at SS and +6.4 ps at FF); the wire check fails
-  on 40 nm of M4 at three west pins, because the GDS draws top-level pins only
-  on the pin purpose; the boundary skew check fails at both corners (58.6 ps
-  against 30.5 ps at SS, 34.5 ps against 10.8 ps at FF).
+- `snoop_filter`: **SIGNOFF PASS**, 30 checks passed (`signoff run` with its
+  own --out on the database above, with an empty pending list for sign-off's
+  own checks). Setup +8.5 ps at SS; hold +12.9 ps at SS and +7.4 ps at FF in
+  every mode; no slew, capacitance or fanout miss at SS, TT or FF (worst slew
+  315.0 ps at FF against 320 ps); clock transition 46.8 ps at TT; IR drop
+  1.27% VDD and 1.32% VSS against 2.0%; DRC and LVS pass.
+- Own checks on that database: flat timing passes in every mode at both
+  corners (setup +6.4 ps; hold +10.5 ps at SS and +6.4 ps at FF); the wire
+  check passes (0 markers); flat IR 1.46% VDD and 1.68% VSS at 1.25 times;
+  scan, four-state, BIST, SLVT share and utilization pass; the boundary skew
+  check fails at both corners (57.9 ps against 30.7 ps at SS, 34.8 ps
+  against 10.7 ps at FF), the one open item.
 
 The top stands on a spine within the 90,100 um2 outline: a 76.5 um vertical arm
 that holds all of its logic and SRAMs and a 4.86 um channel, plain but for 8 um
@@ -61,29 +63,33 @@ and the wider grid" (flow of commit c71d1b0, its ECO stage replaced by the
 threshold swaps alone as that record says), with its sign-off and own checks.
 "ECO route" is the top run of record "Top routed with the west island and the
 ECO routed in full" (flow of commit 9f065cf), with its sign-off and own checks.
+"ECO slew" is the top run of record "Top with the slew repair in the ECO stage
+and its pins drawn on metal" (flow of commit 3eb8c40, the ECO route's database
+taken again from its ECO stage), with its sign-off and own checks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release 1.0, slice sign-off |
-| Fabric clock, top, SS corner | the same | routed and extracted: -11.7 ps before the threshold swaps, +7.6 ps after 243 swaps and 26 hold delay cells; hold +7.2 ps at SS, +6.5 ps at FF, every mode | ECO route, top sign-off |
+| Fabric clock, top, SS corner | the same | routed and extracted: -11.7 ps before the threshold swaps, +8.5 ps after 238 swaps, 70 slew repair buffers and 26 hold delay cells; hold +12.9 ps at SS, +7.4 ps at FF, every mode | ECO slew, top sign-off |
 | Slice views against the routed slice | never optimistic, at most 5 ps pessimistic | 0 optimistic arcs, at most 4.9 ps pessimistic, at SS, TT and FF | `make slice-view-check` on release 1.0's slice |
-| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +8.5 ps (+8.5 into the slices, +10.1 out); hold +8.3 ps at SS, +6.4 ps at FF, every mode | ECO route, `make check-flat-timing` |
-| Boundary skew | each pair within the hold bound | 58.6 ps against 30.5 ps at SS; 34.5 ps against 10.8 ps at FF (miss) | ECO route, `make check-boundary` |
-| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers; the ECO stage's full route 0 markers, 555,776 um | ECO route |
+| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +6.4 ps (+6.4 into the slices, +9.9 out); hold +10.5 ps at SS, +6.4 ps at FF, every mode; the views read setup 2.1 ps better than flat at SS | ECO slew, `make check-flat-timing` |
+| Boundary skew | each pair within the hold bound | 57.9 ps against 30.7 ps at SS; 34.8 ps against 10.7 ps at FF (miss) | ECO slew, `make check-boundary` |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers; the ECO stage's full route 0 markers, 556,020 um | ECO route, ECO slew |
+| Wires on M3 and M4 (own check) | no width or area miss | 0 markers | ECO slew, `make check-drc-wires` |
 | Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | repeaters, size check |
 | Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release 1.0 and repeaters, bench |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and repeaters, bench |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release 1.0, slice sign-off |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.27% VDD at slice 3's supply pins, 1.32% VSS at the error-log SRAM | repeaters, top sign-off |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.44% VDD at the clock wire's buffer at the west side of the arm, 1.68% VSS at the error-log SRAM, by the project's solver, which agrees with sign-off pin by pin on each level | repeaters, `make check-ir-flat` |
-| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top slew over at 28, 28 and 36 scan inputs at SS, TT and FF, up to 370.1 ps, on one scan enable net in tracker bank 0 (miss); none on the home and west wires; capacitance, fanout and port buffers pass | ECO route, electrical check |
-| Clock slew | 60 ps at the register clock pins | slice passes; top 45.0 ps at TT | ECO route, clocks check |
-| SLVT share | at most 32% a level | slice 1.0%, top 15.6% | ECO route, own check |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.27% VDD at slice 3's supply pins, 1.32% VSS at the error-log SRAM | repeaters and ECO slew, top sign-off |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.46% VDD at a clock gate's delay buffer in core 3's snoop register, 1.68% VSS at the error-log SRAM, by the project's solver, which agrees with sign-off pin by pin on each level | ECO slew, `make check-ir-flat` |
+| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top passes at SS, TT and FF, worst slew 299.4, 300.1 and 315.0 ps; capacitance, fanout and port buffers pass | ECO slew, electrical check |
+| Clock slew | 60 ps at the register clock pins | slice passes; top 46.8 ps at TT | ECO slew, clocks check |
+| SLVT share | at most 32% a level | slice 1.0%, top 15.6% | ECO slew, own check |
 | Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release 1.0 |
-| Top cells | at most 99,000 | 50,986 at synthesis, 69,482 routed | ECO route |
+| Top cells | at most 99,000 | 50,986 at synthesis, 69,552 routed | ECO slew |
 | SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and repeaters, own check |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in repeaters |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF FAIL: electrical open, clocks failing only on its pending row, since removed (miss) | release 1.0 (slice), ECO route (top) |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF PASS (30 passed), in a build folder, not yet in a release | release 1.0 (slice), ECO slew (top) |
 | make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 | release 1.0 |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
@@ -121,20 +127,8 @@ margins).
 
 Open, with their figures in `signoff/pending`:
 
-- Slew over 320 ps at 28 scan inputs of tracker bank 0 at SS and TT and 36 at
-  FF (up to 370.1 ps), at the far end of one scan enable net of 76 loads that
-  the ECO stage's full detailed route lengthened (266 ps after the route
-  stage). The home and west wires, with their port buffers at the pins and a
-  repeater island each, no longer miss. The ECO stage now repairs slew on the
-  routed extraction with a 25% margin before its full route; on a copy of
-  this run's database that left no slew, capacitance or fanout miss at SS, TT
-  or FF by the flow's own timing, and it is not yet signed off.
-- The wire check fails on 40 nm of M4 at three west scan input pins, where
-  the router leaves the pin through a via at once and the pin's own metal is
-  drawn only on the pin purpose of the GDS (40/251). Drawing each top-level
-  pin on its drawing layer too is the planned fix.
-- The boundary skew check fails at SS (58.6 ps against 30.5 ps) and at FF
-  (34.5 ps against 10.8 ps). The slice's
+- The boundary skew check fails at SS (57.9 ps against 30.7 ps) and at FF
+  (34.8 ps against 10.7 ps). The slice's
   own port registers spread over 24 ps at FF below its clock pin, wider than
   the bound, so no single level of the top's boundary registers serves both
   directions. A clock trunk with two boundary levels, reviewed (design review
