@@ -127,3 +127,78 @@ What failed or was not checked
   checks were not run.
 - Clock slew and the clock transition of the small RVT feeds on long wires
   (the farthest group is 130 um from the pin) were not checked.
+
+Routed trial
+------------
+
+The patch, renewed against commit 3eb8c40, was then run through the slice's
+whole flow in a separate worktree and build folder: the tree stage, global
+route, detailed route, the ECO and final stages, the views and a full
+``signoff run`` of ``sf_slice``. The first attempt failed at sign-off in
+gatesim, equivalence, rtl, structure, crossings and power: the chain's
+buffers had been given nets of their own names, and Yosys stopped on
+``Cannot add cell port_clock_chain_1``; 50 nets also had no parasitics. The
+nets are now named ``NAME_net`` (the renewed patch). The figures below are
+the second attempt's. Arrivals are measured as above, with
+``scripts/slice_port_clock.tcl`` on ``6_final.odb`` and the slice's own SS
+and FF extractions.
+
+=====================================  ========================  ========================
+Figure                                 Flow (release 1.0)        Trial, routed
+=====================================  ========================  ========================
+port registers, SS                     263.9 .. 313.4            280.8 .. 310.1
+port-register spread, SS               49.6                      29.3
+port registers, FF                     154.2 .. 185.3            163.7 .. 182.9
+port-register spread, FF               31.1                      19.2
+setup at the final stage, SS           +23.2                     +9.8
+hold at the final stage, FF            +5.1                      -0.6 (2 endpoints)
+=====================================  ========================  ========================
+
+The routed spread is three times the tree stage's. The far free groups come
+early: the group 135 um from the pin (``leaf_12``, the BIST done and fail
+registers) at 280.8 ps at SS and 163.7 ps at FF, and the groups at 92 um
+(``leaf_13``) and 75 um (``leaf_22``) next. Their feeds were chosen on the
+placement estimate, which puts more delay on the long feed wires than the
+routed extraction does, so their choice was too slow by 15 to 20 ps. The
+gated groups, on short feeds, stayed within 172.9 to 182.9 ps at FF.
+
+The slice's sign-off on the trial was SIGNOFF FAIL, with every other check
+passing:
+
+- electrical: 32, 32 and 39 pins over the slew limit at SS, TT and FF, worst
+  344, 344 and 360 ps, all on one 101-load PLRU net (``u_plru/net1873``,
+  driven by the placement buffer ``place1873``, a BUFx10); the flow's slice
+  has no such miss. Not traced further.
+- slack: hold -0.57 ps at FF on two endpoints, the way 5 SRAM's write data
+  (``wd_in[40]``); 21 threshold swaps with the fixed margin.
+- ir: 0.507% on VDD at ``port_clock_feed_2`` and 0.587% on VSS at
+  ``port_clock_chain_1``, against 0.4%: the chain's ten BUFx16f stand
+  together at the east edge beside the ``clk`` pin.
+
+The views written from it give an insertion of 260.9 ps at SS and 161.3 ps
+at FF (mean of every register). On the top, the tree stage (``cts.tcl`` and
+the BIST tree on the build's ``4_place.odb``) was run again with these views
+and judged by ``make check-boundary`` on the tree's database with estimated
+parasitics:
+
+=====================================  ========================  ========================
+Boundary skew at the top's tree stage  release 1.0's views       trial's views
+=====================================  ========================  ========================
+SS, worst against bound                38.9 / 39.5, pass         29.9 / 39.7, pass
+FF, worst against bound                35.3 / 13.6, fail         29.7 / 13.7, fail
+top setup after the tree, SS           -55.3                     -54.3
+=====================================  ========================  ========================
+
+At FF the worst pairs are the top's core ports' request registers into the
+slices' queues: the core 4 request group launches at 325.5 ps, the other
+cores' at 330 to 333 ps, and the slices capture at 343.0 to 355.6 ps;
+27,248 pairs into the slices stand over the bound and none out of them.
+
+The branch is therefore not put into the flow. What it still needs: the
+feeds chosen on the global route's parasitics (or on the extraction of a
+routed copy) rather than the placement estimate; the chain's buffers spread
+along the east edge, away from each other and from the ``clk`` pin's own
+buffers; the PLRU net's slew found and repaired; and, at the top, the
+boundary registers' gates trimmed one by one at both corners (the core 4
+request group first), judged by the boundary check at the tree stage and
+then routed.

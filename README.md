@@ -137,7 +137,14 @@ Open, with their figures in `signoff/pending`:
   tree stage"); it is not in the flow. A branch of the slice's own tree for
   its 622 port registers brought their spread from 53.1 to 9.7 ps at SS and
   from 33.8 to 7.1 ps at FF at the tree stage (record "Slice port registers
-  on a clock branch of their own"), also not yet in the flow.
+  on a clock branch of their own"), also not yet in the flow: routed, the
+  spread was 29.3 ps at SS and 19.2 ps at FF, since the far groups' feeds were
+  chosen on the placement estimate, and the trial's slice failed sign-off on
+  slew at one PLRU net, hold by 0.57 ps at FF and IR at the chain's buffers
+  (0.51% and 0.59% against 0.4%); with its views the top's tree stage passed
+  the check at SS (29.9 ps against 39.7) and still failed at FF (29.7 ps
+  against 13.7), on the core ports' request registers (same record, section
+  Routed trial).
 - The global route's estimates are 28 to 40 ps optimistic against the routed
   extraction (records "Top global-route estimate against the routed
   extraction" and "Top routed with the west island and the ECO routed in
@@ -145,7 +152,7 @@ Open, with their figures in `signoff/pending`:
   global route and closes the rest by threshold swaps on the routed database;
   the measured layer settings are not applied.
 - Release 1.1, a clean-checkout `make signoff` of the current flow, is not yet
-  run.
+  recorded.
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); mutants that no function test can see survive (in the release run two at the
