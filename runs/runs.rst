@@ -468,6 +468,16 @@ the tree. The records beside this table give the cause and the fix.
      - 0 router markers; sign-off drc passes; 0 markers by the wire check
      - 69,552 cells, SLVT 15.6%; no slew miss; boundary skew 57.9/34.8 ps against 30.7/10.7 ps
      - Top with the slew repair in the ECO stage and its pins drawn on metal
+   * - release 1.1 run's tree stage, clock tracking measured (commit 6be47b9)
+     - snoop_filter
+     - clock tree, placement estimate
+     - -55.3 ps
+     - -2.34 ns
+     - +6.0 ps (SS), +3.7 ps (FF)
+     - not routed
+     -
+     - gated branches 6 to 10 ps early at FF against SS; slices +8 to +10 ps at FF
+     - Top clock tree from SS to FF, at the tree stage
 
 Records
 -------
@@ -553,3 +563,5 @@ Records
   ECO stage run again with the slew repair on the routed extraction, the GDS
   with the top-level pins on their drawing layers, the top's first SIGNOFF
   PASS, its own checks, and where the boundary pairs stand by unit
+- Top clock tree from SS to FF, at the tree stage: how the gated branches and
+  the slices' taps, levelled at SS, stand at FF, stage by stage
