@@ -144,7 +144,10 @@ Open, with their figures in `signoff/pending`:
   (0.51% and 0.59% against 0.4%); with its views the top's tree stage passed
   the check at SS (29.9 ps against 39.7) and still failed at FF (29.7 ps
   against 13.7), on the core ports' request registers (same record, section
-  Routed trial).
+  Routed trial). The top's tree levels its branches at SS alone: at FF its
+  gated branches stand 6 to 10 ps earlier than free registers level with them
+  at SS, and the slices 8 to 10 ps later (record "Top clock tree from SS to
+  FF, at the tree stage", on the release 1.1 run's tree stage).
 - The global route's estimates are 28 to 40 ps optimistic against the routed
   extraction (records "Top global-route estimate against the routed
   extraction" and "Top routed with the west island and the ECO routed in
