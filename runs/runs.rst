@@ -478,6 +478,16 @@ the tree. The records beside this table give the cause and the fix.
      -
      - gated branches 6 to 10 ps early at FF against SS; slices +8 to +10 ps at FF
      - Top clock tree from SS to FF, at the tree stage
+   * - release 1.1, first run: make signoff from a fresh clone of 6be47b9
+     - both
+     - routed, ECO, final; top sign-off failed on a time-out; not completed
+     - +6.4 ps flat (slice +23.2 ps)
+     - 0
+     - +10.5 ps (SS), +6.4 ps (FF), flat
+     - 0
+     - slice drc passes; 0 markers by the wire check
+     - 69,552 cells, SLVT 15.6%; boundary skew 57.9/34.8 ps against 30.7/10.7 ps
+     - Release 1.1, first run (not completed, no release)
 
 Records
 -------
@@ -565,3 +575,7 @@ Records
   PASS, its own checks, and where the boundary pairs stand by unit
 - Top clock tree from SS to FF, at the tree stage: how the gated branches and
   the slices' taps, levelled at SS, stand at FF, stage by stage
+- Release 1.1, first run (not completed, no release): make signoff from a
+  fresh clone on a new machine, the slice's release verdict, the top's
+  sign-off time-out, own checks, stage times, and the setup cost of meeting
+  the boundary bound by the capture clocks

@@ -154,8 +154,16 @@ Open, with their figures in `signoff/pending`:
   full"). The flow keeps its layer settings with a 20 ps setup margin at
   global route and closes the rest by threshold swaps on the routed database;
   the measured layer settings are not applied.
-- Release 1.1, a clean-checkout `make signoff` of the current flow, is not yet
-  recorded.
+- Release 1.1 is not yet made. Its first run, `make signoff` in a fresh clone
+  of commit 6be47b9 on a new machine (record "Release 1.1, first run (not
+  completed, no release)"), rebuilt both levels with the same figures as
+  before and gave the slice SIGNOFF PASS with `--release`, but the top's
+  sign-off inside it failed on a 60-minute time-out of its SDC audit while the
+  top's release run shared the machine, and the session ended before the
+  top's release run and the IR solves finished. By that run's routed top, the
+  capture registers on both sides have the setup room to be clocked earlier
+  by as much as the boundary bound needs (one slice queue register 4.9 ps
+  short; same record).
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); mutants that no function test can see survive (in the release run two at the
