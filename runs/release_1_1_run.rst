@@ -180,8 +180,9 @@ paths, hold and any repair.
 
 The first run of the script took the path slack, which the timer gives in
 ps, as seconds and multiplied it by 1e12, so its own summary line read no
-miss; the figures below are that run's per-register report with the slack
-put back in ps (the fixed script is the committed one):
+miss. The fixed script (the committed one) was then run again on the same
+build and gave the figures below, which equal the first run's per-register
+report with the slack put back in ps:
 
 ==========  ==================  =============  ==============  ================
 direction   capture registers   need a shift   largest shift   miss after shift
