@@ -181,13 +181,14 @@ paths, hold and any repair.
 The first run of the script took the path slack, which the timer gives in
 ps, as seconds and multiplied it by 1e12, so its own summary line read no
 miss. The fixed script (the committed one) was then run again on the same
-build and gave the figures below, which equal the first run's per-register
-report with the slack put back in ps:
+build and gave the figures below (the first run's per-register report, with
+the slack put back in ps, reads the same but 4.9 ps for the one miss, from its
+rounding):
 
 ==========  ==================  =============  ==============  ================
 direction   capture registers   need a shift   largest shift   miss after shift
 ==========  ==================  =============  ==============  ================
-into        2,000               1,876          22.6 ps         1, by 4.9 ps
+into        2,000               1,876          22.6 ps         1, by 5.0 ps
 out of      3,491               1,332          32.5 ps         none; worst +19.0
 ==========  ==================  =============  ==============  ================
 

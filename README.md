@@ -162,7 +162,7 @@ Open, with their figures in `signoff/pending`:
   top's release run shared the machine, and the session ended before the
   top's release run and the IR solves finished. By that run's routed top, the
   capture registers on both sides have the setup room to be clocked earlier
-  by as much as the boundary bound needs (one slice queue register 4.9 ps
+  by as much as the boundary bound needs (one slice queue register 5.0 ps
   short; same record).
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
