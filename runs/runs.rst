@@ -488,6 +488,16 @@ the tree. The records beside this table give the cause and the fix.
      - slice drc passes; 0 markers by the wire check
      - 69,552 cells, SLVT 15.6%; boundary skew 57.9/34.8 ps against 30.7/10.7 ps
      - Release 1.1, first run (not completed, no release)
+   * - release 1.1: make signoff in the clone of 6be47b9 again, then --release at both levels
+     - both
+     - sign-off, own checks, IR; make rebuilt no stage
+     - +8.5 ps (slice +23.2 ps)
+     - 0
+     - +12.9 ps (SS), +7.4 ps (FF)
+     - 0
+     - drc passes at both levels; 0 markers by the wire check
+     - SIGNOFF PASS at both levels with --release; boundary skew 57.9/34.8 ps against 30.7/10.7 ps
+     - Release 1.1
 
 Records
 -------
@@ -579,3 +589,5 @@ Records
   fresh clone on a new machine, the slice's release verdict, the top's
   sign-off time-out, own checks, stage times, and the setup cost of meeting
   the boundary bound by the capture clocks
+- Release 1.1: make signoff's second invocation in the first run's clone, the
+  release verdicts of both levels, own checks and IR, and what stays open

@@ -15,33 +15,27 @@ sequencer, the home port and the configuration with its error log.
 pins drawn on metal", drawn by `flow/snoop_filter/route_image.tcl`; the
 repeater islands stand at the middle of each half of the channel.)
 
-**The top signs off in a build folder; no release yet at the top.** The last release is release 1.0, the `make
-signoff` run from a fresh clone of commit 3c4a06b (record "Release 1.0"). Since
-then the slice's timing views, the top's port buffers, SRAM grid and repairs,
-the own IR solver and two own checks have changed, and the top has been
-rebuilt three times from its floorplan in a build folder that kept the release
-run's slice. The latest rebuild adds the west end's port buffers at its pins
-and a second repeater island, and is the first whose routed ECO stage ran
-through: 26 hold delay cells, the whole top routed again in detail, 243
-threshold swaps in all (record "Top routed with the west island and the ECO
-routed in full"). Its ECO stage was then run again with the slew repair on the
-routed extraction, and its GDS drawn with the top-level pins on metal (record
-"Top with the slew repair in the ECO stage and its pins drawn on metal"); that
-database gives **SIGNOFF PASS** at the top. It is not a clean-checkout `make
-signoff`; release 1.1 is still to be run.
+**Release 1.1 is the build of commit 6be47b9** (record "Release 1.1"): `make
+signoff` in a fresh clone of that commit with an empty build folder, run in two
+invocations in the same clone and build folder since it takes about 8 hours
+on this machine (the second rebuilt nothing and ran the sign-offs, own checks
+and IR solves), then `signoff run --release` at both levels in that clone:
+**SIGNOFF PASS** at `sf_slice` (29 passed) and at `snoop_filter` (30 passed),
+the lock among them. Every own check passes but the boundary skew check, which
+fails at both corners; `make signoff` exits 1 on it. The last release before it
+was release 1.0, of commit 3c4a06b.
 
-- `sf_slice`: **SIGNOFF PASS** in release 1.0, every mode and corner (routed
+- `sf_slice`: **SIGNOFF PASS** in release 1.0 and in release 1.1, every mode and corner (routed
   setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
   unchanged since. Its Liberty views are now written from its own boundary
   timing and are never optimistic against its routed netlist (at most 4.9 ps
   pessimistic at SS, TT and FF; record "Slice views with derates and slews").
-- `snoop_filter`: **SIGNOFF PASS**, 30 checks passed (`signoff run` with its
-  own --out on the database above, with an empty pending list for sign-off's
-  own checks). Setup +8.5 ps at SS; hold +12.9 ps at SS and +7.4 ps at FF in
+- `snoop_filter`: **SIGNOFF PASS** in release 1.1, 30 checks passed, also with
+  `--release`. Setup +8.5 ps at SS; hold +12.9 ps at SS and +7.4 ps at FF in
   every mode; no slew, capacitance or fanout miss at SS, TT or FF (worst slew
   315.0 ps at FF against 320 ps); clock transition 46.8 ps at TT; IR drop
   1.27% VDD and 1.32% VSS against 2.0%; DRC and LVS pass.
-- Own checks on that database: flat timing passes in every mode at both
+- Own checks in release 1.1: flat timing passes in every mode at both
   corners (setup +6.4 ps; hold +10.5 ps at SS and +6.4 ps at FF); the wire
   check passes (0 markers); flat IR 1.46% VDD and 1.68% VSS at 1.25 times;
   scan, four-state, BIST, SLVT share and utilization pass; the boundary skew
@@ -65,7 +59,11 @@ threshold swaps alone as that record says), with its sign-off and own checks.
 ECO routed in full" (flow of commit 9f065cf), with its sign-off and own checks.
 "ECO slew" is the top run of record "Top with the slew repair in the ECO stage
 and its pins drawn on metal" (flow of commit 3eb8c40, the ECO route's database
-taken again from its ECO stage), with its sign-off and own checks.
+taken again from its ECO stage), with its sign-off and own checks. Release 1.1
+(commit 6be47b9, record "Release 1.1") rebuilt both levels from an empty build
+folder and gave the same figures for those compared (cell counts, swaps and
+repairs, setup, hold and IR at sign-off, the own checks) as the slice's
+release 1.0 and the top's ECO slew run in the table below.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -89,8 +87,8 @@ taken again from its ECO stage), with its sign-off and own checks.
 | Top cells | at most 99,000 | 50,986 at synthesis, 69,552 routed | ECO slew |
 | SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and repeaters, own check |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in repeaters |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS; top SIGNOFF PASS (30 passed), in a build folder, not yet in a release | release 1.0 (slice), ECO slew (top) |
-| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 | release 1.0 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed with `--release`); top SIGNOFF PASS (30 passed with `--release`) | release 1.1 |
+| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 in release 1.0; about 8 h in release 1.1 on this slower machine (estimated, not run in one piece: 353 min to the top's GDS in the first invocation, then 124 min from the second's second phase to its end) (miss) | release 1.0, release 1.1 |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates.
@@ -154,16 +152,12 @@ Open, with their figures in `signoff/pending`:
   full"). The flow keeps its layer settings with a 20 ps setup margin at
   global route and closes the rest by threshold swaps on the routed database;
   the measured layer settings are not applied.
-- Release 1.1 is not yet made. Its first run, `make signoff` in a fresh clone
-  of commit 6be47b9 on a new machine (record "Release 1.1, first run (not
-  completed, no release)"), rebuilt both levels with the same figures as
-  before and gave the slice SIGNOFF PASS with `--release`, but the top's
-  sign-off inside it failed on a 60-minute time-out of its SDC audit while the
-  top's release run shared the machine, and the session ended before the
-  top's release run and the IR solves finished. By that run's routed top, the
-  capture registers on both sides have the setup room to be clocked earlier
-  by as much as the boundary bound needs (one slice queue register 5.0 ps
-  short; same record).
+- Release 1.1 (record "Release 1.1") was made in two invocations of `make
+  signoff` in one fresh clone, not in one uninterrupted run, since the whole
+  run takes about 8 hours on this machine. By its routed top, the capture
+  registers on both sides have the setup room to be clocked earlier by as
+  much as the boundary bound needs (one slice queue register 5.0 ps short;
+  record "Release 1.1, first run (not completed, no release)").
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); mutants that no function test can see survive (in the release run two at the
