@@ -498,6 +498,16 @@ the tree. The records beside this table give the cause and the fix.
      - drc passes at both levels; 0 markers by the wire check
      - SIGNOFF PASS at both levels with --release; boundary skew 57.9/34.8 ps against 30.7/10.7 ps
      - Release 1.1
+   * - top tree levelled at both corners, trial B at the tree stage (patch against 5f70c7c, not in the flow)
+     - snoop_filter
+     - clock tree, placement estimate
+     - -55.4 ps
+     - -2.44 ns
+     - +13.7 ps (SS), +4.2 ps (FF)
+     - not routed
+     -
+     - 64,469 cells, SLVT 20.2%; boundary skew 39.8/25.4 ps against 39.3/13.8 ps (base 38.9/35.3)
+     - Top clock tree levelled at both corners, trial at the tree stage
 
 Records
 -------
@@ -591,3 +601,6 @@ Records
   the boundary bound by the capture clocks
 - Release 1.1: make signoff's second invocation in the first run's clone, the
   release verdicts of both levels, own checks and IR, and what stays open
+- Top clock tree levelled at both corners, trial at the tree stage: the
+  boundary pairs' clock windows on release 1.1, the SLVT tree and gates, the
+  two-corner levelling and the slices' level at SS and FF in two trials

@@ -145,7 +145,15 @@ Open, with their figures in `signoff/pending`:
   Routed trial). The top's tree levels its branches at SS alone: at FF its
   gated branches stand 6 to 10 ps earlier than free registers level with them
   at SS, and the slices 8 to 10 ps later (record "Top clock tree from SS to
-  FF, at the tree stage", on the release 1.1 run's tree stage).
+  FF, at the tree stage", on the release 1.1 run's tree stage). A third trial at the
+  tree stage levels the top's tree at both corners (SLVT tree and clock
+  gates, each gate levelled at SS and FF, RVT steps at the register tree's
+  root): the slices then stand within 5 ps of the top's registers at both
+  corners and the FF miss falls from 35.3 to 25.4 ps against 13.8 ps, with
+  SS 0.5 ps over its bound (39.8 against 39.3 ps) and setup unchanged; what
+  is left is on the capture side out of the slices (record "Top clock tree
+  levelled at both corners, trial at the tree stage"; not routed, not in the
+  flow).
 - The global route's estimates are 28 to 40 ps optimistic against the routed
   extraction (records "Top global-route estimate against the routed
   extraction" and "Top routed with the west island and the ECO routed in
