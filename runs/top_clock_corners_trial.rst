@@ -19,7 +19,9 @@ Where the pairs stood before
 
 On release 1.1's routed top, the boundary check's pair reports give, for each
 top register that faces a slice, the clock shift that would bring all its
-pairs within the bound (read-only analysis of ``checks_sta/boundary/*.txt``).
+pairs within the bound (``scripts/boundary_windows.py``, added with this
+record, which reads the check's ``checks_sta/boundary/slow.txt`` and
+``fast.txt`` and changes nothing).
 At FF, 426 of the 559 launching registers need a later clock, by up to
 24.1 ps (core 4's request registers) and 10 to 14 ps for the other cores';
 at SS they have 17 to 28 ps to spare. At SS, 1,294 of the 5,287 capturing
@@ -101,7 +103,8 @@ Reading
   against 13.8 ps. At SS the worst pair, a slice's command register into the
   fan-out's buffer of slice 1, is 0.5 ps over the bound (39.8 against 39.3
   ps), where the base passed by 0.6 ps.
-- What is left is on the capture side of the pairs out of the slices: at FF
+- What is left is on the capture side of the pairs out of the slices
+  (``scripts/boundary_windows.py`` on trial B's check): at FF
   1,257 capture registers need an earlier clock, by up to 11.6 ps (the
   fan-out's buffers of slices 1 and 0, then the tracker's command
   registers), and 88 launchers a later one, by up to 6.5 ps (the crossbar's
