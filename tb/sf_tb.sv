@@ -8,8 +8,14 @@ module sf_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // outputs reach the ports this many cycles after rst_n or test_mbist_en is sampled
-  localparam int unsigned RESET_GRACE = 3;
+  // A transfer may still take place at the first edge that samples rst_n low or
+  // test_mbist_en high, and is lost in the reset. From the next edge on every ready
+  // and valid output is 0.
+  localparam int unsigned RESET_GRACE = 1;
+
+  // The BIST result is a register behind the top's register of rst_n and
+  // test_mbist_en, so it falls one edge after the ports do.
+  localparam int unsigned RESULT_GRACE = 2;
   localparam int unsigned SWEEP_CYCLES = 256;
   localparam int unsigned LATENCY_LIMIT = 11;
   localparam int unsigned MBIST_MIN_CYCLES = 2560;
@@ -109,6 +115,10 @@ module sf_tb;
   int unsigned     mbist_edges = 0;
   bit              mbist_fail_seen = 1'b0;
   longint unsigned mbist_cycles = 0;
+
+  // transfers offered through the first edges of a reset or BIST run, then withdrawn
+  int unsigned     offer_edges = 0;
+  bit              withdraw = 1'b0;
 
   // directed requests and traffic generator
   typedef struct {
@@ -678,6 +688,17 @@ module sf_tb;
     rst_n = !reset_asserted;
     test_mbist_en = mbist_enable;
 
+    // keep every port busy through the first edges of a reset or BIST run
+    if (offer_edges != 0) begin
+      offer_edges--;
+      offer_transfers();
+      return;
+    end
+    if (withdraw) begin
+      withdraw = 0;
+      withdraw_transfers();
+    end
+
     // requests
     for (int c = 0; c < CORES; c++) begin
       if (req_valid[c] && !req_taken[c] && !reset_asserted)
@@ -763,6 +784,42 @@ module sf_tb;
     end
   endfunction
 
+  // What waited stays valid and every ready input is 1. An idle channel gets a
+  // request, an Ack or a ConfigRead that no model records, since the reset drops it.
+  function automatic void offer_transfers();
+    for (int c = 0; c < CORES; c++) begin
+      logic [63:0] bits = random.next();
+      if (!req_valid[c]) begin
+        req_valid[c] = 1'b1;
+        req_data[c] = {bits[63:2], REQ_READ_SHARED};
+      end
+      if (!rsp_valid[c]) begin
+        rsp_valid[c] = 1'b1;
+        rsp_data[c] = {bits[63:5], 4'b0, RSP_ACK};
+      end
+      req_taken[c] = 0;
+      rsp_taken[c] = 0;
+      snp_ready[c] = 1'b1;
+    end
+    home_out_ready = 1'b1;
+    if (!home_in_valid) begin
+      home_in_valid = 1'b1;
+      home_in_data = {54'b0, REG_STATUS, 2'b0, HOME_CONFIG_READ};
+    end
+    home_taken = 0;
+  endfunction
+
+  function automatic void withdraw_transfers();
+    for (int c = 0; c < CORES; c++) begin
+      req_valid[c] = 1'b0;
+      req_taken[c] = 0;
+      rsp_valid[c] = 1'b0;
+      rsp_taken[c] = 0;
+    end
+    home_in_valid = 1'b0;
+    home_taken = 0;
+  endfunction
+
   // --------------------------------------------------------------------------
   // observation of one edge
 
@@ -773,6 +830,52 @@ module sf_tb;
       if (req_ready[c] || rsp_ready[c] || snp_valid[c])
         return 0;
     return 1;
+  endfunction
+
+  // the ready and valid outputs at 1 by port name, transfers first
+  function automatic string loud_outputs();
+    string transfers [$];
+    string others [$];
+    string text;
+    for (int c = 0; c < CORES; c++) begin
+      if (req_ready[c] && req_valid[c])
+        transfers.push_back($sformatf("core%0d_req_ready", c));
+      else if (req_ready[c])
+        others.push_back($sformatf("core%0d_req_ready", c));
+      if (rsp_ready[c] && rsp_valid[c])
+        transfers.push_back($sformatf("core%0d_rsp_ready", c));
+      else if (rsp_ready[c])
+        others.push_back($sformatf("core%0d_rsp_ready", c));
+      if (snp_valid[c] && snp_ready[c])
+        transfers.push_back($sformatf("core%0d_snp_valid", c));
+      else if (snp_valid[c])
+        others.push_back($sformatf("core%0d_snp_valid", c));
+    end
+    if (home_in_ready && home_in_valid)
+      transfers.push_back("home_in_ready");
+    else if (home_in_ready)
+      others.push_back("home_in_ready");
+    if (home_out_valid && home_out_ready)
+      transfers.push_back("home_out_valid");
+    else if (home_out_valid)
+      others.push_back("home_out_valid");
+
+    text = "";
+    if (transfers.size() != 0) begin
+      text = $sformatf("%0d transfers (%s", transfers.size(), transfers[0]);
+      for (int i = 1; i < transfers.size(); i++)
+        text = {text, ", ", transfers[i]};
+      text = {text, ")"};
+    end
+    if (others.size() != 0) begin
+      if (text != "")
+        text = {text, " and "};
+      text = {text, $sformatf("%0d ready or valid outputs at 1 with no transfer offered (%s", others.size(), others[0])};
+      for (int i = 1; i < others.size() && i < 4; i++)
+        text = {text, ", ", others[i]};
+      text = {text, (others.size() > 4) ? ", ...)" : ")"};
+    end
+    return text;
   endfunction
 
   function automatic bit readys_all_high();
@@ -793,12 +896,33 @@ module sf_tb;
     return 0;
   endfunction
 
+  // report the transfers at the first edge of a reset or BIST run, which the reset drops
+  function automatic void report_first_edge();
+    int unsigned requests = 0;
+    int unsigned responses = 0;
+    int unsigned snoops = 0;
+    for (int c = 0; c < CORES; c++) begin
+      requests += req_valid[c] && req_ready[c];
+      responses += rsp_valid[c] && rsp_ready[c];
+      snoops += snp_valid[c] && snp_ready[c];
+    end
+    if (requests + responses + snoops != 0 || (home_in_valid && home_in_ready) || (home_out_valid && home_out_ready))
+      $display("  cycle %0d: dropped at the first edge: %0d requests, %0d responses, %0d snoops, home input %0d, home output %0d",
+               cycle, requests, responses, snoops, home_in_valid && home_in_ready, home_out_valid && home_out_ready);
+  endfunction
+
   function automatic void observe_reset_and_mode();
     bit held = reset_asserted || mbist_enable;
     if (held) begin
-      if (quiet_edges >= RESET_GRACE && !outputs_quiet())
-        fail(reset_asserted ? "a ready or valid output is 1 while rst_n is low"
-                            : "a ready or valid output is 1 while test_mbist_en is 1");
+      if (quiet_edges == 0)
+        report_first_edge();
+      if (quiet_edges >= RESET_GRACE && !outputs_quiet()) begin
+        string held_by = "a BIST run (test_mbist_en high)";
+        if (reset_asserted)
+          held_by = "a reset (rst_n low)";
+        fail($sformatf("%s at edge %0d of %s, where edge 1 is the first that samples it", loud_outputs(),
+                       quiet_edges + 1, held_by));
+      end
       quiet_edges++;
       fabric_ready = 0;
       release_cycle = 0;
@@ -826,18 +950,18 @@ module sf_tb;
 
     // memory BIST outputs
     if (reset_asserted) begin
-      if (quiet_edges > RESET_GRACE && (test_mbist_done || test_mbist_fail))
+      if (quiet_edges > RESULT_GRACE && (test_mbist_done || test_mbist_fail))
         fail("test_mbist_done or test_mbist_fail is 1 while rst_n is low");
       mbist_state = 0;
     end
     else if (mbist_state == 0) begin
-      if (quiet_edges > RESET_GRACE || fabric_ready)
+      if (quiet_edges > RESULT_GRACE || fabric_ready)
         if (test_mbist_done || test_mbist_fail)
           fail("test_mbist_done or test_mbist_fail is 1 with no BIST run since reset");
     end
     else if (mbist_state == 1) begin
       mbist_edges++;
-      if (test_mbist_done && mbist_edges > RESET_GRACE) begin
+      if (test_mbist_done && mbist_edges > RESULT_GRACE) begin
         mbist_cycles = cycle - mbist_start_cycle;
         mbist_fail_seen = test_mbist_fail;
         mbist_state = 2;
@@ -855,8 +979,8 @@ module sf_tb;
         fail("test_mbist_done or test_mbist_fail changed after the BIST run finished");
     end
 
-    // Check the scan outputs once the first reset has acted. rst_n is low from the first edge.
-    if (cycle > RESET_GRACE && !test_scan_en && test_scan_out !== '0)
+    // scan outputs are gated by test_scan_en, in and out of reset
+    if (!test_scan_en && test_scan_out !== '0)
       fail($sformatf("test_scan_out is %h while test_scan_en is 0", test_scan_out));
   endfunction
 
@@ -1070,22 +1194,32 @@ module sf_tb;
     end
   endtask
 
-  task automatic apply_reset(int unsigned length);
-    $display("  cycle %0d: rst_n low for %0d cycles", cycle, length);
+  task automatic apply_reset(int unsigned length, bit offer = 0);
     reset_asserted = 1;
     quiet_edges = 0;
+    withdraw = 1;
+    $display("  cycle %0d: rst_n low for %0d cycles", cycle, length);
+    if (offer) begin
+      offer_edges = random.between(2, 4);
+      $display("  cycle %0d: transfers offered on every port for %0d edges", cycle, offer_edges);
+    end
     clear_models();
     ticks(length);
     reset_asserted = 0;
     reset_end_cycle = cycle;
   endtask
 
-  task automatic start_mbist();
+  task automatic start_mbist(bit offer = 0);
     mbist_enable = 1;
     mbist_state = 1;
     mbist_edges = 0;
     mbist_start_cycle = cycle + 1;
     quiet_edges = 0;
+    withdraw = 1;
+    if (offer) begin
+      offer_edges = random.between(2, 4);
+      $display("  cycle %0d: transfers offered on every port for %0d edges", cycle, offer_edges);
+    end
     clear_models();
   endtask
 

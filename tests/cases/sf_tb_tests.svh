@@ -1464,11 +1464,14 @@
     for (int c = 0; c < CORES; c++)
       cores[c].dirty_percent = 50;
     set_policy(70, 70, 5, 0);
+    gen_config_percent = 4;
     for (int round = 0; round < 3; round++) begin
       int unsigned first_before;
       set_traffic(1, 80);
       ticks(random.between(300, 900));
-      apply_reset(random.between(4, 10));
+      hold_outputs_before((round == 1) ? 2 : 1);
+      apply_reset(random.between(4, 10), 1);
+      release_outputs();
 
       // present requests and a STATUS read during the sweep, to be taken in the first ready cycle
       for (int c = 0; c < CORES; c++)
@@ -1485,6 +1488,21 @@
     traffic_on = 0;
     reset_during_recovery();
   endtask
+
+  // Hold snoop ready low at some cores and home_out_ready low in mid-traffic, so
+  // that snoops and home messages wait when the reset or BIST run starts.
+  task automatic hold_outputs_before(int unsigned cores_held);
+    for (int i = 0; i < cores_held; i++)
+      snp_hold[random.below(CORES)] = 1;
+    home_hold = 1;
+    ticks(40);
+  endtask
+
+  function automatic void release_outputs();
+    for (int c = 0; c < CORES; c++)
+      snp_hold[c] = 0;
+    home_hold = 0;
+  endfunction
 
   // A reset in each of the eight cycles after a recovery's last SetLine, while the
   // order to clear the set is on its way, in every slice in turn. Two cores then
@@ -1549,9 +1567,9 @@
   // --------------------------------------------------------------------------
   // memory BIST
 
-  task automatic run_mbist(bit expect_fail);
+  task automatic run_mbist(bit expect_fail, bit offer = 0);
     $display("  cycle %0d: test_mbist_en rises", cycle);
-    start_mbist();
+    start_mbist(offer);
     while (mbist_state != 2)
       tick();
     if (mbist_fail_seen != expect_fail)
@@ -1620,6 +1638,22 @@
     end
     wait_idle();
     run_traffic(500);
+    wait_idle();
+
+    $display("mbist: run started in mid-traffic with a snoop and a home message waiting");
+    gen_config_percent = 4;
+    set_policy(70, 70, 5, 0);
+    set_traffic(1, 80);
+    ticks(300);
+    hold_outputs_before(2);
+    run_mbist(0, 1);
+    release_outputs();
+    traffic_on = 0;
+    gen_config_percent = 0;
+    mbist_enable = 0;
+    wait_ready();
+    set_policy(90, 90, 3, 0);
+    run_traffic(300);
     wait_idle();
 
     $display("mbist: reset clears test_mbist_done");
