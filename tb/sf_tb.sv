@@ -168,6 +168,14 @@ module sf_tb;
   home_request_t   home_current;
   bit              home_taken = 1'b0;
   bit              status_recovery_expect = 1'b0;
+  string           read_note = "";
+
+  // a request sent a set number of cycles after the next ConfigWrite is accepted
+  bit              follow_armed = 1'b0;
+  int unsigned     follow_core = 0;
+  line_t           follow_line = '0;
+  longint unsigned follow_lead = 0;
+  longint unsigned write_accept_cycle = 0;
 
   // lookups in flight, one per set, in the order the filter serves them
   typedef struct {
@@ -584,9 +592,9 @@ module sf_tb;
         if (data[1:0] != (expected.kind == HOME_LOG_READ ? HOME_LOG_DATA : HOME_CONFIG_DATA) || data[9:4] != expected.index)
           fail($sformatf("read data %h answers the wrong read, expected kind %0d index %0d", data, expected.kind, expected.index));
         if (((data[63:32] ^ expected.value) & expected.mask) != '0)
-          fail($sformatf("%s %0d reads %h, expected %h (bits %h checked)",
+          fail($sformatf("%s %0d reads %h, expected %h (bits %h checked)%s",
                          expected.kind == HOME_LOG_READ ? "log entry" : "register", expected.index, data[63:32],
-                         expected.value, expected.mask));
+                         expected.value, expected.mask, read_note));
         count_home_reads++;
       end
       default: fail($sformatf("home output of unknown type: %h", data));
@@ -600,6 +608,12 @@ module sf_tb;
         directory.config_write(request.index, request.value);
         if (request.index == REG_INJECT)
           inject_accept_cycle[request.value[1:0]] = cycle;
+        write_accept_cycle = cycle;
+        if (follow_armed) begin
+          directed_t follow = '{opcode: REQ_READ_SHARED, line: follow_line, not_before: cycle + follow_lead};
+          directed[follow_core].push_back(follow);
+          follow_armed = 0;
+        end
       end
       HOME_CONFIG_READ: begin
         home_request_t expected = request;

@@ -1040,6 +1040,87 @@
     log_read(6'd0);
     log_read(6'd1);
     wait_idle();
+
+    writes_behind_reads();
+  endtask
+
+  // home_out_ready stays low this long after the reads and the write are sent
+  localparam int unsigned BEHIND_HOLD = 60;
+
+  // Hold home_out_ready low with a RecallNotice waiting in the home output, then send
+  // three ConfigReads and the write back to back. The first read's data waits behind
+  // the notice, the second's in the registers and the third at the head of the home
+  // input. Core c reads the line a lead of cycles after the write is accepted.
+  task automatic write_behind_reads(logic [5:0] number, logic [31:0] value, int unsigned c, line_t line,
+                                    int unsigned lead);
+    int unsigned     owner = (c + 3) % CORES;
+    int unsigned     reader = (c + 5) % CORES;
+    line_t           dirty_line = fresh_line((line_slice(line) + 2) % SLICES, random.below(SETS));
+    longint unsigned start;
+
+    // park a RecallNotice in the home output
+    request_wait(owner, REQ_READ_UNIQUE, dirty_line);
+    cores[owner].write(dirty_line);
+    home_hold = 1;
+    request(reader, REQ_READ_SHARED, dirty_line);
+    start = cycle;
+    while (!home_out_valid) begin
+      if (cycle - start > 100)
+        fail({"bench: the RecallNotice did not reach the home output:", pending_text()});
+      tick();
+    end
+
+    // send the reads and the write, then release the home output
+    follow_armed = 1;
+    follow_core = c;
+    follow_line = line;
+    follow_lead = lead;
+    config_read(REG_CONTROL);
+    config_read(REG_STATUS);
+    config_read(REG_CONTROL);
+    config_write(number, value);
+    start = cycle;
+    ticks(BEHIND_HOLD);
+    home_hold = 0;
+    wait_idle();
+    $display("  register %0d written: accepted %0d cycles after the reads were sent, home output released after %0d",
+             number, write_accept_cycle - start, BEHIND_HOLD);
+  endtask
+
+  task automatic writes_behind_reads();
+    longint unsigned corrected_before;
+    line_t           line;
+
+    $display("config: write-back disabled behind reads that wait for home_out_ready");
+    config_write(REG_CONTROL, 32'd3);
+    inject(2, random.below(64), 0, 0);
+    request_wait(0, REQ_READ_SHARED, fresh_line(2, 40));
+    corrected_before = count_corrected_lookups;
+    write_behind_reads(REG_CONTROL, 32'd1, 1, fresh_line(2, 40), 20);
+    request_wait(2, REQ_READ_SHARED, fresh_line(2, 40));
+    expect_count("bench: lookups that corrected the way with write-back off", count_corrected_lookups - corrected_before,
+                 2);
+    read_note = ", after two lookups on a corrected way with CONTROL = 1 accepted behind waiting reads";
+    config_read(REG_CORRECTED);
+    wait_idle();
+    config_write(REG_CONTROL, 32'd3);
+
+    $display("config: INJECT behind reads that wait for home_out_ready");
+    line = fresh_line(1, 41);
+    write_behind_reads(REG_INJECT, {24'b0, 6'(random.below(64)), 2'd1}, 3, line, INJECT_LEAD);
+    request_wait(4, REQ_READ_SHARED, line);
+    read_note = ", after a read of the entry written first after an INJECT accepted behind waiting reads";
+    config_read(REG_CORRECTED);
+    wait_idle();
+
+    $display("config: a clear of CORRECTED behind reads that wait for home_out_ready");
+    inject(0, random.below(64), 0, 0);
+    request_wait(5, REQ_READ_SHARED, fresh_line(0, 42));
+    write_behind_reads(REG_CORRECTED, 32'd0, 6, fresh_line(0, 42), 1);
+    read_note = ", after a correction in the cycles after a clear of CORRECTED accepted behind waiting reads";
+    config_read(REG_CORRECTED);
+    wait_idle();
+    read_note = "";
   endtask
 
   // --------------------------------------------------------------------------
