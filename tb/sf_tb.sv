@@ -143,6 +143,7 @@ module sf_tb;
   line_t           pool [$];
   bit              reserved [SLICES*SETS];
   bit              sweep_on = 1'b0;
+  bit              stream_on = 1'b0;
   longint unsigned inject_accept_cycle [SLICES];
 
   // readiness policy of the bench's receivers
@@ -737,6 +738,12 @@ module sf_tb;
         logic [1:0] opcode;
         line_t line;
         if (sweep_pick(c, opcode, line))
+          present_request(c, opcode, line);
+      end
+      else if (stream_on && fabric_ready) begin
+        logic [1:0] opcode;
+        line_t line;
+        if (stream_pick(c, opcode, line))
           present_request(c, opcode, line);
       end
       else if (traffic_on && fabric_ready && gen_enable[c] && random.chance(gen_issue_percent)) begin
@@ -1362,13 +1369,13 @@ module sf_tb;
   endtask
 
   // every core writes back and drops its lines, as before a planned reset or BIST
-  task automatic empty_caches();
+  task automatic empty_caches(int unsigned limit = 5000);
     for (int c = 0; c < CORES; c++) begin
       line_t lines [$] = cores[c].held;
       foreach (lines[i])
         request(c, REQ_CLEAN_EVICT, lines[i]);
     end
-    wait_idle();
+    wait_idle(limit);
   endtask
 
   // arm an injection in one slice and let the pulse arrive there

@@ -158,6 +158,102 @@
     traffic_on = 0;
     expect_count("sets filled, touched and missed", sweep_finished, SLICES * SETS);
     expect_count("misses whose victim the touch had moved", sweep_steered, SLICES * SETS);
+
+    stream_throughput();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // throughput when each request goes to a slice of its own choosing
+
+  localparam int unsigned STREAM_LINES = 12;
+
+  localparam int unsigned STREAM_RANDOM = 0;
+  localparam int unsigned STREAM_IN_TURN = 1;
+  localparam int unsigned STREAM_ONE_SLICE = 2;
+
+  // The random-slice rate of one window varies by about 1.1 / sqrt(cycles) between
+  // seeds, so its window is long. The other two streams hold 2.0 in short windows.
+  localparam int unsigned STREAM_WARMUP = 1000;
+  localparam int unsigned STREAM_WINDOW = 24000;
+  localparam int unsigned STREAM_SHORT_WARMUP = 500;
+  localparam int unsigned STREAM_SHORT_WINDOW = 2000;
+
+  int unsigned     stream_mode = STREAM_RANDOM;
+  line_t           stream_lines [CORES][SLICES][$];
+
+  // Reads of fresh lines in a random set, half ReadShared and half ReadUnique. A core
+  // that holds more than STREAM_LINES lines of the chosen slice evicts its oldest there.
+  function automatic bit stream_pick(int unsigned c, output logic [1:0] opcode, output line_t line);
+    int unsigned slice;
+    case (stream_mode)
+      STREAM_RANDOM: slice = random.below(SLICES);
+      STREAM_IN_TURN: begin
+        slice = gen_next_slice[c];
+        gen_next_slice[c] = (slice + 1) % SLICES;
+      end
+      default: slice = c % SLICES;
+    endcase
+
+    while (stream_lines[c][slice].size() > STREAM_LINES) begin
+      line = stream_lines[c][slice][0];
+      if (cores[c].has_outstanding(line))
+        break;
+      void'(stream_lines[c][slice].pop_front());
+      if (cores[c].holds(line)) begin
+        opcode = evict_opcode(c, line);
+        return 1;
+      end
+    end
+
+    opcode = random.chance(50) ? REQ_READ_UNIQUE : REQ_READ_SHARED;
+    line = fresh_line(slice, random.below(SETS));
+    stream_lines[c][slice].push_back(line);
+    return 1;
+  endfunction
+
+  task automatic measure_stream(int unsigned mode, int unsigned warmup, int unsigned window, output real completes_rate,
+                                output real accepted_rate);
+    longint unsigned completes_before;
+    longint unsigned accepted_before;
+    stream_mode = mode;
+    ticks(warmup);
+    completes_before = count_completes;
+    accepted_before = count_accepted;
+    ticks(window);
+    completes_rate = real'(count_completes - completes_before) / real'(window);
+    accepted_rate = real'(count_accepted - accepted_before) / real'(window);
+  endtask
+
+  // Every core sends back to back with every ready input at 1, first with a random
+  // slice for each request, then visiting the slices in turn, then each core on one
+  // slice. Only the first gives a figure, and no rate fails the run.
+  task automatic stream_throughput();
+    real completes_rate;
+    real accepted_rate;
+    $display("workload: every line evicted before the slice-choice streams");
+    empty_caches(10000);
+    for (int c = 0; c < CORES; c++)
+      for (int slice = 0; slice < SLICES; slice++)
+        stream_lines[c][slice].delete();
+    set_policy(100, 100, 1, 0);
+    cycle_limit = cycle + STREAM_WARMUP + STREAM_WINDOW + 2 * (STREAM_SHORT_WARMUP + STREAM_SHORT_WINDOW) + 5000;
+    stream_on = 1;
+
+    $display("workload: a random slice for each request, %0d cycles after %0d of warm-up", STREAM_WINDOW,
+             STREAM_WARMUP);
+    measure_stream(STREAM_RANDOM, STREAM_WARMUP, STREAM_WINDOW, completes_rate, accepted_rate);
+    $display("  %0.4f Completes and %0.4f requests accepted a cycle", completes_rate, accepted_rate);
+    $display("FIGURE requests_per_cycle_random_slices %0.3f", completes_rate);
+
+    $display("workload: the slices in turn, %0d cycles after %0d of warm-up", STREAM_SHORT_WINDOW, STREAM_SHORT_WARMUP);
+    measure_stream(STREAM_IN_TURN, STREAM_SHORT_WARMUP, STREAM_SHORT_WINDOW, completes_rate, accepted_rate);
+    $display("  %0.4f Completes and %0.4f requests accepted a cycle", completes_rate, accepted_rate);
+    $display("workload: each core on one slice, %0d cycles after %0d of warm-up", STREAM_SHORT_WINDOW,
+             STREAM_SHORT_WARMUP);
+    measure_stream(STREAM_ONE_SLICE, STREAM_SHORT_WARMUP, STREAM_SHORT_WINDOW, completes_rate, accepted_rate);
+    $display("  %0.4f Completes and %0.4f requests accepted a cycle", completes_rate, accepted_rate);
+    stream_on = 0;
+    wait_idle();
   endtask
 
   // --------------------------------------------------------------------------
