@@ -5,6 +5,7 @@ module sf_core_port
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_request,
   input  logic        test_enable,
   input  logic        enable,
 
@@ -71,8 +72,9 @@ module sf_core_port
     .WIDTH (48)
   ) u_request (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
+    .reset_n       (reset_n),
+    .reset_request (reset_request),
+    .test_enable   (test_enable),
     .enable      (enable),
     .in_valid    (req_valid),
     .in_ready    (req_ready),
@@ -125,8 +127,9 @@ module sf_core_port
     .WIDTH (46)
   ) u_response (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
+    .reset_n       (reset_n),
+    .reset_request (reset_request),
+    .test_enable   (test_enable),
     .enable      (enable),
     .in_valid    (rsp_valid),
     .in_ready    (rsp_ready),
@@ -158,8 +161,9 @@ module sf_core_port
     .WIDTH (70)
   ) u_snoop (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
+    .reset_n       (reset_n),
+    .reset_request (reset_request),
+    .test_enable   (test_enable),
     .in_write    (snoop_write),
     .in_data     ({snoop_source, snoop_message}),
     .space       (snoop_space),

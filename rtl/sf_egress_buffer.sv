@@ -5,6 +5,7 @@ module sf_egress_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             reset_request,
   input  logic             test_enable,
   input  logic             in_write,
   input  logic [WIDTH-1:0] in_data,
@@ -46,12 +47,10 @@ module sf_egress_buffer #(
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      out_valid <= 1'b0;
       space <= 1'b0;
     end
     else begin
       count <= count_next;
-      out_valid <= count_next != 2'd0;
       space <= count_next != 2'd2;
       if (in_write) begin
         write_pointer <= ~write_pointer;
@@ -59,6 +58,15 @@ module sf_egress_buffer #(
       if (pop) begin
         read_pointer <= ~read_pointer;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || reset_request) begin
+      out_valid <= 1'b0;
+    end
+    else begin
+      out_valid <= count_next != 2'd0;
     end
   end
 

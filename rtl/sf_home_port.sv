@@ -5,6 +5,7 @@ module sf_home_port
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             reset_request,
   input  logic             test_enable,
   input  logic             enable,
 
@@ -56,15 +57,18 @@ module sf_home_port
   logic [1:0]              accepted_source;
   logic [39:0]             request_in;
 
-  // home input buffer
+  // Take a home request only while the input is empty, so that a ConfigWrite never waits
+  // behind a read that cannot yet leave, and acts in the cycle after it is accepted.
   assign request_in = {home_in_data[63:32], home_in_data[9:4], home_in_data[1:0]};
 
   sf_ingress_buffer #(
-    .WIDTH (40)
+    .WIDTH   (40),
+    .ENTRIES (1)
   ) u_input (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
+    .reset_n       (reset_n),
+    .reset_request (reset_request),
+    .test_enable   (test_enable),
     .enable      (enable),
     .in_valid    (home_in_valid),
     .in_ready    (home_in_ready),
@@ -105,8 +109,9 @@ module sf_home_port
     .WIDTH (72)
   ) u_output (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .test_enable (test_enable),
+    .reset_n       (reset_n),
+    .reset_request (reset_request),
+    .test_enable   (test_enable),
     .in_write    (write),
     .in_data     (write_data),
     .space       (space),

@@ -7,8 +7,13 @@ module sf_reset (
   input  logic [3:0] slice_init_done,
   output logic       bist_reset_n,
   output logic       func_reset_n,
+  output logic       reset_request,
   output logic       ports_enable
 );
+
+  // The port registers also see the pins, so that every ready and valid output falls in the
+  // cycle after the first edge of a reset or BIST run rather than one cycle later.
+  assign reset_request = !rst_n || mbist_en;
 
   // register the pin, and hold the functional logic in reset during BIST
   always_ff @(posedge clk) begin

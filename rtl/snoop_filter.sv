@@ -118,6 +118,7 @@ module snoop_filter
   logic                         clock;
   logic                         bist_reset_n;
   logic                         func_reset_n;
+  logic                         reset_request;
   logic                         ports_enable;
 
   // core ports
@@ -251,6 +252,7 @@ module snoop_filter
     .slice_init_done (slice_init_done),
     .bist_reset_n    (bist_reset_n),
     .func_reset_n    (func_reset_n),
+    .reset_request   (reset_request),
     .ports_enable    (ports_enable)
   );
 
@@ -258,6 +260,7 @@ module snoop_filter
   sf_core_port u_core0 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core0_req_valid),
@@ -293,6 +296,7 @@ module snoop_filter
   sf_core_port u_core1 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core1_req_valid),
@@ -328,6 +332,7 @@ module snoop_filter
   sf_core_port u_core2 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core2_req_valid),
@@ -363,6 +368,7 @@ module snoop_filter
   sf_core_port u_core3 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core3_req_valid),
@@ -398,6 +404,7 @@ module snoop_filter
   sf_core_port u_core4 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core4_req_valid),
@@ -433,6 +440,7 @@ module snoop_filter
   sf_core_port u_core5 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core5_req_valid),
@@ -468,6 +476,7 @@ module snoop_filter
   sf_core_port u_core6 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core6_req_valid),
@@ -503,6 +512,7 @@ module snoop_filter
   sf_core_port u_core7 (
     .clk                 (clock),
     .reset_n             (func_reset_n),
+    .reset_request       (reset_request),
     .test_enable         (test_scan_en),
     .enable              (ports_enable),
     .req_valid           (core7_req_valid),
@@ -860,6 +870,7 @@ module snoop_filter
   sf_home_port u_home_port (
     .clk                     (clock),
     .reset_n                 (func_reset_n),
+    .reset_request           (reset_request),
     .test_enable             (test_scan_en),
     .enable                  (ports_enable),
     .home_out_valid          (home_out_valid),
