@@ -218,10 +218,13 @@ resets and modes). Start the block as follows:
    have finished, and STATUS[0] then reads 1. A request in the first cycle after
    they rise is served.
 
-Every ready and every valid output is 0 from the start of the reset until the
-readies rise, so the block neither accepts nor sends a transfer in that time.
-CONTROL comes out of reset at 3, with the error log and the write-back of
-corrected entries enabled.
+Every ready and every valid output is 0 from the cycle after the first edge
+that samples ``rst_n`` low or ``test_mbist_en`` high, at power-up too, until the
+readies rise, so the block neither accepts nor sends a transfer in that time. A
+transfer at that first edge is lost in the reset. A reset drops every request,
+snoop and response in flight. Each core then drops its outstanding requests and
+does not answer the snoops that it took before the reset. CONTROL comes out of
+reset at 3, with the error log and the write-back of corrected entries enabled.
 
 Memory BIST
 -----------
@@ -234,17 +237,20 @@ fail signals. Run it as follows:
 1. Empty every core's data cache, because the run overwrites every entry.
 2. With ``rst_n`` high, ``test_mode`` 0 and ``clk`` running at up to 1.1 GHz,
    raise ``test_mbist_en`` and hold it high.
-3. Wait for ``test_mbist_done``, about 2,600 cycles, and read
-   ``test_mbist_fail``, which is 1 if any SRAM failed. Both hold until the next
-   run or reset.
+3. Wait for ``test_mbist_done``, which rises 2,566 cycles after the first edge
+   that samples ``test_mbist_en`` high, and read ``test_mbist_fail``, which is 1
+   if any SRAM failed. Both hold until the next run or reset. If
+   ``test_mbist_en`` falls before ``test_mbist_done`` rises, the run ends and
+   ``test_mbist_done`` stays 0.
 4. Lower ``test_mbist_en``. Each slice writes every entry invalid again, and the
    ready outputs rise when all four have finished.
 
-While ``test_mbist_en`` is 1 the functional logic is held in reset and every
-ready output is 0. The BIST controllers are reset by ``rst_n`` alone. On the
-final netlist of the first full pass every SRAM was exercised and passed, and a
-stuck bit raised ``test_mbist_fail`` in a way of slice 2, in tracker bank 1 and
-in the error log (record "Top first full pass").
+While ``test_mbist_en`` is 1 the functional logic is held in reset, and the
+ports are closed as after a reset (section Reset and initialisation). The BIST
+controllers are reset by ``rst_n`` alone. On the final netlist of the first full
+pass every SRAM was exercised and passed, and a stuck bit raised
+``test_mbist_fail`` in a way of slice 2, in tracker bank 1 and in the error log
+(record "Top first full pass").
 
 Scan
 ----
@@ -435,9 +441,11 @@ What the chip must guarantee
   accepts that core's own requests. It may hold ``coreN_snp_ready`` low for any
   finite time.
 - Every core answers SnpInvalidate and SnpShare with exactly one Ack each, and
-  SnpSetInvalidate with one SetLine for each line dropped and exactly one final
-  SetLine. It answers a snoop for a line it no longer holds with a clean Ack,
-  and sends no response that answers no outstanding snoop.
+  SnpSetInvalidate with one SetLine for each line dropped. It sets the last flag
+  either on the SetLine of the last line dropped or on a separate SetLine with
+  line valid 0, which is the only SetLine of a core that dropped nothing. It
+  answers a snoop for a line it no longer holds with a clean Ack, and sends no
+  response that answers no outstanding snoop.
 - Every core sends an eviction for each line that it drops other than on a
   snoop.
 - The L2 accepts every home output within a finite time, whatever the state of

@@ -150,9 +150,10 @@ answers every snoop, including a snoop for a line that it no longer holds (dirty
 flag 0).
 
 SnpSetInvalidate asks the core to drop every line whose address bits [15:6]
-equal those of the message, and to answer with one SetLine for each line dropped
-and exactly one SetLine with the last flag. A core that drops nothing answers
-with a single SetLine with the last flag set and the line-valid flag clear.
+equal those of the message, and to answer with one SetLine for each line
+dropped. The core sets the last flag either on the SetLine of the last line
+dropped or on a separate SetLine with the line-valid flag clear. A core that
+drops nothing answers with that separate SetLine alone.
 
 Complete ends a request. For a ReadShared or ReadUnique, the core holds the line
 from the Complete on, shared or unique as bit [2] says.
@@ -233,9 +234,15 @@ Other bits are 0.
    * - [63:32]
      - ConfigWrite: the value
 
+The home input holds one packet and takes a packet only while it is empty, so
+``home_in_ready`` is low in the cycle after each accepted packet. It stays low
+while the packet held cannot be taken: a ConfigRead or LogRead while the data of
+an earlier read waits for room in the home output, or a LogRead in a cycle in
+which a recovery writes the error log. A ConfigWrite is always taken at once, so
+it takes effect in the cycle after the home port accepts it.
+
 The L2 must accept home output whatever the state of its own requests on the
-home input. While read data waits for ``home_out_ready``, ``home_in_ready`` may
-stay low.
+home input.
 
 A RecallNotice tells the L2 that a core held a line dirty and that its data is on
 the way over the data path. The filter sends one when a snooped core answers
@@ -261,20 +268,26 @@ Configuration registers
      - 3
      - [0] log enable: uncorrectable errors are written to the error log.
        [1] write-back enable: ways with a corrected error are written back.
+       [31:2] read 0.
    * - 1
      - INJECT
      - write, reads 0
      - 0
      - [1:0] slice, [7:2] bit A, [13:8] bit B, [14] double. A write makes the
        chosen slice flip bit A, and bit B too when double is 1, in the stored
-       word of the next entry written by a lookup in that slice (the way that
+       word of one entry written by a lookup in that slice (the way that
        receives the lookup's new entry, not a way written back corrected).
-       It acts once. With double set and A equal to B nothing is flipped.
+       Every ReadShared and ReadUnique writes the way that it hits or
+       allocates, even when the entry does not change. An eviction writes only
+       when it hits with the requester a sharer. The flip acts once, and a
+       later write for the same slice replaces one that has not yet acted.
+       With double set and A equal to B nothing is flipped.
    * - 2
      - CORRECTED
      - read, write clears
      - 0
-     - Lookups that corrected at least one way, saturating at 2^32-1
+     - Lookups that corrected at least one way, saturating at 2^32-1. A lookup
+       that meets an uncorrectable way is not counted.
    * - 3
      - UNCORRECTABLE
      - read, write clears
@@ -285,12 +298,12 @@ Configuration registers
      - read, write clears
      - 0
      - [6:0] log entries written (0 to 64), [7] overflow: an error arrived
-       with the log full
+       with the log full while CONTROL[0] was 1
    * - 5
      - STATUS
      - read
      - 0
-     - [0] initialisation done, [1] recovery in progress
+     - [0] initialisation done, [1] recovery in progress. Writes are ignored.
    * - other
      -
      - reads 0
@@ -301,8 +314,9 @@ Log entry (28 bits): [1:0] slice, [9:2] set, [13:10] way, [20:14] syndrome,
 [27:21] zero. The log fills from index 0. An entry at or above LOG_STATUS[6:0]
 reads 0. Clearing LOG_STATUS starts the log again at index 0.
 
-A write takes effect in the cycle after the home port accepts it, and a read
-returns the value after every earlier write.
+A ConfigRead returns the register's value in some cycle between the home
+port's acceptance of the read and the delivery of its data, so it reflects every
+earlier write.
 
 Entry code
 ----------
@@ -422,9 +436,12 @@ Where requests meet
      - RecallNotices wait. Completes owed after them, releases of their sets and
        recoveries that need to send a notice wait too. Other lookups go on.
    * - Configuration writes during traffic
-     - A write takes effect one cycle after it is accepted. An injection acts on
-       the next entry written by a lookup in the chosen slice after the pulse
-       arrives there, a few cycles later.
+     - A ConfigWrite takes effect in the cycle after the home port accepts it,
+       because the home input never holds it behind a read. A lookup that is
+       in a slice's pipeline when CONTROL changes may use either value. An
+       injection goes into the first entry that a lookup in the chosen slice
+       writes to its SRAM 5 or more cycles after the home port accepts the
+       INJECT write.
    * - Uncorrectable entry
      - The set stays busy, the lookup writes nothing and sends no command, and the
        slice reports the error with the lowest-numbered uncorrectable way and
@@ -442,10 +459,14 @@ Where requests meet
 Reset and modes
 ---------------
 
-``rst_n`` must be held low for at least 4 cycles of ``clk``. While it is low, and
-until initialisation has finished, every ``ready`` output and every ``valid``
-output is 0. After ``rst_n`` rises, each slice writes every entry invalid, which
-takes 256 cycles; then every ``ready`` rises together and STATUS[0] reads 1.
+``rst_n`` must be held low for at least 4 cycles of ``clk``. Every ``ready`` and
+``valid`` output comes from a register, and is 0 from the cycle after the first
+edge that samples ``rst_n`` low or ``test_mbist_en`` high until the readies
+rise. This holds at power-up too, where the outputs are undefined until that
+edge. A transfer at that first edge is lost in the reset. After ``rst_n`` rises,
+each slice writes every entry invalid, which takes 256 cycles. Every ``ready``
+then rises together, 260 cycles after the first edge that samples ``rst_n``
+high, and STATUS[0] reads 1.
 
 The filter starts empty, so it cannot track lines that the cores held before the
 reset. Before a planned reset or a memory BIST run, every core's data cache must
@@ -453,12 +474,14 @@ be written back and emptied. With any other reset the caches must be invalidated
 before requests resume.
 
 Memory BIST runs while ``test_mbist_en`` is 1, with ``rst_n`` high and
-``test_mode`` 0. The rising edge starts a March C- test of all 35 SRAMs, which
-takes about 2,600 cycles. ``test_mbist_done`` then rises, with
-``test_mbist_fail`` 1 if any SRAM failed. Both hold until the next run or reset.
-While ``test_mbist_en`` is 1 the functional logic is held in reset and every
-``ready`` is 0. When it falls, the slices write every entry invalid again and the
-``ready`` outputs rise when they have finished.
+``test_mode`` 0. The rising edge starts a March C- test of all 35 SRAMs.
+``test_mbist_done`` rises 2,566 cycles after the first edge that samples
+``test_mbist_en`` high, with ``test_mbist_fail`` 1 if any SRAM failed. Both hold
+until the next run or reset. If ``test_mbist_en`` falls before
+``test_mbist_done`` rises, the run ends and ``test_mbist_done`` stays 0. While
+``test_mbist_en`` is 1 the functional logic is held in reset. When it falls, the
+slices write every entry invalid again, and the readies rise 259 cycles after
+the first edge that samples ``test_mbist_en`` low.
 
 ``test_clk`` clocks no register of its own. It replaces ``clk`` for every
 register and SRAM while ``test_mode`` is 1, for scan shift at 100 MHz.

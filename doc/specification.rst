@@ -327,10 +327,11 @@ slices in turn. For each report it runs these steps:
    transaction on the set had released it, so no Complete on the set is still
    waiting to overtake.
 3. Every core drops every line whose address bits [15:6] match and answers with
-   one SetLine for each line dropped, the last of them with the last flag. A core
-   that drops nothing answers with a single SetLine with the last flag set and
-   line valid 0. Every core therefore sends exactly one final SetLine, which is
-   how the sequencer knows that the core has finished.
+   one SetLine for each line dropped. It sets the last flag either on the
+   SetLine of the last line dropped or on a separate SetLine with line valid 0,
+   and a core that drops nothing sends only that separate SetLine. Every core
+   therefore sends exactly one final SetLine, which is how the sequencer knows
+   that the core has finished.
 4. For each SetLine with line valid and dirty set, the sequencer sends a
    RecallNotice with the poison flag, naming the line and the core. A clean line
    needs no notice, and a SetLine with line valid 0 is never forwarded.
@@ -351,11 +352,14 @@ Configuration and the error log
 
 The L2 reaches the registers over the home port with ConfigWrite and ConfigRead,
 and the error log with LogRead. The registers are listed in the interface guide
-(section Configuration registers). ``sf_config`` holds them, the counters and the
-log in the vertical arm next to the channel. The log is a 64x28 SRAM, written by
-the recovery sequencer at the first step of a recovery. The reset clears the
-entry count in LOG_STATUS but not the SRAM, and entries at or above the count
-read as 0, so stale contents never appear.
+(section Configuration registers). ``sf_config`` holds them, the counters and
+the log in the vertical arm next to the channel. The home port's input holds one
+packet and takes the next only when it is empty, so a ConfigWrite never waits
+behind a read whose data cannot yet leave, and acts in the cycle after the home
+port accepts it. The log is a 64x28 SRAM, written by the recovery sequencer at
+the first step of a recovery. The reset clears the entry count in LOG_STATUS but
+not the SRAM, and entries at or above the count read as 0, so stale contents
+never appear.
 
 Clocks, resets and modes
 ------------------------
@@ -390,8 +394,14 @@ the fabric clock domain is a reset of the whole block. It empties the queues,
 the tracker and the command buffers, ends any recovery, restores every credit,
 returns the registers to their reset values and clears the BIST result. After
 ``rst_n`` rises, each slice writes every set invalid in all ways at once, which
-takes 256 cycles. Every ready and every valid output of the block stays 0 from
-the start of the reset until all four slices have finished, so no port accepts a
+takes 256 cycles.
+
+Every ready and valid output of the block comes from a port register. These
+registers are cleared from the ``rst_n`` and ``test_mbist_en`` pins directly, as
+well as by the registered reset, so every ready and valid output is 0 from the
+cycle after the first edge that samples ``rst_n`` low or ``test_mbist_en`` high,
+at power-up too, until all four slices have finished the sweep and the readies
+rise. A transfer at that first edge is lost in the reset, and no port accepts a
 transfer while the logic behind it is in reset. STATUS[0] then reads 1, and a
 request in the first cycle after the readies rise is served normally.
 
@@ -404,7 +414,8 @@ Memory BIST runs while ``test_mbist_en`` is 1, with ``rst_n`` high and
 ``test_mode`` 0. One March C- controller in each slice tests its way SRAMs in
 parallel, and ``sf_top_mbist`` tests the two tracker SRAMs and the log SRAM. The
 top ANDs the done signals and ORs the fail signals. March C- takes 10 operations
-a word, 2,560 cycles for the 256-word ways, so a run takes about 2,600 cycles.
+a word, 2,560 cycles for the 256-word ways, which is nearly all of a run
+(interface guide, section Reset and modes).
 The BIST controllers are reset by ``rst_n`` alone. While ``test_mbist_en`` is 1
 the functional logic is held in reset with every ready low, because the wrappers'
 BIST multiplexers own the SRAM pins and March C- overwrites every entry. When
