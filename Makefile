@@ -41,22 +41,24 @@ include flow/ir_table.mk
 # Every level from the checkout to GDS, the sign-off command at both levels, then the project's own
 # checks on the final netlists. Keep going past a failure, so that every miss is reported.
 OWN_CHECKS := check-scan check-xprop check-bist-netlist check-flat-timing check-boundary check-utilization slice-view-check \
-	check-ir-flat check-slvt-final check-drc-wires
+	check-ir-flat check-slvt-final check-drc-wires check-throughput-random
 OWN_CHECK_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
-# The checks that read only the routed databases, and those that read the sign-off runs' power tables.
-OWN_CHECKS_ROUTED := $(filter-out check-ir-flat,$(OWN_CHECKS))
-OWN_CHECKS_POWER  := check-ir-flat
+# The checks that read only the routed databases, and those that read the sign-off runs' power tables
+# or figures.
+OWN_CHECKS_SIGNOFF := check-ir-flat check-throughput-random
+OWN_CHECKS_ROUTED  := $(filter-out $(OWN_CHECKS_SIGNOFF),$(OWN_CHECKS))
 
 # In three phases, each of which waits for the one before: the slice's sign-off beside the top's
 # flow (the slice's sign-off at six threads, so that the two fit the machine's fifteen cores); then
 # the top's sign-off beside the own checks and the views (two threads each); then the IR solves,
-# which take each cell's power from both sign-off runs. The phases' order stands in for the
+# which take each cell's power from both sign-off runs, and the throughput on random slices, which
+# the top's sign-off run measures. The phases' order stands in for the
 # dependencies that the own checks leave to files (they test that a database exists, and do not
 # build it).
 SIGNOFF_PHASE1 := slice-signoff top-final
 SIGNOFF_PHASE2 := top-signoff $(OWN_CHECKS_ROUTED) views
-SIGNOFF_PHASE3 := $(OWN_CHECKS_POWER) ir-table
+SIGNOFF_PHASE3 := $(OWN_CHECKS_SIGNOFF) ir-table
 
 .PHONY: own-checks own-check-faults
 signoff:

@@ -6,7 +6,9 @@ an entry for every line held in the cores' private 64 KB data caches, sends the
 snoops that keep those caches coherent, and tells the cluster L2 when a snooped
 core held a line dirty. The entries are protected by a SEC-DED code. An entry
 that cannot be corrected is recovered by invalidating its set in every core. The
-block runs at 1.1 GHz in ASAP7 and sustains two requests a cycle. The server
+block runs at 1.1 GHz in ASAP7 and sustains two requests a cycle while the
+cores spread their requests over the slices (see Slice pipeline for random
+traffic, where it falls short). The server
 processor carries eight of these blocks, one per cluster.
 
 The block (``snoop_filter``) is built from four identical hardened slices
@@ -183,8 +185,15 @@ withholds it for one cycle and pops it at the next edge, so the take, which
 comes from the crossbar at the spine's centre, ends at a single register by the
 port. A core port therefore passes at most one request every two cycles, and
 under steady load its ready is low in every other cycle. The eight ports can
-offer 4.0 requests a cycle against the 2.0 that the slices take, so the
-sustained rate is unchanged.
+offer 4.0 requests a cycle against the 2.0 that the slices take.
+
+The block sustains 2.0 requests a cycle when each core visits the slices in
+turn, and also when each core keeps to one slice. With a random slice for each
+request it sustains 1.818 requests a cycle (workload run of the testbench, 24,000
+cycles), which misses the 2.0 that the requirements ask for. A core port whose
+head waits for a full slice queue also holds that core's requests to the other
+slices, and a queue entry stays until its lookup writes, so one slice's queue can
+run dry while the cores wait on the other three.
 
 The queue holds 8 requests and picks the oldest whose set is not busy, so
 requests of one core to one line keep their order, while requests to other sets

@@ -170,3 +170,29 @@ check-bist-netlist-fault: $(CHECKS_INPUTS) $(CHECKS_SLICE_V) $(CHECKS_TOP_V)
 		fi; \
 	done
 	@echo "PASS check-bist-netlist-fault: the BIST check fails on an unwritten way SRAM and on a lost fail flag"
+
+# Throughput on random slices: the figure of the top's sign-off run against two requests a cycle
+THROUGHPUT_REPORT ?= $(BUILD)/signoff/snoop_filter/report.json
+
+.PHONY: check-throughput-random check-throughput-random-fault
+check-throughput-random:
+	@python3 scripts/throughput_random.py $(THROUGHPUT_REPORT)
+
+# A report without the figure or with it at 1.99 must fail, and the same report at 2.0 must pass.
+check-throughput-random-fault:
+	@mkdir -p $(CHECKS_DIR)/throughput
+	@echo "== throughput check without the figure and at 1.99, which must fail, and at 2.0, which must pass"
+	@python3 -c 'import json, sys; \
+		report = json.load(open(sys.argv[1])); figures = report["checks"]["bench"]["figures"]; \
+		figures.pop("bench_requests_per_cycle_random_slices", None); json.dump(report, open(sys.argv[2], "w")); \
+		figures["bench_requests_per_cycle_random_slices"] = {"value": 1.99}; json.dump(report, open(sys.argv[3], "w")); \
+		figures["bench_requests_per_cycle_random_slices"] = {"value": 2.0}; json.dump(report, open(sys.argv[4], "w"))' \
+		$(THROUGHPUT_REPORT) $(CHECKS_DIR)/throughput/missing.json $(CHECKS_DIR)/throughput/below.json \
+		$(CHECKS_DIR)/throughput/met.json
+	@if python3 scripts/throughput_random.py $(CHECKS_DIR)/throughput/missing.json; then \
+		echo "FAIL the throughput check passed a report without the figure"; exit 1; fi
+	@if python3 scripts/throughput_random.py $(CHECKS_DIR)/throughput/below.json; then \
+		echo "FAIL the throughput check passed a figure of 1.99"; exit 1; fi
+	@python3 scripts/throughput_random.py $(CHECKS_DIR)/throughput/met.json \
+		|| { echo "FAIL the throughput check failed a figure of 2.0"; exit 1; }
+	@echo "PASS the throughput check fails without the figure and passes at 2.0"

@@ -75,7 +75,7 @@ release 1.0 and the top's ECO slew run in the table below.
 | Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers; the ECO stage's full route 0 markers, 556,020 um | ECO route, ECO slew |
 | Wires on M3 and M4 (own check) | no width or area miss | 0 markers | ECO slew, `make check-drc-wires` |
 | Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | repeaters, size check |
-| Throughput | 2.0 requests a cycle | 2.0 (sign-off's bench figure, both levels) | release 1.0 and repeaters, bench |
+| Throughput | 2.0 requests a cycle | 2.0 on the power-virus stream, whose cores visit the slices in turn (sign-off's bench figure, both levels); 1.818 with a random slice for each request (miss, specification section Slice pipeline) | release 1.0 and repeaters, bench; commit e817d07's bench, `make check-throughput-random` |
 | Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and repeaters, bench |
 | Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release 1.0, slice sign-off |
 | Static IR drop, top alone, 1.0 x | at most 2.0% | 1.27% VDD at slice 3's supply pins, 1.32% VSS at the error-log SRAM | repeaters and ECO slew, top sign-off |
@@ -198,7 +198,7 @@ and the SRAM macros.
 | --- | --- |
 | `make ci` | The test command that `.ci/run` calls: RTL lint, functional sign-off with coverage and mutants at both levels, the slice from synthesis through placement with its checks and early sign-off, and the top's early sign-off, in two lanes side by side |
 | `make signoff` | Both levels to GDS, the whole `signoff run` at each level, then the project's own checks |
-| `make own-checks` | Scan shift through every chain, four-state simulation, memory BIST of all 35 SRAMs on the netlist, flat timing, boundary skew, slice utilization, the slice's views against its routed netlist, flat IR and the SLVT share; `make own-check-faults` shows each failing on a broken input |
+| `make own-checks` | Scan shift through every chain, four-state simulation, memory BIST of all 35 SRAMs on the netlist, flat timing, boundary skew, slice utilization, the slice's views against its routed netlist, flat IR, the SLVT share and the throughput with a random slice for each request; `make own-check-faults` shows each failing on a broken input |
 | `make slice-final slice-views` | The slice to routed GDS and its hand-off views, with the threshold-swap stage after routing |
 | `make top-place`, `make top-cts` | The top through detailed placement and its clock tree |
 | `make top-ir` | Early IR estimate of the placed top, alone and flat, with the planned power |
