@@ -51,6 +51,9 @@ model = ["models/fakeram7_64x28.sv"]
 # the same net, over V6 vias. Each source is one such crossing, as slice 0 (R0) stands in the top.
 # Its last M7 straps leave 9 um of M6 to the east edge, more than in the mirrored slices.
 [power]
+# the power-virus stream of the workload run, between the window figures that the run prints
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 sources.VDD = [
   ["M6", 2.640, 1.437], ["M6", 13.440, 1.437], ["M6", 24.240, 1.437], ["M6", 35.040, 1.437], ["M6", 45.840, 1.437], ["M6", 56.640, 1.437], ["M6", 67.440, 1.437], ["M6", 78.240, 1.437], ["M6", 89.040, 1.437], ["M6", 99.840, 1.437], ["M6", 110.640, 1.437], ["M6", 121.440, 1.437], ["M6", 132.240, 1.437], ["M6", 143.040, 1.437], ["M6", 153.840, 1.437],
   ["M6", 2.640, 6.837], ["M6", 13.440, 6.837], ["M6", 24.240, 6.837], ["M6", 35.040, 6.837], ["M6", 45.840, 6.837], ["M6", 56.640, 6.837], ["M6", 67.440, 6.837], ["M6", 78.240, 6.837], ["M6", 89.040, 6.837], ["M6", 99.840, 6.837], ["M6", 110.640, 6.837], ["M6", 121.440, 6.837], ["M6", 132.240, 6.837], ["M6", 143.040, 6.837], ["M6", 153.840, 6.837],

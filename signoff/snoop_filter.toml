@@ -84,6 +84,9 @@ reason = "reserved home input bits [3:2] and [31:10], ignored (Catfish-SF interf
 # at the workload's activity, 3.1 mW for the error log and 6.0 mW for a tracker bank, which is above
 # the specification's 2.5 mW an SRAM; macro_mw would add to that, not replace it, so none is set.
 [power]
+# the power-virus stream of the workload run, between the window figures that the run prints
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 sources.VDD = [
   ["M9", 22.0, 6.54], ["M9", 22.0, 14.54], ["M9", 30.0, 6.54], ["M9", 30.0, 14.54],
   ["M9", 22.0, 110.54], ["M9", 22.0, 118.54], ["M9", 30.0, 110.54], ["M9", 30.0, 118.54],
