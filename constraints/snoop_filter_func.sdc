@@ -7,8 +7,10 @@ create_clock -name clk -period 909 [get_ports clk]
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off in this mode, so the scan inputs of the flip-flops carry no path.
 set_case_analysis 0 [get_ports test_scan_en]
-# Memory BIST is off, so the BIST multiplexers in front of the SRAMs pass the functional ports.
-set_case_analysis 0 [get_ports test_mbist_en]
+# test_mbist_en is left free, although it is 0 in this mode. Its rise clears the ready and valid
+# registers at the pins at the same edge as the functional reset register, and this mode is where
+# that entry into BIST is timed, at the pin's budget. The BIST multiplexers in front of the SRAMs are
+# then timed in both positions.
 
 set idle_clock_port test_clk
 set port_clock clk

@@ -8,7 +8,11 @@ cases 14 to 18 from a second review of the revised plan, and cases 19 to 24 from
 a review of the spine drawn again after the first full pass, which received only
 the requirements, the specification and the proposed spine, and cases 25 to 36
 from a review of the proposed clock trunk of the top, which received only the
-requirements, the specification and the proposal. Every case has a
+requirements, the specification and the proposal, and cases 37 and 38 from a
+review of two port changes (the ready and valid registers cleared from the
+``rst_n`` and ``test_mbist_en`` pins, and a home input of one entry), which
+received only the requirements, the specification, the interface guide and a
+description of the changes. Every case has a
 fix in the specification and a test or run that covers it. Runs marked planned
 have not yet been run. Bench runs are named as in the top-level testbench, and
 the run table names the records of the physical runs.
@@ -370,3 +374,27 @@ the run table names the records of the physical runs.
      - specification, section Floorplan and clocking: the bounds, the pair
        rule, the multiplexer's place, the clock transition limit and the port
        budgets' arrival; the levels' derivation comes with the trunk
+   * - 37
+     - Every mode holds ``test_mbist_en`` at a constant, so its path to the port
+       registers that it now clears is never timed. If the pin reached the
+       register of the functional reset at BIST entry but a port register one
+       edge later, that port could take a transfer at the second edge, which
+       the reset then drops.
+     - serious
+     - The functional mode's constraints leave ``test_mbist_en`` free, so the
+       flow and sign-off time it at its budget of half the period into the port
+       registers and the functional reset register; the BIST multiplexers are
+       timed there in both positions. The integration notes ask for the pin to
+       be synchronous to ``clk`` and to get that budget at the chip.
+     - sign-off timing, func mode; bench run mbist (a BIST run entered in
+       mid-traffic with every transfer offered)
+   * - 38
+     - A ConfigWrite now takes effect at a fixed edge, and no outcome was given
+       for a clear of CORRECTED, UNCORRECTABLE or LOG_STATUS in the cycle of an
+       event of that register, or for a write of CONTROL in the cycle of an
+       error log write.
+     - minor
+     - The interface guide gives the outcomes: the clear acts first and the
+       event is counted (for the log, written at index 0), and the log write
+       uses CONTROL's earlier value.
+     - interface guide, section Where requests meet; bench run config

@@ -125,6 +125,10 @@ vertical arm under their pins. The home port's wires take about 110 to 190 ps
 unrepeated at the slow corner by the specification's estimate (section Port
 budgets).
 
+``rst_n`` and ``test_mbist_en`` clear the ready and valid registers at the pins
+directly, so the functional mode times both at half the period and leaves
+``test_mbist_en`` free. Give ``test_mbist_en`` that budget at the chip too.
+
 The Liberty models are written on the propagated clock tree of the routed top,
 so every arc that starts or ends at a register includes the insertion from the
 ``clk`` pin through the clock multiplexer and the top's tree. The top's tree
@@ -191,7 +195,9 @@ with 5% OCV on cells and nets. Three static inputs set the mode:
      - 1
      - BIST controllers to the SRAMs at 1.1 GHz
 
-The SDC of each mode holds these values by case analysis. The Liberty models
+The SDC of each mode holds these values by case analysis, but for
+``test_mbist_en`` in the functional mode, which is left free so that its rise
+is timed (section Port timing). The Liberty models
 hold no mode and keep the arcs of all three. Set the same values on the block's
 pins when you time each mode. No mode times a scan capture cycle
 (``test_mode`` 1 with ``test_scan_en`` 0).
@@ -434,7 +440,8 @@ What the chip must guarantee
   written back and emptied. After any other reset, the caches are invalidated
   before requests resume.
 - ``rst_n`` is synchronous to ``clk`` and held low for at least 4 cycles.
-  ``test_mbist_en`` rises only with ``rst_n`` high and ``test_mode`` 0. In
+  ``test_mbist_en`` is synchronous to ``clk`` too, since the block has no
+  synchronizer, and rises only with ``rst_n`` high and ``test_mode`` 0. In
   functional operation ``test_mode``, ``test_scan_en`` and ``test_mbist_en``
   are 0.
 - Every core accepts every snoop within a finite time, whether or not the block

@@ -441,7 +441,11 @@ Where requests meet
        in a slice's pipeline when CONTROL changes may use either value. An
        injection goes into the first entry that a lookup in the chosen slice
        writes to its SRAM 5 or more cycles after the home port accepts the
-       INJECT write.
+       INJECT write. A clear of CORRECTED, UNCORRECTABLE or LOG_STATUS that
+       takes effect in the cycle of an event of that register acts first, so
+       the event is counted and the register reads 1. For LOG_STATUS the
+       event's entry is written at index 0. An error logged in the cycle in
+       which a write of CONTROL takes effect uses CONTROL's earlier value.
    * - Uncorrectable entry
      - The set stays busy, the lookup writes nothing and sends no command, and the
        slice reports the error with the lowest-numbered uncorrectable way and

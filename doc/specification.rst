@@ -414,6 +414,12 @@ rise. A transfer at that first edge is lost in the reset, and no port accepts a
 transfer while the logic behind it is in reset. STATUS[0] then reads 1, and a
 request in the first cycle after the readies rise is served normally.
 
+The clear must reach every port register at the same edge as the registered
+reset, or a port could take a transfer after that edge. Both pins are therefore
+timed in the functional mode at their budget of half the period. That mode
+leaves ``test_mbist_en`` free rather than holding it at 0, so the BIST
+multiplexers in front of the SRAMs are timed there in both positions.
+
 Because the filter starts empty and is inclusive, it cannot track lines that
 the cores held before a reset or a BIST run. Before a planned reset or a memory
 BIST run, every core's data cache must be written back and emptied. After any
