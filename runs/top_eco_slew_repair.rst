@@ -15,21 +15,21 @@ run. Its layout picture is ``runs/snoop_filter_eco_slew.png``, drawn by
 ECO stage
 ---------
 
-====================================  ==========================  ==========================
-Figure                                Previous ECO (9f065cf)      This run (5c4a4d4)
-====================================  ==========================  ==========================
-routed, before / after 232 swaps, SS  -11.7 / +5.1 ps             the same database
-slew repair on the routed extraction  none                        70 buffers (81 slew misses
-                                                                  at the 25% margin)
-hold delay cells                      26                          26
-full detailed route                   1,880 s, 27.7 GB, 0 markers 2,343 s, 29.8 GB, 0 markers
-setup after the route, SS             -3.1 ps                     +3.5 ps
-swaps after the route                 11                          6
-setup at the stage's check, SS        +7.6 ps                     +8.5 ps
-hold, func, SS / FF                   +1.9 / +6.5 ps              +2.3 / +7.1 ps
-hold, shift, SS / FF                  +13.5 / +6.5 ps             +14.4 / +7.4 ps
-cells, SLVT                           69,482, 15.6%               69,552, 15.6%
-====================================  ==========================  ==========================
+====================================  ===========================  ===========================
+Figure                                Previous ECO (9f065cf)       This run (5c4a4d4)
+====================================  ===========================  ===========================
+routed, before / after 232 swaps, SS  -11.7 / +5.1 ps              the same database
+slew repair on the routed extraction  none                         70 buffers (81 slew misses
+                                                                   at the 25% margin)
+hold delay cells                      26                           26
+full detailed route                   1,880 s, 27.7 GB, 0 markers  2,343 s, 29.8 GB, 0 markers
+setup after the route, SS             -3.1 ps                      +3.5 ps
+swaps after the route                 11                           6
+setup at the stage's check, SS        +7.6 ps                      +8.5 ps
+hold, func, SS / FF                   +1.9 / +6.5 ps               +2.3 / +7.1 ps
+hold, shift, SS / FF                  +13.5 / +6.5 ps              +14.4 / +7.4 ps
+cells, SLVT                           69,482, 15.6%                69,552, 15.6%
+====================================  ===========================  ===========================
 
 The figures of this run repeat those of the trial on a copy that the previous
 record gives, as they should at the same thread counts. The stage's check

@@ -1,5 +1,5 @@
 Top: repair margins, scan-out buffers and setup repair at global route
-=====================================================================
+======================================================================
 
 The routed top of the release run (record "Release 1.0") misses setup by
 77.2 ps at SS before its threshold swaps and 13.6 ps after, hold by 0.4 ps (SS)
@@ -36,26 +36,26 @@ The first trial also set a flow-only fanout limit of 32 before each
 Figures (SS unless named)
 -------------------------
 
-==========================  =====================  ==================  =====================
-Stage                       Release run (3c4a06b)  Trial 1, fanout 32  Trial 2, changes 1-4
-==========================  =====================  ==================  =====================
-placement repair            283 buffers, 12 nets;  1,600 buffers, 281  345 buffers, 20 nets;
-                            +32.9 ps, TNS 0        nets; -14.3 ps,     +32.9 ps, TNS 0
-                                                   TNS -63.7 ps
-clock tree, repaired        -28.9 ps, TNS -296.6   -95.1 ps, TNS       -28.9 ps, TNS -308.7
-                                                   -30.5 ns
-global route, before        -36.6 ps, TNS -1,272   -87.1 ps, TNS       -38.7 ps, TNS -1,685
-repair                                             -49.0 ns; stopped
-after setup repair          (none)                                     +20.0 ps
-after hold repair and       -36.6 ps, TNS -1,285;                      -21.2 ps, TNS -25.2;
-legalization                hold +12.5 / +8.5 (FF)                     hold +17.2 / +11.6 (FF)
-hold buffers at global      2,564                                      3,778
+==========================  ======================  ==================  =======================
+Stage                       Release run (3c4a06b)   Trial 1, fanout 32  Trial 2, changes 1-4
+==========================  ======================  ==================  =======================
+placement repair            283 buffers, 12 nets;   1,600 buffers, 281  345 buffers, 20 nets;
+                            +32.9 ps, TNS 0         nets; -14.3 ps,     +32.9 ps, TNS 0
+                                                    TNS -63.7 ps
+clock tree, repaired        -28.9 ps, TNS -296.6    -95.1 ps, TNS       -28.9 ps, TNS -308.7
+                                                    -30.5 ns
+global route, before        -36.6 ps, TNS -1,272    -87.1 ps, TNS       -38.7 ps, TNS -1,685
+repair                                              -49.0 ns; stopped
+after setup repair          (none)                                      +20.0 ps
+after hold repair and       -36.6 ps, TNS -1,285;                       -21.2 ps, TNS -25.2;
+legalization                hold +12.5 / +8.5 (FF)                      hold +17.2 / +11.6 (FF)
+hold buffers at global      2,564                                       3,778
 route
-cells, SLVT                 66,921, 15.8%                              68,191, 15.6%
-slew misses on estimates    not counted                                8
-overflow                    0                                          0
-global route stage time     754 s                                      1,966 s
-==========================  =====================  ==================  =====================
+cells, SLVT                 66,921, 15.8%                               68,191, 15.6%
+slew misses on estimates    not counted                                 8
+overflow                    0                                           0
+global route stage time     754 s                                       1,966 s
+==========================  ======================  ==================  =======================
 
 Reading
 -------

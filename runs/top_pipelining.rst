@@ -31,17 +31,17 @@ The trial ran ``make top-place THREADS=4`` into a separate build folder with the
 provisional slice views (from the slice's placed database, ideal clock), on the
 committed floorplan (arms of 50 and 20 um). Func mode, SS corner:
 
-=======================  =========  ========  ===========
-Stage                    WNS        TNS       Cells
-=======================  =========  ========  ===========
-synthesis, before        -141.9 ps  -14.8 ns  50,490
-synthesis, after         +199.5 ps  0         49,046
+=======================  =========  =========  ===========
+Stage                    WNS        TNS        Cells
+=======================  =========  =========  ===========
+synthesis, before        -141.9 ps  -14.8 ns   50,490
+synthesis, after         +199.5 ps  0          49,046
 global placement, after  -203.7 ps  -128.5 ns
 detailed placement,      -166.2 ps  -94.5 ns
 before
 detailed placement,      -0.5 ps    -0.002 ns
 after
-=======================  =========  ========  ===========
+=======================  =========  =========  ===========
 
 The four worst path groups after the change are all within 0.5 ps of zero
 (slice 1's command buffer to the recovery sequencer, a core's departure

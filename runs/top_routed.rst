@@ -174,10 +174,10 @@ Sign-off run
 ran on the routed top of 68ca3a1, with the slice's passing run of an earlier
 session under build/signoff/sf_slice:
 
-================  ======  =====================================================
-Check             Result  Figures
-================  ======  =====================================================
-lock, placement,  PASS    every item
+==================  ======  =====================================================
+Check               Result  Figures
+==================  ======  =====================================================
+lock, placement,    PASS    every item
 size, grid,
 structure,
 design,
@@ -186,30 +186,30 @@ bench, parasitics,
 coverage,
 corners, power,
 macros, rtl
-electrical        OPEN    9 of 19: slew over 320 ps at 60 pins at SS, 51 at TT
-                          and 60 at FF in every mode (worst 450 ps at FF in
-                          slice 3's command buffer, 439 ps at SS at a home
-                          input buffer); 20 scan-out ports driven by their
-                          AND gates without a buffer
-slack             OPEN    49 of 54: setup -13.6 ps at SS in func and mbist (4
-                          of 23,547 endpoints, TNS -37.2 ps), from the
-                          tracker's complete-room flag into its pick mask;
-                          hold -0.4 ps at SS in every mode on one scan-in
-                          connection; FF and TT met
-lvs               PASS*   7 of 8: no short and no open; the eighth item was the
-                          pending row of the first pass, since removed
-routing           PASS*   6 of 7: no router marker; the seventh item was the
-                          pending row, since removed
-ir                OPEN    0 of 2: 3.34% on VDD and 3.78% on VSS at 1.0 times
-                          the power-virus power, against 2.0%, worst at the
-                          error-log SRAM (231.4 um, 118.4 um)
-drc               --      64 of 189 windows judged when this record was
-                          written; the run went on
-mutants, clocks,  --      not yet reported when this record was written
+electrical          OPEN    9 of 19: slew over 320 ps at 60 pins at SS, 51 at TT
+                            and 60 at FF in every mode (worst 450 ps at FF in
+                            slice 3's command buffer, 439 ps at SS at a home
+                            input buffer); 20 scan-out ports driven by their
+                            AND gates without a buffer
+slack               OPEN    49 of 54: setup -13.6 ps at SS in func and mbist (4
+                            of 23,547 endpoints, TNS -37.2 ps), from the
+                            tracker's complete-room flag into its pick mask;
+                            hold -0.4 ps at SS in every mode on one scan-in
+                            connection; FF and TT met
+lvs                 PASS*   7 of 8: no short and no open; the eighth item was the
+                            pending row of the first pass, since removed
+routing             PASS*   6 of 7: no router marker; the seventh item was the
+                            pending row, since removed
+ir                  OPEN    0 of 2: 3.34% on VDD and 3.78% on VSS at 1.0 times
+                            the power-virus power, against 2.0%, worst at the
+                            error-log SRAM (231.4 um, 118.4 um)
+drc                 --      64 of 189 windows judged when this record was
+                            written; the run went on
+mutants, clocks,    --      not yet reported when this record was written
 sdc, exceptions,
 levels and the
 rest
-================  ======  =====================================================
+==================  ======  =====================================================
 
 The power check took the bench's workload on the final netlist (each slice at
 the 33.6 mW of its own run, each SRAM at 2.5 mW). The first pass's LVS shorts,

@@ -101,15 +101,15 @@ the worst endpoint, within the 8 ps margin.
 Stage times
 -----------
 
-==================================  ===========  ==========
-Step (4 threads)                    Time (s)     Peak (GB)
-==================================  ===========  ==========
-hold search, func / shift / mbist   92, 86, 87   2.6
-ECO route, first attempt (failed)   1,278        23.1
-ECO route, second attempt           2,680        23.6
+==================================  =============  ==========
+Step (4 threads)                    Time (s)       Peak (GB)
+==================================  =============  ==========
+hold search, func / shift / mbist   92, 86, 87     2.6
+ECO route, first attempt (failed)   1,278          23.1
+ECO route, second attempt           2,680          23.6
 ECO check, func / shift / mbist     108, 104, 106  2.6
-final                               145          3.3
-==================================  ===========  ==========
+final                               145            3.3
+==================================  =============  ==========
 
 Of the second attempt's 45 minutes, pin access took 8.5, and the detailed
 route read every net's guides and went over the whole die (31.5 minutes, 22

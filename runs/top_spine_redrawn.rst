@@ -31,18 +31,18 @@ Nets whose pins lie on both sides of a line, counted with
 ``flow/snoop_filter/cuts.tcl`` on the placed databases (``CUT_LINES`` as in the
 first column; a y line is limited to the vertical arm):
 
-==================================  ==============  ================
-Line                                First pass      This spine
-                                    (50 and 20 um   (76.5 um arm,
-                                    arms)           4.86 um channel)
-==================================  ==============  ================
-across the west arm or channel      43 (x = 120)    37 (x = 100)
-across the east arm or channel      1,084 (x = 250) 93 (x = 300)
+==================================  ===============  =================
+Line                                First pass       This spine
+                                    (50 and 20 um    (76.5 um arm,
+                                    arms)            4.86 um channel)
+==================================  ===============  =================
+across the west arm or channel      43 (x = 120)     37 (x = 100)
+across the east arm or channel      1,084 (x = 250)  93 (x = 300)
                                     799 (x = 300)
-vertical arm, south third           1,364 (y = 60)  1,385 (y = 56)
-vertical arm, centre                958 (y = 119.6) 1,416 (y = 111.8)
-vertical arm, north third           1,304 (y = 180) 1,250 (y = 168)
-==================================  ==============  ================
+vertical arm, south third           1,364 (y = 60)   1,385 (y = 56)
+vertical arm, centre                958 (y = 119.6)  1,416 (y = 111.8)
+vertical arm, north third           1,304 (y = 180)  1,250 (y = 168)
+==================================  ===============  =================
 
 On the first pass the east arm carried the recovery sequencer's set-line buses
 (248 repeated nets at x = 250 um) and the fan-out that spilled out of the
@@ -58,9 +58,9 @@ The die is 403.002 x 223.56 um (90,095 um2, within the 90,100 um2 goal). The
 global placer failed on the first arrangements tried, and each failure pointed
 at the next change:
 
-=================================================  ==================================
+=================================================  ===================================
 Arrangement                                        Global placement
-=================================================  ==================================
+=================================================  ===================================
 67.9 um arm, 9.72 um channel with rows,            diverged: wire length 4.0e5 to
 routability mode on                                1.1e7 um
 76.5 um arm, channel rows under a placement        diverged: the blockage was counted
@@ -80,7 +80,7 @@ home port and configuration fenced at the          diverged when the fences conv
 junction, core ports fenced
 no fences, channel rows cut to the arm             converged: +8.3 ps (timing mode),
                                                    +7.1 ps (timing and routability)
-=================================================  ==================================
+=================================================  ===================================
 
 The committed flow has no fences, rows in the channel only where the arm
 crosses it, and the timing mode alone: the routability model counts the slices'
@@ -95,9 +95,9 @@ Through the global route
 The trial without fences went on through the committed clock-tree and
 global-route stages at eight threads (func, SS unless named):
 
-================================  ==========================================
+================================  ===========================================
 Stage                             Figures
-================================  ==========================================
+================================  ===========================================
 Global placement                  +8.3 ps, wire length 4.4e5 um
 Placement and repair              -35.1 ps (TNS -0.17 ns), 79,652 um2 with
                                   the slices, 855 cells moved out of the bare
@@ -110,7 +110,7 @@ Global route, three passes        overflow 0 on every layer; 660,543 um of
                                   wire; setup -162.7 ps before and after its
                                   repair (TNS -31.7 ns), hold +0.7 ps SS and
                                   +0.3 ps FF
-================================  ==========================================
+================================  ===========================================
 
 The global route reports no overflow on any layer (usage M2 41.7%, M3 44.1%,
 M4 30.9%, M5 36.1%, M6 9.0%, M7 6.9%), against 3,855 on the first pass with
@@ -124,9 +124,9 @@ What still fails setup
 The worst endpoints after the global route, counted by kind on its database
 with placement parasitics:
 
-==============================================================  =====  ========
+==============================================================  =====  =========
 Paths                                                           Count  Worst
-==============================================================  =====  ========
+==============================================================  =====  =========
 slice 3's command valid to the tracker bank entries' clock      28     -153.6 ps
 gates, pending, valid, waiting and owed flags, and payload      260
 write data
@@ -134,7 +134,7 @@ the slices' scan outputs to the scan-out ports (func mode)      16     -134.9 ps
 the fan-out's complete-left flags to the core snoop buffers     ~330   -57.4 ps
 (cores 4, 5 and 7 most)
 the scan inputs to slices 1 and 3 (func mode)                   3      -41.1 ps
-==============================================================  =====  ========
+==============================================================  =====  =========
 
 The clock tree hangs each slice on the multiplexer's output, the earliest tap,
 and the slices' registers still came 63 ps behind the top's mean at SS and
