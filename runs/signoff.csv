@@ -1,7 +1,8 @@
 name,figure,value
-sf_slice,bench_cycles,6004
+sf_slice,bench_cycles,41615
 sf_slice,bench_lookup_latency_cycles,10
 sf_slice,bench_requests_per_cycle,2
+sf_slice,bench_requests_per_cycle_random_slices,1.818
 sf_slice,bench_workload_window_end_ns,3886.8
 sf_slice,bench_workload_window_start_ns,1156.8
 sf_slice,cell_area_um2,4431.53
@@ -16,9 +17,10 @@ sf_slice,setup_slack_ns,0.023176
 sf_slice,synth_cells,23284
 sf_slice,timed_endpoints,30694
 sf_slice,wire_length_um,190971
-snoop_filter,bench_cycles,6004
+snoop_filter,bench_cycles,41615
 snoop_filter,bench_lookup_latency_cycles,10
 snoop_filter,bench_requests_per_cycle,2
+snoop_filter,bench_requests_per_cycle_random_slices,1.818
 snoop_filter,bench_workload_window_end_ns,3886.8
 snoop_filter,bench_workload_window_start_ns,1156.8
 snoop_filter,cell_area_um2,9842.07
