@@ -111,6 +111,22 @@ package sf_ref_pkg;
     int unsigned         recoveries;
     int unsigned         lookups;
 
+    // Edges of the last clear and the last event of each register, and of the next
+    // events once a test has lined them up. An edge of 0 is unknown, and such an
+    // event simply follows every clear applied before it.
+    longint unsigned     corrected_clear_edge;
+    longint unsigned     corrected_event_edge;
+    longint unsigned     uncorrectable_clear_edge;
+    longint unsigned     uncorrectable_event_edge;
+    longint unsigned     log_clear_edge;
+    longint unsigned     log_event_edge;
+    logic [27:0]         log_event_entry;
+    longint unsigned     control_edge;
+    bit                  log_enable_before;
+    longint unsigned     next_corrected_edge;
+    longint unsigned     next_take_edge;
+    longint unsigned     next_log_edge;
+
     function new();
       int unsigned position = 2;
       for (int bit_index = 0; bit_index < 57; bit_index++) begin
@@ -143,6 +159,42 @@ package sf_ref_pkg;
       uncorrectable = '0;
       log_count = 0;
       log_overflow = 0;
+      corrected_clear_edge = 0;
+      corrected_event_edge = 0;
+      uncorrectable_clear_edge = 0;
+      uncorrectable_event_edge = 0;
+      log_clear_edge = 0;
+      log_event_edge = 0;
+      log_event_entry = '0;
+      control_edge = 0;
+      log_enable_before = 1;
+      next_corrected_edge = 0;
+      next_take_edge = 0;
+      next_log_edge = 0;
+    endfunction
+
+    // A clear and an event of one register at the same edge: the clear acts first
+    // and the event is counted.
+    function bit event_after_clear(longint unsigned event_edge, longint unsigned clear_edge);
+      return event_edge >= clear_edge;
+    endfunction
+
+    // an event applied after a clear counts unless the clear took effect at a later edge
+    function bit event_counts(longint unsigned event_edge, longint unsigned clear_edge);
+      return event_edge == 0 || event_after_clear(event_edge, clear_edge);
+    endfunction
+
+    // a clear applied after an event keeps it when the event's edge is not earlier
+    function bit event_survives(longint unsigned event_edge, longint unsigned clear_edge);
+      return event_edge != 0 && clear_edge != 0 && event_after_clear(event_edge, clear_edge);
+    endfunction
+
+    // A log write uses CONTROL[0] from before a write of CONTROL that takes effect
+    // at the same edge.
+    function bit log_enable_at(longint unsigned log_edge);
+      if (log_edge != 0 && log_edge <= control_edge)
+        return log_enable_before;
+      return log_enable;
     endfunction
 
     function void clear_set(int unsigned slice, int unsigned set);
@@ -246,8 +298,12 @@ package sf_ref_pkg;
             flips[slice][set][w] = '0;
         end
       end
-      if (result.corrected && corrected != 32'hFFFF_FFFF)
-        corrected++;
+      if (result.corrected) begin
+        if (event_counts(next_corrected_edge, corrected_clear_edge) && corrected != 32'hFFFF_FFFF)
+          corrected++;
+        corrected_event_edge = next_corrected_edge;
+        next_corrected_edge = 0;
+      end
 
       way = find_way(slice, set, tag);
       result.hit = (way >= 0);
@@ -337,25 +393,35 @@ package sf_ref_pkg;
           entry = {7'b0, syndrome(flips[slice][set][way]), way_bits, set_bits, slice_bits};
         end
       end
-      if (uncorrectable != 32'hFFFF_FFFF)
+      if (event_counts(next_take_edge, uncorrectable_clear_edge) && uncorrectable != 32'hFFFF_FFFF)
         uncorrectable++;
-      if (log_enable) begin
-        if (log_count < LOG_ENTRIES) begin
-          log_entries[log_count] = entry;
-          log_count++;
+      uncorrectable_event_edge = next_take_edge;
+      if (log_enable_at(next_log_edge)) begin
+        if (event_counts(next_log_edge, log_clear_edge)) begin
+          if (log_count < LOG_ENTRIES) begin
+            log_entries[log_count] = entry;
+            log_count++;
+          end
+          else begin
+            log_overflow = 1;
+          end
         end
-        else begin
-          log_overflow = 1;
-        end
+        log_event_edge = next_log_edge;
+        log_event_entry = entry;
       end
+      next_take_edge = 0;
+      next_log_edge = 0;
       recoveries++;
       clear_set(slice, set);
       return entry;
     endfunction
 
-    function void config_write(logic [5:0] number, logic [31:0] value);
+    // a write that takes effect at the given edge
+    function void config_write(logic [5:0] number, logic [31:0] value, longint unsigned effect_edge = 0);
       case (number)
         REG_CONTROL: begin
+          log_enable_before = log_enable;
+          control_edge = effect_edge;
           log_enable = value[0];
           writeback_enable = value[1];
         end
@@ -366,11 +432,22 @@ package sf_ref_pkg;
           inject_pending[value[1:0]] = 1;
           inject_flips[value[1:0]] = mask;
         end
-        REG_CORRECTED:     corrected = '0;
-        REG_UNCORRECTABLE: uncorrectable = '0;
+        REG_CORRECTED: begin
+          corrected = event_survives(corrected_event_edge, effect_edge) ? 32'd1 : 32'd0;
+          corrected_clear_edge = effect_edge;
+        end
+        REG_UNCORRECTABLE: begin
+          uncorrectable = event_survives(uncorrectable_event_edge, effect_edge) ? 32'd1 : 32'd0;
+          uncorrectable_clear_edge = effect_edge;
+        end
         REG_LOG_STATUS: begin
           log_count = 0;
           log_overflow = 0;
+          if (event_survives(log_event_edge, effect_edge)) begin
+            log_entries[0] = log_event_entry;
+            log_count = 1;
+          end
+          log_clear_edge = effect_edge;
         end
         default: ;
       endcase

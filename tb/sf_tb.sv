@@ -606,7 +606,7 @@ module sf_tb;
   function automatic void on_home_in(home_request_t request);
     case (request.kind)
       HOME_CONFIG_WRITE: begin
-        directory.config_write(request.index, request.value);
+        directory.config_write(request.index, request.value, cycle + 1);
         if (request.index == REG_INJECT)
           inject_accept_cycle[request.value[1:0]] = cycle;
         write_accept_cycle = cycle;

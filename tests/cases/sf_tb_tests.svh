@@ -1138,6 +1138,7 @@
     wait_idle();
 
     writes_behind_reads();
+    clears_meeting_events();
   endtask
 
   // home_out_ready stays low this long after the reads and the write are sent
@@ -1217,6 +1218,360 @@
     config_read(REG_CORRECTED);
     wait_idle();
     read_note = "";
+  endtask
+
+  // --------------------------------------------------------------------------
+  // configuration writes that take effect at the edge of a counter or log event
+
+  // Every recovery here has the same timing: an entry planted in a fresh set of
+  // slice 1, a read of that set from core 3 accepted at an even edge, and core 7
+  // sees nothing but the SnpSetInvalidate. Corrected lookups run in slice 2 set 90
+  // from core 5, against a way left with a single-bit error.
+  localparam int unsigned MEET_SLICE = 1;
+  localparam int unsigned MEET_FIRST_SET = 100;
+  localparam int unsigned MEET_HOLDER = 1;
+  localparam int unsigned MEET_TRIGGER = 3;
+  localparam int unsigned MEET_WATCHER = 7;
+  localparam int unsigned MEET_CORRECTED_SLICE = 2;
+  localparam int unsigned MEET_CORRECTED_SET = 90;
+  localparam int unsigned MEET_CORRECTED_HOLDER = 4;
+  localparam int unsigned MEET_READER = 5;
+  localparam int unsigned MEET_FILL_SET = 210;
+
+  // writes take effect from this many cycles before the event to as many after it
+  localparam int MEET_SPAN = 2;
+
+  // a home packet of type 3, which the filter takes and ignores
+  localparam home_request_t MEET_NOTHING = '{kind: 2'd3, index: 6'd0, value: 32'h0, mask: 32'h0};
+
+  // Offsets in cycles from the acceptance of the request that starts the event:
+  // the port message that shows it, and the edges at which the log is written,
+  // UNCORRECTABLE counts and CORRECTED counts. A ConfigRead sees the events up to
+  // meet_read_lag edges after the edge that accepts it.
+  int unsigned     meet_set = MEET_FIRST_SET;
+  line_t           meet_corrected_line;
+  int              meet_recovery_shown = 0;
+  int              meet_corrected_shown = 0;
+  int              meet_log_edge = 0;
+  int              meet_take_edge = 0;
+  int              meet_count_edge = 0;
+  int              meet_read_lag = 0;
+
+  // what the ports showed in the last timed run
+  longint unsigned meet_trigger;
+  longint unsigned meet_packet_accept;
+  int              meet_packet_held;
+  bit              meet_packet_gone;
+  bit              meet_data_seen;
+  logic [31:0]     meet_data;
+  int              meet_shown;
+
+  task automatic meet_tick(int unsigned c, line_t line, bit packet_sent);
+    tick();
+    if (req_taken[c] && req_line[c] == line && meet_trigger == 0)
+      meet_trigger = cycle;
+    if (packet_sent && meet_packet_accept == 0 && home_taken) begin
+      meet_packet_accept = cycle;
+    end
+    else if (meet_packet_accept != 0 && !meet_packet_gone) begin
+      if (home_in_ready && cycle == meet_packet_accept + 1)
+        fail("home_in_ready is 1 in the cycle after a packet was accepted");
+      if (home_in_ready)
+        meet_packet_gone = 1;
+      else if (cycle > meet_packet_accept + 1)
+        meet_packet_held++;
+    end
+    if (home_out_valid && home_out_ready && home_out_data[1:0] != HOME_RECALL_NOTICE) begin
+      meet_data_seen = 1;
+      meet_data = home_out_data[63:32];
+    end
+  endtask
+
+  // Core c sends a request that the home port accepts at an even edge, and the home
+  // input gets one packet, accepted offset cycles later. When the edges of the event
+  // are known, the model is told them.
+  task automatic meet_timed(int unsigned c, logic [1:0] opcode, line_t line, int offset, home_request_t packet,
+                            bit recovery);
+    longint unsigned planned;
+    longint unsigned start;
+    bit              read = packet.kind == HOME_CONFIG_READ || packet.kind == HOME_LOG_READ;
+
+    wait_idle(2000, 2);
+    while (cycle % 2 != 0)
+      tick();
+    planned = cycle + 4;
+    if (offset < 1)
+      fail("bench: a timed packet must follow its request");
+    if (recovery && meet_log_edge != 0) begin
+      directory.next_take_edge = planned + meet_take_edge;
+      directory.next_log_edge = planned + meet_log_edge;
+    end
+    if (!recovery && meet_count_edge != 0)
+      directory.next_corrected_edge = planned + meet_count_edge;
+
+    // send both, the packet when its edge comes
+    meet_trigger = 0;
+    meet_packet_accept = 0;
+    meet_packet_held = 0;
+    meet_packet_gone = 0;
+    meet_data_seen = 0;
+    request(c, opcode, line, planned);
+    while (cycle + 1 < planned + offset)
+      meet_tick(c, line, 0);
+    home_queue.push_back(packet);
+    start = cycle;
+    do begin
+      meet_tick(c, line, 1);
+      if (cycle - start > 200)
+        fail({"bench: a timed home packet was not taken, or its read not answered:", pending_text()});
+    end while (!meet_packet_gone || (read && !meet_data_seen));
+    if (meet_trigger != planned || meet_packet_accept != planned + offset)
+      fail($sformatf("bench: the request was accepted at edge %0d and the home packet at %0d, planned %0d and %0d",
+                     meet_trigger, meet_packet_accept, planned, planned + offset));
+    if (packet.kind == HOME_CONFIG_WRITE && meet_packet_held != 0)
+      fail($sformatf("a ConfigWrite stayed in the home input for %0d more cycles", meet_packet_held));
+    wait_idle(2000, 2);
+    meet_shown = int'(snp_valid_since[recovery ? MEET_WATCHER : c] - planned);
+  endtask
+
+  // plant an uncorrectable entry in the next set, and start its recovery with a timed read
+  task automatic meet_recovery(int offset, home_request_t packet);
+    int unsigned set = meet_set;
+    int unsigned bit_a;
+    int unsigned bit_b;
+    meet_set++;
+    pick_double(bit_a, bit_b);
+    config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(MEET_SLICE)});
+    wait_home_sent();
+    request(MEET_HOLDER, REQ_READ_SHARED, fresh_line(MEET_SLICE, set), cycle + INJECT_LEAD + 1);
+    wait_idle(2000, 2);
+    if (!directory.set_has_uncorrectable(MEET_SLICE, set))
+      fail($sformatf("bench: the injection into slice %0d set %0d did not land in the model", MEET_SLICE, set));
+    meet_timed(MEET_TRIGGER, REQ_READ_SHARED, fresh_line(MEET_SLICE, set), offset, packet, 1);
+    if (meet_recovery_shown != 0 && meet_shown != meet_recovery_shown)
+      fail($sformatf("bench: a SnpSetInvalidate came %0d cycles after its trigger, against %0d before, so the offsets do not line up",
+                     meet_shown, meet_recovery_shown));
+  endtask
+
+  // a timed lookup that corrects the way left with a single-bit error, a read and an eviction in turn
+  task automatic meet_corrected(int offset, home_request_t packet);
+    line_t line = meet_corrected_line;
+    logic [1:0] opcode = cores[MEET_READER].holds(line) ? REQ_CLEAN_EVICT : REQ_READ_SHARED;
+    meet_timed(MEET_READER, opcode, line, offset, packet, 0);
+    if (meet_corrected_shown != 0 && meet_shown != meet_corrected_shown)
+      fail($sformatf("bench: a corrected lookup's Complete came %0d cycles after its request, against %0d before, so the offsets do not line up",
+                     meet_shown, meet_corrected_shown));
+  endtask
+
+  function automatic home_request_t meet_packet(logic [1:0] kind, logic [5:0] index, logic [31:0] value = '0);
+    home_request_t packet = '{kind: kind, index: index, value: value, mask: '0};
+    return packet;
+  endfunction
+
+  // The offset of the first read that sees the event. Every read must show the
+  // register either before the event or after it, those before must all come first,
+  // and the window must hold both.
+  task automatic meet_read_sweep(logic [5:0] number, bit recovery, int first, int last, output int seen_from);
+    string pattern = "";
+    seen_from = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      logic [31:0] value_before = directory.config_value(number, 0);
+      logic [31:0] value_after;
+      bit seen;
+      if (recovery)
+        meet_recovery(offset, meet_packet(HOME_CONFIG_READ, number));
+      else
+        meet_corrected(offset, meet_packet(HOME_CONFIG_READ, number));
+      value_after = directory.config_value(number, 0);
+      if (value_before == value_after)
+        fail($sformatf("bench: register %0d did not move in the model at offset %0d", number, offset));
+      if (meet_data != value_before && meet_data != value_after)
+        fail($sformatf("register %0d, read %0d cycles after the request, reads %h, neither %h before the event nor %h after it",
+                       number, offset, meet_data, value_before, value_after));
+      if (meet_packet_held != 0)
+        fail($sformatf("bench: the read of register %0d at offset %0d was held %0d cycles", number, offset,
+                       meet_packet_held));
+      seen = meet_data == value_after;
+      pattern = {pattern, seen ? " new" : " old"};
+      if (seen && seen_from == 0)
+        seen_from = offset;
+      if (!seen && seen_from != 0)
+        fail($sformatf("register %0d read at offset %0d shows the value before the event, though a read at %0d showed it",
+                       number, offset, seen_from));
+    end
+    $display("  register %0d read at offsets %0d to %0d:%s", number, first, last, pattern);
+    if (seen_from == 0 || seen_from == first)
+      fail($sformatf("bench: the reads of register %0d at offsets %0d to %0d do not bracket the event", number, first,
+                     last));
+  endtask
+
+  // the one offset in the window at which a LogRead waits for the log write
+  task automatic meet_find_log_write();
+    int held_at = 0;
+    string pattern = "";
+    for (int offset = 1; offset < meet_recovery_shown; offset++) begin
+      meet_recovery(offset, meet_packet(HOME_LOG_READ, 6'd63));
+      pattern = {pattern, $sformatf(" %0d", meet_packet_held)};
+      if (meet_packet_held > 1)
+        fail($sformatf("a LogRead accepted %0d cycles after the trigger stayed %0d cycles more in the home input",
+                       offset, meet_packet_held));
+      if (meet_packet_held == 1) begin
+        if (held_at != 0)
+          fail($sformatf("LogReads accepted %0d and %0d cycles after the trigger both waited for a log write", held_at,
+                         offset));
+        held_at = offset;
+      end
+    end
+    $display("  extra cycles of a LogRead in the home input at offsets 1 to %0d:%s", meet_recovery_shown - 1, pattern);
+    if (held_at == 0)
+      fail("no LogRead waited for the recovery's log write, so the cycle of the write is not seen at the home port");
+    meet_log_edge = held_at + 1;
+  endtask
+
+  function automatic string meet_place(int shift);
+    if (shift == 0)
+      return "at the edge of the event";
+    return $sformatf("%0d cycle%s %s the event", shift < 0 ? -shift : shift, (shift == 1 || shift == -1) ? "" : "s",
+                     shift < 0 ? "before" : "after");
+  endfunction
+
+  // a clear of the register that takes effect from MEET_SPAN cycles before its event to as many after
+  task automatic meet_clear_sweep(logic [5:0] number, string name, bit recovery, int event_edge);
+    string outcome = "";
+    for (int shift = -MEET_SPAN; shift <= MEET_SPAN; shift++) begin
+      int unsigned index = directory.log_count;
+      if (recovery)
+        meet_recovery(event_edge - 1 + shift, meet_packet(HOME_CONFIG_WRITE, number));
+      else
+        meet_corrected(event_edge - 1 + shift, meet_packet(HOME_CONFIG_WRITE, number));
+      read_note = $sformatf(", after a clear of %s that took effect %s", name, meet_place(shift));
+      config_read(number);
+      if (number == REG_LOG_STATUS) begin
+        log_read(6'd0);
+        log_read(6'(index));
+      end
+      wait_idle();
+      outcome = {outcome, $sformatf(" %0h", directory.config_value(number, 0))};
+    end
+    read_note = "";
+    $display("  %s after a clear at %0d to %0d cycles from the event:%s", name, -MEET_SPAN, MEET_SPAN, outcome);
+  endtask
+
+  // a write of CONTROL from one log enable to the other around a recovery's log write
+  task automatic meet_control_sweep(bit enable, int span);
+    logic [31:0] value_before = enable ? 32'd2 : 32'd3;
+    logic [31:0] value_after = enable ? 32'd3 : 32'd2;
+    string outcome = "";
+    for (int shift = -span; shift <= span; shift++) begin
+      int unsigned index;
+      config_write(REG_CONTROL, value_before);
+      wait_idle();
+      index = directory.log_count;
+      meet_recovery(meet_log_edge - 1 + shift, meet_packet(HOME_CONFIG_WRITE, REG_CONTROL, value_after));
+      read_note = $sformatf(", after a write of CONTROL from %0d to %0d that took effect %s", value_before, value_after,
+                            meet_place(shift));
+      config_read(REG_LOG_STATUS);
+      config_read(REG_CONTROL);
+      log_read(6'(index));
+      wait_idle();
+      outcome = {outcome, (directory.log_count > index) ? " logged" : " not"};
+    end
+    read_note = "";
+    config_write(REG_CONTROL, 32'd3);
+    wait_idle();
+    $display("  log enable written from %0d to %0d at %0d to %0d cycles from the log write:%s", value_before[0],
+             value_after[0], -span, span, outcome);
+  endtask
+
+  // fill the log and set its overflow flag, four recoveries at a time
+  task automatic meet_fill_log();
+    int unsigned round = 0;
+    while (directory.log_count < LOG_ENTRIES || !directory.log_overflow) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int unsigned bit_a;
+        int unsigned bit_b;
+        pick_double(bit_a, bit_b);
+        config_write(REG_INJECT, {17'b0, 1'b1, 6'(bit_b), 6'(bit_a), 2'(slice)});
+      end
+      wait_home_sent();
+      for (int slice = 0; slice < SLICES; slice++)
+        request(slice, REQ_READ_SHARED, fresh_line(slice, MEET_FILL_SET + round), cycle + INJECT_LEAD + 1);
+      wait_idle(2000, 2);
+      for (int slice = 0; slice < SLICES; slice++)
+        request(4 + slice, REQ_READ_SHARED, fresh_line(slice, MEET_FILL_SET + round));
+      wait_idle(2000, 2);
+      round++;
+      if (MEET_FILL_SET + round >= SETS)
+        fail("bench: no sets left to fill the log");
+    end
+  endtask
+
+  // The ports show no counter edge, so the sweeps are lined up in steps. A LogRead
+  // waits a cycle in the home input when the recovery writes the log in the cycle in
+  // which it would be taken, and a ConfigWrite accepted at the same offset takes effect
+  // in that cycle. Reads of LOG_STATUS around it give how late a ConfigRead samples,
+  // and reads of UNCORRECTABLE and CORRECTED then place their counts. This assumes
+  // that every register is read at the same point after acceptance.
+  task automatic clears_meeting_events();
+    int first_read;
+    $display("config: writes that take effect at the edge of a counter or log event");
+
+    // start with an empty log, so that every recovery writes it
+    config_write(REG_CONTROL, 32'd3);
+    config_write(REG_LOG_STATUS, 32'd0);
+    wait_idle();
+
+    // time a recovery, then find its log write and counts from the ports
+    meet_recovery(1, MEET_NOTHING);
+    meet_recovery_shown = meet_shown;
+    $display("  SnpSetInvalidate %0d cycles after the trigger is accepted", meet_recovery_shown);
+    meet_find_log_write();
+    meet_read_sweep(REG_LOG_STATUS, 1, meet_log_edge - 4, meet_log_edge + 1, first_read);
+    meet_read_lag = meet_log_edge - first_read;
+    meet_read_sweep(REG_UNCORRECTABLE, 1, meet_log_edge - 4, meet_log_edge + 1, first_read);
+    meet_take_edge = first_read + meet_read_lag;
+    $display("  log written at edge %0d and UNCORRECTABLE counted at edge %0d after the trigger's acceptance",
+             meet_log_edge, meet_take_edge);
+    $display("  a ConfigRead sees every event up to %0d cycles after the edge that accepts it", meet_read_lag);
+
+    // sweep the clears and the log enable across the recovery
+    $display("config: clears of LOG_STATUS and UNCORRECTABLE and writes of CONTROL[0] around a recovery");
+    meet_clear_sweep(REG_LOG_STATUS, "LOG_STATUS", 1, meet_log_edge);
+    meet_clear_sweep(REG_UNCORRECTABLE, "UNCORRECTABLE", 1, meet_take_edge);
+    config_write(REG_LOG_STATUS, 32'd0);
+    wait_idle();
+    meet_control_sweep(0, MEET_SPAN);
+    meet_control_sweep(1, 1);
+
+    // clear a full, overflowed log at the edge of a log write; the entry goes to index 0
+    meet_fill_log();
+    $display("  log full with overflow after %0d recoveries", count_recoveries);
+    meet_recovery(meet_log_edge - 1, meet_packet(HOME_CONFIG_WRITE, REG_LOG_STATUS));
+    read_note = ", after a clear of a full, overflowed LOG_STATUS that took effect at the edge of a log write";
+    config_read(REG_LOG_STATUS);
+    log_read(6'd0);
+    log_read(6'd1);
+    wait_idle();
+    read_note = "";
+
+    // leave a single-bit error that every lookup on the set corrects, with write-back off
+    $display("config: clears of CORRECTED around a corrected lookup");
+    config_write(REG_CONTROL, 32'd1);
+    wait_idle();
+    inject(MEET_CORRECTED_SLICE, random.below(64), 0, 0);
+    request_wait(MEET_CORRECTED_HOLDER, REQ_READ_SHARED, fresh_line(MEET_CORRECTED_SLICE, MEET_CORRECTED_SET));
+    meet_corrected_line = fresh_line(MEET_CORRECTED_SLICE, MEET_CORRECTED_SET);
+
+    // time a corrected lookup, place its count and sweep the clear across it
+    meet_corrected(1, MEET_NOTHING);
+    meet_corrected_shown = meet_shown;
+    $display("  Complete of a corrected lookup %0d cycles after its request is accepted", meet_corrected_shown);
+    meet_read_sweep(REG_CORRECTED, 0, 2, meet_corrected_shown + 1, first_read);
+    meet_count_edge = first_read + meet_read_lag;
+    $display("  CORRECTED counted at edge %0d after the request's acceptance", meet_count_edge);
+    meet_clear_sweep(REG_CORRECTED, "CORRECTED", 0, meet_count_edge);
+    config_write(REG_CONTROL, 32'd3);
+    wait_idle();
   endtask
 
   // --------------------------------------------------------------------------
