@@ -356,7 +356,9 @@ top_report_slack cts func {slow fast}
 # repair: after the tree each pass over the worst paths took minutes for a few ps.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 25
 place_channel_buffers
-detailed_placement
+# Let the legalizer move a hold buffer as far as the tree's: with the default search, 12 of them
+# found no site on the rebuild for the port faults (DPL-0036).
+detailed_placement -max_displacement {170 60}
 check_placement -verbose
 estimate_parasitics -placement
 
