@@ -508,6 +508,26 @@ the tree. The records beside this table give the cause and the fix.
      -
      - 64,469 cells, SLVT 20.2%; boundary skew 39.8/25.4 ps against 39.3/13.8 ps (base 38.9/35.3)
      - Top clock tree levelled at both corners, trial at the tree stage
+   * - port faults rebuild: slice, make slice-final slice-views from a fresh clone of cc601da, sign-off at a50a360
+     - sf_slice
+     - routed, views, sign-off
+     - +23.2 ps
+     - 0
+     - +24.2 ps (SS), +5.1 ps (FF)
+     - 0
+     - drc passes
+     - 31,085 cells; SIGNOFF PASS, 29 passed; IR 0.367% over the power-virus window
+     - Both levels rebuilt for the port faults
+   * - port faults rebuild, first routed top (bc1771b), stopped at its ECO stage
+     - snoop_filter
+     - routed, threshold swaps
+     - -71.2 ps after 65 swaps (-115.2 before)
+     - -229.8 ps
+     - +12.8 ps (SS), +4.1 ps (FF)
+     - 0
+     - 0 router violations
+     - test_mbist_en into the slices' mbist_en pins; port registers -45.3 ps with those held
+     - Both levels rebuilt for the port faults
 
 Records
 -------
@@ -604,3 +624,7 @@ Records
 - Top clock tree levelled at both corners, trial at the tree stage: the
   boundary pairs' clock windows on release 1.1, the SLVT tree and gates, the
   two-corner levelling and the slices' level at SS and FF in two trials
+- Both levels rebuilt for the port faults: the RTL changes for the two port
+  faults, the review that followed, the slice rebuilt and signed off, the
+  first routed top that timed test_mbist_en into the slices, and the top
+  built again

@@ -15,15 +15,28 @@ sequencer, the home port and the configuration with its error log.
 pins drawn on metal", drawn by `flow/snoop_filter/route_image.tcl`; the
 repeater islands stand at the middle of each half of the channel.)
 
+**The RTL changed after release 1.1.** Commit e817d07 clears the ready and
+valid registers at the pins from the `rst_n` and `test_mbist_en` pins as well
+as from the registered reset, so that no port takes a transfer after the first
+edge of a reset or BIST run, and gives the home input one entry, so that a
+ConfigWrite never waits behind a read and acts in the cycle after it is
+accepted. The functional mode now times `test_mbist_en` into the top's logic
+(design review case 37). Release 1.1's layout (commit 6be47b9) is therefore of
+the earlier RTL. Both levels are being built again from the new RTL (record
+"Both levels rebuilt for the port faults"). The slice is routed and signed
+off: **SIGNOFF PASS**, 29 passed, the lock among them, at commit 249bdf3,
+with the same figures as release 1.0's slice. The top is routed with its ECO
+stage (setup +7.2 ps at SS, hold +10.7 ps at SS and +6.4 ps at FF, by the
+flow's own check of the ECO database); its sign-off had not ended when this
+was written.
+
 **Release 1.1 is the build of commit 6be47b9** (record "Release 1.1"): `make
 signoff` in a fresh clone of that commit with an empty build folder, run in two
-invocations in the same clone and build folder since it takes about 8 hours
-on this machine (the second rebuilt nothing and ran the sign-offs, own checks
-and IR solves), then `signoff run --release` at both levels in that clone:
-**SIGNOFF PASS** at `sf_slice` (29 passed) and at `snoop_filter` (30 passed),
-the lock among them. Every own check passes but the boundary skew check, which
-fails at both corners; `make signoff` exits 1 on it. The last release before it
-was release 1.0, of commit 3c4a06b.
+invocations in the same clone and build folder, then `signoff run --release`
+at both levels in that clone: **SIGNOFF PASS** at `sf_slice` (29 passed) and at
+`snoop_filter` (30 passed), the lock among them. Every own check passed but the
+boundary skew check. The figures below are release 1.1's unless a row names
+the rebuild.
 
 - `sf_slice`: **SIGNOFF PASS** in release 1.0 and in release 1.1, every mode and corner (routed
   setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
@@ -114,10 +127,12 @@ levels written from the routed databases and read back in every mode
 
 RTL freeze: the RTL was frozen at commit a766a60 ("Open the command buffer's
 clock gates from registers and pins"). A later change needs a reason from a
-report, a review finding or a failing test, given in its commit. Three changes
+report, a review finding or a failing test, given in its commit. Four changes
 since have one: two hold the scan ports low outside scan shift, and b653784
 registers the cross-arm offers, flags and commands at their source, each from
-the redrawn spine's placed and routed timing (record Top cross-arm paths). At
+the redrawn spine's placed and routed timing (record Top cross-arm paths);
+e817d07 mends the two port faults, from the bench's failing reset, mbist,
+mbist_fail, latency and config runs. At
 RTL freeze the die was 376.5 x 239.2 um, and that area is now the outline's
 goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um around a
 76.5 um vertical arm and a 4.86 um channel (specification, section Sizes and
@@ -154,6 +169,20 @@ Open, with their figures in `signoff/pending`:
   is left is on the capture side out of the slices (record "Top clock tree
   levelled at both corners, trial at the tree stage"; not routed, not in the
   flow).
+- Throughput with a random slice for each request is 1.818 requests a cycle
+  against 2.0 (the bench's workload run, 24,000 cycles after 1,000 of
+  warm-up); the power-virus stream, whose cores visit the slices in turn,
+  gives 2.0. A core port whose head waits for a full slice queue holds that
+  core's requests to the other slices (specification, section Slice
+  pipeline). `make check-throughput-random` fails on it.
+- A rise of `test_mbist_en` reaches the slices' `mbist_en` pins untimed: the
+  slices' functional mode and the top's hold those pins at 0. Timed, on the
+  rebuild's first routed top, the pin reached them 71.2 ps late at SS, so a
+  slice could start its BIST and its reset an edge after the top does, and
+  `test_mbist_done` a cycle later than the interface guide's 2,566 cycles.
+- The bench's cases of a configuration write that meets a counter or log
+  event at one edge do not cover corrected events from several slices in one
+  cycle, or a full log cleared at offsets other than the event's edge.
 - The global route's estimates are 28 to 40 ps optimistic against the routed
   extraction (records "Top global-route estimate against the routed
   extraction" and "Top routed with the west island and the ECO routed in
