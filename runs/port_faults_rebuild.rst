@@ -89,3 +89,51 @@ after 225 threshold swaps              -1.1 ps (TNS -2.3 ps), test_mbist_en to
                                        u_core4/u_request/in_ready
 cells, SLVT                            68,868, 15.9%
 =====================================  ===========================================
+
+After the ECO stage (51 slew and capacitance buffers, 35 hold delay cells, the
+full detailed route of the ECO with 0 router markers, and 5 more threshold
+swaps): setup +7.2 ps at SS, hold +10.7 ps at SS and +6.4 ps at FF by the
+stage's own check in func, mbist and shift; 68,954 cells, SLVT 15.9%. Stage
+times: synthesis 140 s, placement 199 s, tree 462 s, global route 1,396 s,
+detailed route 1,898 s, ECO route 2,015 s, final 127 s; the top's flow ran
+from 01:39 to 03:50.
+
+Sign-off
+--------
+
+======================================  ==============================================
+Run                                     Verdict
+======================================  ==============================================
+``sf_slice``, at 249bdf3                SIGNOFF PASS, 29 passed, the lock among them;
+                                        setup +23.2 ps (SS), hold +5.1 ps (FF), IR
+                                        0.367% VDD over the power-virus window,
+                                        mutants 29 of 30 and 18 of 20, lines and
+                                        branches 100%
+``snoop_filter``, at 249bdf3            stopped unfinished at the end of the working
+                                        session; lock, size, placement, grid,
+                                        structure, design, equiv, crossings,
+                                        electrical, parasitics, slack (54 items),
+                                        corners, bench, lvs, coverage, macros, rtl,
+                                        power, gatesim, ir and routing had passed;
+                                        drc, mutants, the SDC audits and record had
+                                        not ended
+======================================  ==============================================
+
+The slice's sign-off first failed only its record check, on the bench's
+figures that the new streams moved (``bench_cycles`` 41,615 against 6,004, and
+the new random-slice figure); they were recorded with ``--only bench
+--record`` in commit 91fb95d. The top's power is now counted over the
+power-virus window alone, so its recorded ``power_mw`` (171.3 mW, over the
+whole workload run) is expected to move and its record check to fail until it
+is recorded again.
+
+Own checks that had ended when the run was stopped: four-state simulation on
+the RTL and both netlists, memory BIST of the 35 SRAMs on the netlist (with a
+stuck bit raising ``test_mbist_fail``), SLVT share (slice 1.0%, top 15.9%),
+the wire check (0 markers), the slice's utilization and its views against its
+routed netlist at SS, TT and FF, and the slice's scan shift: all pass. Flat
+timing, boundary skew, the top's scan shift, the flat IR solves and the
+throughput check had not ended.
+
+Not run: ``signoff run --release``; CI on the last commit of the session (it
+passed, 5 of 5, at a50a360).

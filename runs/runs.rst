@@ -528,6 +528,16 @@ the tree. The records beside this table give the cause and the fix.
      - 0 router violations
      - test_mbist_en into the slices' mbist_en pins; port registers -45.3 ps with those held
      - Both levels rebuilt for the port faults
+   * - port faults rebuild, second top (249bdf3): routed, ECO, final; sign-off stopped unfinished
+     - snoop_filter
+     - routed, ECO, final
+     - +7.2 ps after 230 swaps (-54.5 before)
+     - 0
+     - +10.7 ps (SS), +6.4 ps (FF)
+     - 0
+     - 0 router markers; 0 markers by the wire check
+     - 68,954 cells, SLVT 15.9%; sign-off slack, lvs, ir, routing passed before the stop
+     - Both levels rebuilt for the port faults
 
 Records
 -------

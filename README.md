@@ -9,11 +9,11 @@ hardened slices (`sf_slice`) around a shared top (`snoop_filter`) that holds the
 core ports, the crossbar, the snoop fan-out, a 128-entry tracker, the recovery
 sequencer, the home port and the configuration with its error log.
 
-![routed top](runs/snoop_filter_eco_slew.png)
+![routed top](runs/snoop_filter_port_faults_route.png)
 
-(The routed top of the run "Top with the slew repair in the ECO stage and its
-pins drawn on metal", drawn by `flow/snoop_filter/route_image.tcl`; the
-repeater islands stand at the middle of each half of the channel.)
+(The routed top of the rebuild for the port faults, record "Both levels
+rebuilt for the port faults", drawn by `flow/snoop_filter/route_image.tcl`;
+the repeater islands stand at the middle of each half of the channel.)
 
 **The RTL changed after release 1.1.** Commit e817d07 clears the ready and
 valid registers at the pins from the `rst_n` and `test_mbist_en` pins as well
@@ -25,10 +25,17 @@ accepted. The functional mode now times `test_mbist_en` into the top's logic
 the earlier RTL. Both levels are being built again from the new RTL (record
 "Both levels rebuilt for the port faults"). The slice is routed and signed
 off: **SIGNOFF PASS**, 29 passed, the lock among them, at commit 249bdf3,
-with the same figures as release 1.0's slice. The top is routed with its ECO
-stage (setup +7.2 ps at SS, hold +10.7 ps at SS and +6.4 ps at FF, by the
-flow's own check of the ECO database); its sign-off had not ended when this
-was written.
+with the same figures as release 1.0's slice. The top is routed with its ECO stage
+(68,954 cells, SLVT 15.9%, 0 overflow, 0 router markers; setup +7.2 ps at SS,
+hold +10.7 ps at SS and +6.4 ps at FF by the flow's own check of the ECO
+database). Its sign-off run was stopped unfinished at the end of the working
+session: lock, size, placement, grid, structure, design, equiv, crossings,
+electrical, parasitics, slack (54 items), corners, bench, lvs, coverage,
+macros, rtl, power, gatesim, ir and routing had passed, and drc, mutants, the
+SDC audits and the record check had not ended. The own checks that had ended
+passed (four-state, BIST on the netlist, SLVT share, the wire check, the
+slice's views, utilization); flat timing, boundary skew, scan shift of the top
+and the IR solves had not. The rebuilt top is therefore not signed off.
 
 **Release 1.1 is the build of commit 6be47b9** (record "Release 1.1"): `make
 signoff` in a fresh clone of that commit with an empty build folder, run in two
@@ -101,7 +108,7 @@ release 1.0 and the top's ECO slew run in the table below.
 | SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and repeaters, own check |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in repeaters |
 | Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed with `--release`); top SIGNOFF PASS (30 passed with `--release`) | release 1.1 |
-| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 in release 1.0; about 8 h in release 1.1 on this slower machine (estimated, not run in one piece: 353 min to the top's GDS in the first invocation, then 124 min from the second's second phase to its end) (miss) | release 1.0, release 1.1 |
+| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 in release 1.0; about 8 h in release 1.1 on this slower machine (estimated, not run in one piece: 353 min to the top's GDS in the first invocation, then 124 min from the second's second phase to its end) (miss); in the rebuild for the port faults, on a faster machine, the slice's flow took 62 min and the top's from synthesis to GDS 131 min, with make signoff not run in one piece | release 1.0, release 1.1, rebuild for the port faults |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates.
