@@ -131,9 +131,11 @@ Own checks that had ended when the run was stopped: four-state simulation on
 the RTL and both netlists, memory BIST of the 35 SRAMs on the netlist (with a
 stuck bit raising ``test_mbist_fail``), SLVT share (slice 1.0%, top 15.9%),
 the wire check (0 markers), the slice's utilization and its views against its
-routed netlist at SS, TT and FF, and the slice's scan shift: all pass. Flat
-timing, boundary skew, the top's scan shift, the flat IR solves and the
-throughput check had not ended.
+routed netlist at SS, TT and FF, and scan shift through all 20 chains (29,831
+flip-flops): all pass. Boundary skew fails at SS as in every run before
+(worst pair 56.0 ps against a bound of 29.3 ps, u_slice1's command register
+into the tracker, 58,640 pairs). Flat timing, boundary skew at FF, the flat IR
+solves and the throughput check had not ended.
 
 Not run: ``signoff run --release``; CI on the last commit of the session (it
 passed, 5 of 5, at a50a360).

@@ -34,8 +34,9 @@ electrical, parasitics, slack (54 items), corners, bench, lvs, coverage,
 macros, rtl, power, gatesim, ir and routing had passed, and drc, mutants, the
 SDC audits and the record check had not ended. The own checks that had ended
 passed (four-state, BIST on the netlist, SLVT share, the wire check, the
-slice's views, utilization); flat timing, boundary skew, scan shift of the top
-and the IR solves had not. The rebuilt top is therefore not signed off.
+slice's views, utilization, scan shift of all 20 chains) but boundary skew,
+which fails at SS as before (56.0 ps against 29.3 ps); flat timing, boundary
+skew at FF and the IR solves had not ended. The rebuilt top is therefore not signed off.
 
 **Release 1.1 is the build of commit 6be47b9** (record "Release 1.1"): `make
 signoff` in a fresh clone of that commit with an empty build folder, run in two
