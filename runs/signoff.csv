@@ -23,15 +23,15 @@ snoop_filter,bench_requests_per_cycle,2
 snoop_filter,bench_requests_per_cycle_random_slices,1.818
 snoop_filter,bench_workload_window_end_ns,3886.8
 snoop_filter,bench_workload_window_start_ns,1156.8
-snoop_filter,cell_area_um2,9842.07
+snoop_filter,cell_area_um2,9786.74
 snoop_filter,core_area_um2,89659.9
 snoop_filter,die_area_um2,90095.1
 snoop_filter,excepted_endpoints,0
 snoop_filter,exceptions,9
-snoop_filter,hold_slack_ns,0.007418
+snoop_filter,hold_slack_ns,0.006442
 snoop_filter,period_ns,0.909
-snoop_filter,power_mw,171.347
-snoop_filter,setup_slack_ns,0.008495
-snoop_filter,synth_cells,50986
-snoop_filter,timed_endpoints,72489
-snoop_filter,wire_length_um,556021
+snoop_filter,power_mw,173.481
+snoop_filter,setup_slack_ns,0.008098
+snoop_filter,synth_cells,50874
+snoop_filter,timed_endpoints,72215
+snoop_filter,wire_length_um,552719
