@@ -15,12 +15,10 @@ area. The protocol of every port is given in the interface guide (Catfish-SF
 interface), and the design and its budgets in the specification (Catfish-SF
 specification).
 
-The block is not signed off. Release 1.0 (a ``make signoff`` run from a clean
-clone of commit 3c4a06b, record "Release 1.0") routes the spine described here
-with no router marker, passes LVS and DRC, and misses setup by 13.6 ps at SS
-after its threshold swaps, hold by 0.4 ps on one endpoint, the slew limit at 60
-pins and the top's IR limit. The slice passes its whole sign-off. The figures
-stand in the last section.
+The block is signed off in release 1.2 (record "Release 1.2", commit d36b277):
+the sign-off command's release run passes at the slice and at the top. Two of
+the project's own checks, boundary skew and the throughput with a random slice
+for each request, still fail. The figures stand in the last section.
 
 Pins
 ----
@@ -466,46 +464,40 @@ What the chip must guarantee
 Known weaknesses and open items
 -------------------------------
 
-The slice passes its whole sign-off run (SIGNOFF PASS, release run, record
-"Release 1.0"). The top does not. Its latest sign-off run, on the top rebuilt
-on the derated slice views (record "Top routed on the derated slice views"),
-finds no LVS short or open, no router marker and no DRC item, and passes 26
-checks, among them every function check, power, clocks, corners and
-parasitics. These misses stand in the pending list of the sign-off
+Release 1.2 passes the sign-off command's release run at both levels: setup
++23.2 ps and hold +5.1 ps at the slice, setup +8.1 ps at SS and hold +6.4 ps at
+FF at the top, IR drop 0.37% at the slice and 1.46% at the top, DRC and LVS
+clean. These
+misses of the project's own checks stand in the pending list of the sign-off
 configuration:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 56 24
+   :widths: 24 52 24
 
    * - Check
-     - Latest top run (record "Top routed on the derated slice views")
+     - Release 1.2
      - Limit
-   * - Setup, SS
-     - +5.0 ps in every mode after 250 threshold swaps (met)
-     - 0 ps
-   * - Hold
-     - -1.05 ps at SS in every mode on one scan-input endpoint behind the
-       home port; +3.9 ps at FF
-     - 0 ps
-   * - Slew
-     - 45 pins over the limit at SS, 33 at TT and 48 at FF (worst 476 ps),
-       all on the 165 um channel wires between the home port's buffers at its
-       pins and the arm
-     - 320 ps
-   * - Static IR drop, top alone, 1.0 x
-     - 2.47% on VDD and 2.45% on VSS at the power-virus power, worst at the
-       supply pins of slices 3 and 1 on the east side
-     - 2.0%
+   * - Boundary skew
+     - 56.0 ps at SS and 29.3 ps at FF, both from slice 1's command register
+       into the tracker's command register
+     - the pair's hold bound, 29.3 ps at SS and 11.0 ps at FF
+   * - Throughput with a random slice for each request
+     - 1.818 requests a cycle, since a core port whose head waits for a full
+       slice queue holds that core's requests to the other slices
+     - 2.0
 
-- The top's own setup and hold repairs leave several thousand hold buffers,
-  most on the input ports and inside the command buffers and tracker banks.
-  Where they stand and what a shared clock trunk would save is measured
-  (record "Top clock tree and on-chip variation"); the fix is open.
-- The top's clock tree leaves the boundary skew check failing: the top's
-  registers that face the slices spread over about 100 ps at SS, against a
-  hold bound of 27 ps (record "Boundary skew check without path
-  enumeration").
+- The slices' own port registers spread over 48.6 ps at SS and 31.1 ps at FF
+  below their clock pins, and the top's tree does not level its boundary
+  registers to them, which is the boundary skew miss. Flat timing across the
+  slice boundary still meets setup and hold in every mode (setup +6.0 ps at
+  SS, hold +9.2 ps at SS and +6.4 ps at FF).
+- A rise of ``test_mbist_en`` reaches the slices' ``mbist_en`` pins untimed,
+  since every functional mode holds them at 0. Timed, it reached them 71.2 ps
+  late at SS on a routed top (record "Both levels rebuilt for the port
+  faults"), so a slice can start its BIST an edge after the top and
+  ``test_mbist_done`` can come a cycle later than the interface guide's 2,566
+  cycles. Allow for one cycle more when you wait for it.
 - The slice's Liberty views are written from its routed netlist's own
   boundary timing: setup and hold over clock and data slew with the derates
   in, and the latest and earliest clock-to-output times over clock slew and

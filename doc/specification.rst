@@ -689,33 +689,27 @@ with sign-off's own IR check within 0.11 mV at every pin of each level (record
 the kit's widest, and each slice has M7 straps of its own at the core's
 10.8 um pitch with one pair on the slice's centre line, where the top-alone
 solve draws the slice's current from its M6 straps. The worst drop per rail,
-in % of 0.7 V (routed top of record "Top routed with home repeaters and the
-wider grid", slice of the release 1.0 run):
+in % of 0.7 V (both levels of release 1.2, record "Release 1.2"):
 
 ==================  ======  ================  ================  ===========================
 Run                 Scale   Before, VDD/VSS   After, VDD/VSS    Worst place, after
 ==================  ======  ================  ================  ===========================
-slice alone         1.0 x   0.36% / 0.33%     0.36% / 0.33%     row channel at
+slice alone         1.0 x   0.37% / 0.34%     0.37% / 0.33%     row channel at
                                                                 (66.6, 81.8) um
-top alone           1.0 x   2.02% / 1.83%     1.27% / 1.32%     slice 3's supply pin at
-                                                                (321.4, 56.6) um (VDD), the
-                                                                error-log SRAM (VSS)
-flat, four slices   1.25 x  2.55% / 2.32%     1.44% / 1.68%     the clock wire's buffer
-                                                                at the arm's west side
-                                                                (VDD), the error-log SRAM
-                                                                (VSS)
+top alone           1.0 x   2.03% / 1.83%     1.33% / 1.46%     register-tree leaf buffers
+                                                                at (207.4, 69.9) um (VDD)
+                                                                and (236.9, 113.4) um (VSS)
+flat, four slices   1.25 x  2.56% / 2.33%     1.69% / 1.86%     the same two places
 ==================  ======  ================  ================  ===========================
 
 The slice is fed at its M6 supply pins, as its own sign-off feeds it, so its
-worst drop, in a row channel, does not move; the SRAM pins' own drop falls from
-0.28% to 0.14%. The top alone counts each slice as one sink at its supply pins,
-so with the SRAM grid its worst VDD drop lies at slice 3's pin, between bumps;
-at the top's SRAM pins the grid takes the drop from 2.02% to 1.10% on VDD.
-Sign-off reads the same 1.27% and 1.32% for the top alone, within its 2.0%
-limit (on the grid before the wider M8 and M9 and the slices' own M7 straps it
-read 2.47% and 2.45%). The flat solve spreads each slice's current over the
-slice's own grid, so it reads less than 1.25 times the top alone, and meets its
-3% limit.
+worst drop, in a row channel, does not move, while the SRAM pins' own drop falls
+from 0.28% to 0.14%. At the top's SRAM pins the grid takes the drop from 2.03%
+to 1.11% on VDD and from 1.83% to 1.33% on VSS, so the worst place moves into the
+rows near tracker bank 1's SRAM and the error log. Sign-off reads the same 1.33%
+and 1.46% for the top alone, within its 2.0% limit. The flat solve spreads each
+slice's current over the slice's own grid, so it reads less than 1.25 times the
+top alone, and meets its 3% limit.
 
 Protocol model findings
 -----------------------

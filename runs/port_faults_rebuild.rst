@@ -139,3 +139,7 @@ solves and the throughput check had not ended.
 
 Not run: ``signoff run --release``; CI on the last commit of the session (it
 passed, 5 of 5, at a50a360).
+
+The top's sign-off, the own checks that had not ended and the release runs
+at both levels followed in the same clone and build folder in the next
+session (record "Release 1.2").

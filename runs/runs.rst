@@ -538,6 +538,16 @@ the tree. The records beside this table give the cause and the fix.
      - 0 router markers; 0 markers by the wire check
      - 68,954 cells, SLVT 15.9%; sign-off slack, lvs, ir, routing passed before the stop
      - Both levels rebuilt for the port faults
+   * - release 1.2: the second top's sign-off with --record, own checks, --release at both levels (d36b277, layout of 249bdf3)
+     - both
+     - sign-off
+     - slice +23.2 ps, top +8.1 ps
+     - 0
+     - slice +5.1 ps, top +6.4 ps (FF)
+     - 0
+     - DRC pass at both levels; 0 router markers
+     - top 68,954 cells, slice 31,085; SIGNOFF PASS at both levels with --release; boundary skew and random-slice throughput fail
+     - Release 1.2
 
 Records
 -------
@@ -638,3 +648,6 @@ Records
   faults, the review that followed, the slice rebuilt and signed off, the
   first routed top that timed test_mbist_en into the slices, and the top
   built again
+- Release 1.2: the rebuilt top's sign-off with its figures recorded, the own
+  checks and IR table on the same build, the release verdicts of both levels,
+  and the boundary pairs' clock windows

@@ -11,57 +11,42 @@ sequencer, the home port and the configuration with its error log.
 
 ![routed top](runs/snoop_filter_port_faults_route.png)
 
-(The routed top of the rebuild for the port faults, record "Both levels
-rebuilt for the port faults", drawn by `flow/snoop_filter/route_image.tcl`;
+(The routed top of release 1.2, drawn by `flow/snoop_filter/route_image.tcl`;
 the repeater islands stand at the middle of each half of the channel.)
 
-**The RTL changed after release 1.1.** Commit e817d07 clears the ready and
-valid registers at the pins from the `rst_n` and `test_mbist_en` pins as well
-as from the registered reset, so that no port takes a transfer after the first
-edge of a reset or BIST run, and gives the home input one entry, so that a
-ConfigWrite never waits behind a read and acts in the cycle after it is
-accepted. The functional mode now times `test_mbist_en` into the top's logic
-(design review case 37). Release 1.1's layout (commit 6be47b9) is therefore of
-the earlier RTL. Both levels are being built again from the new RTL (record
-"Both levels rebuilt for the port faults"). The slice is routed and signed
-off: **SIGNOFF PASS**, 29 passed, the lock among them, at commit 249bdf3,
-with the same figures as release 1.0's slice. The top is routed with its ECO stage
-(68,954 cells, SLVT 15.9%, 0 overflow, 0 router markers; setup +7.2 ps at SS,
-hold +10.7 ps at SS and +6.4 ps at FF by the flow's own check of the ECO
-database). Its sign-off run was stopped unfinished at the end of the working
-session: lock, size, placement, grid, structure, design, equiv, crossings,
-electrical, parasitics, slack (54 items), corners, bench, lvs, coverage,
-macros, rtl, power, gatesim, ir and routing had passed, and drc, mutants, the
-SDC audits and the record check had not ended. The own checks that had ended
-passed (four-state, BIST on the netlist, SLVT share, the wire check, the
-slice's views, utilization, scan shift of all 20 chains) but boundary skew,
-which fails at SS as before (56.0 ps against 29.3 ps); flat timing, boundary
-skew at FF and the IR solves had not ended. The rebuilt top is therefore not signed off.
+**Release 1.2 is signed off at both levels** (record "Release 1.2").
+`signoff run --release` gives **SIGNOFF PASS** at `sf_slice` (29 passed) and at
+`snoop_filter` (30 passed), the lock among them, at commit d36b277, on the
+layout that the flow built from commit 249bdf3. Between those two commits only
+the run records, this README and the recorded sign-off figures differ. Two of
+the project's own checks fail and stand in `signoff/pending`: boundary skew
+(56.0 ps against 29.3 ps at SS, 29.3 ps against 11.0 ps at FF) and the
+throughput with a random slice for each request (1.818 requests a cycle
+against 2.0). Every other own check passes. Release 1.2 was built and judged
+in several invocations in one clone and build folder, not by one
+uninterrupted `make signoff` (the record says which).
 
-**Release 1.1 is the build of commit 6be47b9** (record "Release 1.1"): `make
-signoff` in a fresh clone of that commit with an empty build folder, run in two
-invocations in the same clone and build folder, then `signoff run --release`
-at both levels in that clone: **SIGNOFF PASS** at `sf_slice` (29 passed) and at
-`snoop_filter` (30 passed), the lock among them. Every own check passed but the
-boundary skew check. The figures below are release 1.1's unless a row names
-the rebuild.
+Release 1.1 (commit 6be47b9, record "Release 1.1") is of the RTL before commit
+e817d07, which mends two faults at the pins: a port could take a transfer at
+the second edge of a reset or a BIST run, and a ConfigWrite accepted behind
+waiting reads acted late. Its figures do not describe release 1.2.
 
-- `sf_slice`: **SIGNOFF PASS** in release 1.0 and in release 1.1, every mode and corner (routed
-  setup +23.2 ps at SS, hold +5.1 ps at FF, IR drop 0.36%). Its route is
-  unchanged since. Its Liberty views are now written from its own boundary
+- `sf_slice`: setup +23.2 ps at SS and hold +5.1 ps at FF, every mode and
+  corner; IR drop 0.37% VDD and 0.33% VSS against 0.4%; 33.9 mW over the
+  power-virus window. Its Liberty views are written from its own boundary
   timing and are never optimistic against its routed netlist (at most 4.9 ps
-  pessimistic at SS, TT and FF; record "Slice views with derates and slews").
-- `snoop_filter`: **SIGNOFF PASS** in release 1.1, 30 checks passed, also with
-  `--release`. Setup +8.5 ps at SS; hold +12.9 ps at SS and +7.4 ps at FF in
-  every mode; no slew, capacitance or fanout miss at SS, TT or FF (worst slew
-  315.0 ps at FF against 320 ps); clock transition 46.8 ps at TT; IR drop
-  1.27% VDD and 1.32% VSS against 2.0%; DRC and LVS pass.
-- Own checks in release 1.1: flat timing passes in every mode at both
-  corners (setup +6.4 ps; hold +10.5 ps at SS and +6.4 ps at FF); the wire
-  check passes (0 markers); flat IR 1.46% VDD and 1.68% VSS at 1.25 times;
-  scan, four-state, BIST, SLVT share and utilization pass; the boundary skew
-  check fails at both corners (57.9 ps against 30.7 ps at SS, 34.8 ps
-  against 10.7 ps at FF), the one open item.
+  pessimistic at SS, TT and FF).
+- `snoop_filter`: setup +8.1 ps at SS; hold +10.7 ps at SS and +6.4 ps at FF
+  in every mode; no slew, capacitance or fanout miss at SS, TT or FF (worst
+  slew 281.9 ps at FF against 320 ps); clock slew 42.0 ps at TT; IR drop
+  1.33% VDD and 1.46% VSS against 2.0%; DRC and LVS pass; 173.5 mW over the
+  power-virus window, the four slices included.
+- Own checks: flat timing passes in every mode at both corners (setup
+  +6.0 ps; hold +9.2 ps at SS and +6.4 ps at FF); flat IR 1.69% VDD and 1.86%
+  VSS at 1.25 times against 3%; scan shift through the slice's 4 chains and the top's 20, four-state
+  simulation, memory BIST of the 35 SRAMs, the SLVT share, utilization, the
+  wire check and the slice's views pass; boundary skew and the random-slice
+  throughput fail.
 
 The top stands on a spine within the 90,100 um2 outline: a 76.5 um vertical arm
 that holds all of its logic and SRAMs and a 4.86 um channel, plain but for 8 um
@@ -71,45 +56,34 @@ stripes.
 
 ## Targets and measured results
 
-"Release 1.0" is the release run of commit 3c4a06b. "Derated views" is the
-top run of record "Top routed on the derated slice views" (flow of commit
-de15213). "Repeaters" is the top run of record "Top routed with home repeaters
-and the wider grid" (flow of commit c71d1b0, its ECO stage replaced by the
-threshold swaps alone as that record says), with its sign-off and own checks.
-"ECO route" is the top run of record "Top routed with the west island and the
-ECO routed in full" (flow of commit 9f065cf), with its sign-off and own checks.
-"ECO slew" is the top run of record "Top with the slew repair in the ECO stage
-and its pins drawn on metal" (flow of commit 3eb8c40, the ECO route's database
-taken again from its ECO stage), with its sign-off and own checks. Release 1.1
-(commit 6be47b9, record "Release 1.1") rebuilt both levels from an empty build
-folder and gave the same figures for those compared (cell counts, swaps and
-repairs, setup, hold and IR at sign-off, the own checks) as the slice's
-release 1.0 and the top's ECO slew run in the table below.
+Every figure is release 1.2's: the sign-off runs of record "Release 1.2" at
+both levels, the project's own checks on the same build, and the flow's own
+stage reports where a row names them.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | release 1.0, slice sign-off |
-| Fabric clock, top, SS corner | the same | routed and extracted: -11.7 ps before the threshold swaps, +8.5 ps after 238 swaps, 70 slew repair buffers and 26 hold delay cells; hold +12.9 ps at SS, +7.4 ps at FF, every mode | ECO slew, top sign-off |
-| Slice views against the routed slice | never optimistic, at most 5 ps pessimistic | 0 optimistic arcs, at most 4.9 ps pessimistic, at SS, TT and FF | `make slice-view-check` on release 1.0's slice |
-| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +6.4 ps (+6.4 into the slices, +9.9 out); hold +10.5 ps at SS, +6.4 ps at FF, every mode; the views read setup 2.1 ps better than flat at SS | ECO slew, `make check-flat-timing` |
-| Boundary skew | each pair within the hold bound | 57.9 ps against 30.7 ps at SS; 34.8 ps against 10.7 ps at FF (miss) | ECO slew, `make check-boundary` |
-| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers; the ECO stage's full route 0 markers, 556,020 um | ECO route, ECO slew |
-| Wires on M3 and M4 (own check) | no width or area miss | 0 markers | ECO slew, `make check-drc-wires` |
-| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | repeaters, size check |
-| Throughput | 2.0 requests a cycle | 2.0 on the power-virus stream, whose cores visit the slices in turn (sign-off's bench figure, both levels); 1.818 with a random slice for each request (miss, specification section Slice pipeline) | release 1.0 and repeaters, bench; commit e817d07's bench, `make check-throughput-random` |
-| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | release 1.0 and repeaters, bench |
-| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.36% | release 1.0, slice sign-off |
-| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.27% VDD at slice 3's supply pins, 1.32% VSS at the error-log SRAM | repeaters and ECO slew, top sign-off |
-| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.46% VDD at a clock gate's delay buffer in core 3's snoop register, 1.68% VSS at the error-log SRAM, by the project's solver, which agrees with sign-off pin by pin on each level | ECO slew, `make check-ir-flat` |
-| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes; top passes at SS, TT and FF, worst slew 299.4, 300.1 and 315.0 ps; capacitance, fanout and port buffers pass | ECO slew, electrical check |
-| Clock slew | 60 ps at the register clock pins | slice passes; top 46.8 ps at TT | ECO slew, clocks check |
-| SLVT share | at most 32% a level | slice 1.0%, top 15.6% | ECO slew, own check |
-| Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | release 1.0 |
-| Top cells | at most 99,000 | 50,986 at synthesis, 69,552 routed | ECO slew |
-| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | release 1.0 and repeaters, own check |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top | release 1.0, sign-off; the top's passed again in repeaters |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed with `--release`); top SIGNOFF PASS (30 passed with `--release`) | release 1.1 |
-| make signoff time | about six hours from a clean checkout | 5 h 00 min (18,012 s) at 8 threads with the routes at 14 in release 1.0; about 8 h in release 1.1 on this slower machine (estimated, not run in one piece: 353 min to the top's GDS in the first invocation, then 124 min from the second's second phase to its end) (miss); in the rebuild for the port faults, on a faster machine, the slice's flow took 62 min and the top's from synthesis to GDS 131 min, with make signoff not run in one piece | release 1.0, release 1.1, rebuild for the port faults |
+| Fabric clock, slice, SS corner | 909 ps, 27 ps setup uncertainty, 5% OCV | routed: setup +23.2 ps, hold +5.1 ps (FF), every mode and corner | slice sign-off |
+| Fabric clock, top, SS corner | the same | routed and extracted: -54.5 ps before the threshold swaps, +8.1 ps after 230 swaps, 51 slew and capacitance buffers and 35 hold delay cells; hold +10.7 ps at SS, +6.4 ps at FF, every mode | top sign-off; the flow's ECO stage for the figure before swaps |
+| Slice views against the routed slice | never optimistic, at most 5 ps pessimistic | 0 optimistic arcs, at most 4.9 ps pessimistic, at SS, TT and FF | `make slice-view-check` |
+| Flat timing across the slice boundary | setup met at SS in func and mbist, hold met at SS and FF in every mode | setup +6.0 ps (+6.0 into the slices, +20.1 out); hold +9.2 ps at SS, +6.4 ps at FF, every mode; the views read setup 2.1 ps better than flat at SS | `make check-flat-timing` |
+| Boundary skew | each pair within the hold bound | 56.0 ps against 29.3 ps at SS; 29.3 ps against 11.0 ps at FF (miss) | `make check-boundary` |
+| Top global route and detailed route | no overflow, no router marker | global route 0 overflow; detailed route 0 markers; the ECO stage's full route 0 markers, 552,719 um | the flow's route reports; routing check |
+| Wires on M3 and M4 (own check) | no width or area miss | 0 markers | `make check-drc-wires` |
+| Outline | at most 90,100 um2 top, 17,800 um2 slice | 90,095 um2 (403.002 x 223.56 um); slice 17,762 um2 | size check |
+| Throughput | 2.0 requests a cycle | 2.0 on the power-virus stream, whose cores visit the slices in turn, at both levels; 1.818 with a random slice for each request (miss, specification section Slice pipeline) | bench; `make check-throughput-random` |
+| Idle latency, request port to snoop port | at most 11 cycles | 10 cycles | bench |
+| Static IR drop, slice, 1.0 x power virus | at most 0.4% | 0.37% VDD, 0.33% VSS, at a leaf clock buffer | slice sign-off |
+| Static IR drop, top alone, 1.0 x | at most 2.0% | 1.33% VDD at a leaf clock buffer at (207.2, 69.9) um, 1.46% VSS at another at (236.9, 113.4) um | top sign-off |
+| Static IR drop, flat, 1.25 x | at most 3% per rail | 1.69% VDD and 1.86% VSS at the same two places, by the project's solver, which agrees with sign-off pin by pin on each level | `make check-ir-flat` |
+| Slew, capacitance, port buffers | Liberty's limits, 320 ps slew | slice passes (worst slew 282.2 ps at SS); top passes at SS, TT and FF, worst slew 265.6, 267.8 and 281.9 ps at a scan enable pin of the fan-out's buffer; capacitance, fanout and port buffers pass | electrical check |
+| Clock slew | 60 ps at the register clock pins | slice 36.1 ps, top 42.0 ps, at TT | clocks check |
+| SLVT share | at most 32% a level | slice 1.0%, top 15.9% | `make check-slvt-final` |
+| Slice cells | about 26,000 | 23,284 at synthesis, 31,085 routed | slice sign-off |
+| Top cells | at most 99,000 | 50,874 at synthesis, 68,954 routed | top sign-off |
+| SRAMs | 35 | 35, each exercised by memory BIST on the netlist | `make check-bist-netlist` |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top; branches 100% slice, 99.3% top | sign-off |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed), top SIGNOFF PASS (30 passed), both with `--release` | sign-off |
+| make signoff time | about six hours from a clean checkout | not measured, since release 1.2 was not made in one run; from its parts, about 4 h 25 min (slice flow 62 min, top flow 131 min, top sign-off 47 min, own checks and IR table after it about 25 min; the slice's sign-off runs beside the top's flow) | record "Release 1.2" (estimate) |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates.
@@ -146,13 +120,16 @@ goal. The redrawn spine keeps it: four slices of 163.2 x 108.8 um around a
 76.5 um vertical arm and a 4.86 um channel (specification, section Sizes and
 margins).
 
-Open, with their figures in `signoff/pending`:
+Open (the first two stand in `signoff/pending` with their figures):
 
-- The boundary skew check fails at SS (57.9 ps against 30.7 ps) and at FF
-  (34.8 ps against 10.7 ps). The slice's
-  own port registers spread over 24 ps at FF below its clock pin, wider than
-  the bound, so no single level of the top's boundary registers serves both
-  directions. A clock trunk with two boundary levels, reviewed (design review
+- The boundary skew check fails at SS (56.0 ps against 29.3 ps) and at FF
+  (29.3 ps against 11.0 ps), both on a slice's command register into the
+  tracker's. The slices' own port registers spread over 48.6 ps at SS and
+  31.1 ps at FF below their clock pins, wider than the bounds, so no single
+  level of the top's boundary registers serves both directions. By the
+  check's pair reports every top register that faces a slice has a clock
+  shift that meets both corners (`scripts/boundary_windows.py`), so the miss
+  lies in the clock trees and not in the logic. A clock trunk with two boundary levels, reviewed (design review
   cases 25 to 36) and built as a trial at the tree stage, passed the check
   there but lost 25 ps of setup at SS (record "Top clock trunk, trial at the
   tree stage"); it is not in the flow. A branch of the slice's own tree for
@@ -191,18 +168,17 @@ Open, with their figures in `signoff/pending`:
 - The bench's cases of a configuration write that meets a counter or log
   event at one edge do not cover corrected events from several slices in one
   cycle, or a full log cleared at offsets other than the event's edge.
-- The global route's estimates are 28 to 40 ps optimistic against the routed
-  extraction (records "Top global-route estimate against the routed
-  extraction" and "Top routed with the west island and the ECO routed in
-  full"). The flow keeps its layer settings with a 20 ps setup margin at
+- The global route's estimates are optimistic against the routed extraction:
+  by 28 to 40 ps in earlier runs (records "Top global-route estimate against
+  the routed extraction" and "Top routed with the west island and the ECO
+  routed in full"), and by 67.7 ps in release 1.2 (+13.2 ps at global route,
+  -54.5 ps routed before the swaps). The flow keeps its layer settings with a 20 ps setup margin at
   global route and closes the rest by threshold swaps on the routed database;
   the measured layer settings are not applied.
-- Release 1.1 (record "Release 1.1") was made in two invocations of `make
-  signoff` in one fresh clone, not in one uninterrupted run, since the whole
-  run takes about 8 hours on this machine. By its routed top, the capture
-  registers on both sides have the setup room to be clocked earlier by as
-  much as the boundary bound needs (one slice queue register 5.0 ps short;
-  record "Release 1.1, first run (not completed, no release)").
+- Release 1.2 was built and judged in several invocations in one clone and
+  build folder, across two working sessions, and not by one uninterrupted
+  `make signoff`, so the make signoff time is an estimate from its parts
+  (record "Release 1.2").
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); mutants that no function test can see survive (in the release run two at the
@@ -218,10 +194,9 @@ Open, with their figures in `signoff/pending`:
   the strap nearest each core strap place, and leaves the slice's M5 offset,
   its other hot-spot fix, in place; the slice's threshold-swap search passes
   its 5 ps margin through a second unit conversion, so the margin acts as
-  about 0 ps (the slice's route is unchanged since release 1.0, whose
-  sign-off passed with it; the fix is in the patch beside record "Slice port
-  registers on a clock branch of their own", to go in with the slice's next
-  rebuild).
+  about 0 ps (release 1.2's slice was built with it and passes its sign-off;
+  the fix is in the patch beside record "Slice port registers on a clock
+  branch of their own", and is not in the flow).
 
 ## Building and testing
 
@@ -255,6 +230,23 @@ routes at fourteen threads").
 
 `build/` is where every result goes; link it to a folder outside the checkout if
 you want results to survive a fresh checkout.
+
+## Trials and analysis scripts outside the flow
+
+These files stay in the tree for the run records that use them. Neither `make
+signoff` nor CI runs them, and the release's layout needs none of them.
+
+| File | What it is | Runs at |
+| --- | --- | --- |
+| `runs/slice_port_clock_trial.patch` | the slice's port registers on a clock branch of their own, with the threshold-swap margin fix (record "Slice port registers on a clock branch of their own") | applies to commit d36b277 |
+| `runs/top_clock_corners_trial.patch` | the top's clock tree levelled at SS and FF (record "Top clock tree levelled at both corners, trial at the tree stage") | applies to commit d36b277 |
+| `runs/top_clock_trunk_trial.patch` | the top's clock trunk with two boundary levels (record "Top clock trunk, trial at the tree stage") | applies to commit 1f926b5, not to later flows |
+| `scripts/boundary_windows.py` | the clock shift that each boundary register needs, from the boundary check's pair reports | run on release 1.2's reports at d36b277 |
+| `scripts/boundary_setup_cost.tcl` | the setup cost of meeting the boundary bound by the clock alone | last run on release 1.1's top at 6be47b9 |
+| `scripts/clock_tracking.tcl` | each clock gate's registers against the free registers at SS and FF, on a tree-stage database | last run on release 1.1's tree stage at 6be47b9 |
+| `flow/snoop_filter/clock_spread.tcl` | clock arrivals by unit and where the hold buffers stand, on a global-route database | last run at 82fac4b (record "Top routed on the redrawn spine") |
+| `flow/snoop_filter/cuts.tcl` | nets across cut lines of a placed top | last run at d539133 (record "Top spine drawn again") |
+| `scripts/release_record.py` | stage times and verdicts of a make signoff log, for a release record | last run for release 1.1 at 6be47b9 |
 
 ## Layout of the repository
 
