@@ -218,11 +218,11 @@ and the SRAM macros.
 | `make model` | Both Murphi models (about 14 minutes); `make model-faults` shows a counterexample for each weakened rule |
 | `make lint` | Verilator lint of the RTL |
 
-`make ci` passed (5 of 5 steps) in about 11 minutes from an empty build folder
-and an empty HOME in a fresh clone of commit e4be9ea (lint 8 s, the top's
-functional sign-off 315 s, the slice's flow through placement 229 s, the top's
-synthesis and early sign-off 185 s and the slice's functional sign-off 177 s,
-in two lanes).
+`make ci` passed (5 of 5 steps) in 11 minutes from an empty build folder and
+an empty HOME in a fresh clone of commit 654c588, by `.ci/run` (lint 9 s, the
+top's functional sign-off 389 s, the slice's flow through placement 255 s,
+the top's synthesis and early sign-off 228 s and the slice's functional
+sign-off 261 s, in two lanes).
 
 `make signoff` runs every stage at `THREADS=8` and the two detailed routes at
 `ROUTE_THREADS=14`; results repeat only at those counts (record "Detailed
