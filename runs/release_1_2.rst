@@ -152,7 +152,7 @@ stage", "Slice port registers on a clock branch of their own" and "Top clock
 tree levelled at both corners, trial at the tree stage"; none is in the flow.
 
 Afterwards, in the same clone at commit 654c588, ``make own-check-faults``
-(07:00 to 07:10) showed each of the eleven own checks failing on its broken
+(06:49 to 07:10, beside CI) showed each of the eleven own checks failing on its broken
 input and passing where its fault target expects it to, and ``.ci/run`` in a
 fresh clone of 654c588 with an empty HOME passed 5 of 5 steps in 11 minutes.
 
