@@ -154,7 +154,8 @@ tree levelled at both corners, trial at the tree stage"; none is in the flow.
 Afterwards, in the same clone at commit 654c588, ``make own-check-faults``
 (06:49 to 07:10, beside CI) showed each of the eleven own checks failing on its broken
 input and passing where its fault target expects it to, and ``.ci/run`` in a
-fresh clone of 654c588 with an empty HOME passed 5 of 5 steps in 11 minutes.
+fresh clone of 654c588 with an empty HOME passed 5 of 5 steps in 11 minutes,
+as it did in a fresh clone of d36b277, the release's commit.
 
 What was not run
 ----------------
