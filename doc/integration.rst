@@ -15,10 +15,11 @@ area. The protocol of every port is given in the interface guide (Catfish-SF
 interface), and the design and its budgets in the specification (Catfish-SF
 specification).
 
-The block is signed off in release 1.2 (record "Release 1.2", commit d36b277):
-the sign-off command's release run passes at the slice and at the top. Two of
-the project's own checks, boundary skew and the throughput with a random slice
-for each request, still fail. The figures stand in the last section.
+Release 1.2 is not signed off (record "Release 1.2", commit d36b277). The
+sign-off command's release run passes at the slice and at the top, but two of
+the project's own checks fail (boundary skew and the throughput with a random
+slice for each request), and the release was not made by one ``make signoff``
+run. The figures stand in the last section.
 
 Pins
 ----
@@ -241,8 +242,8 @@ fail signals. Run it as follows:
 1. Empty every core's data cache, because the run overwrites every entry.
 2. With ``rst_n`` high, ``test_mode`` 0 and ``clk`` running at up to 1.1 GHz,
    raise ``test_mbist_en`` and hold it high.
-3. Wait for ``test_mbist_done``, which rises 2,566 cycles after the first edge
-   that samples ``test_mbist_en`` high, and read ``test_mbist_fail``, which is 1
+3. Wait for ``test_mbist_done`` (the interface guide, section Reset and modes,
+   gives its cycle count) and read ``test_mbist_fail``, which is 1
    if any SRAM failed. Both hold until the next run or reset. If
    ``test_mbist_en`` falls before ``test_mbist_done`` rises, the run ends and
    ``test_mbist_done`` stays 0.
@@ -492,12 +493,14 @@ configuration:
   registers to them, which is the boundary skew miss. Flat timing across the
   slice boundary still meets setup and hold in every mode (setup +6.0 ps at
   SS, hold +9.2 ps at SS and +6.4 ps at FF).
-- A rise of ``test_mbist_en`` reaches the slices' ``mbist_en`` pins untimed,
-  since every functional mode holds them at 0. Timed, it reached them 71.2 ps
-  late at SS on a routed top (record "Both levels rebuilt for the port
-  faults"), so a slice can start its BIST an edge after the top and
-  ``test_mbist_done`` can come a cycle later than the interface guide's 2,566
-  cycles. Allow for one cycle more when you wait for it.
+- The path from ``test_mbist_en`` into the slices' ``mbist_en`` pins is not
+  timed, at its rise or its fall: the functional mode holds those pins at 0
+  and the BIST mode holds ``test_mbist_en`` at 1. Timed, the rise reached them
+  71.2 ps late at SS on a routed top (record "Both levels rebuilt for the port
+  faults"), so a slice can enter or leave BIST an edge after the top. Then
+  ``test_mbist_done`` or the readies after a run come a cycle later; the
+  interface guide (section Reset and modes) gives both cycle counts. Wait on
+  the levels, not on a count.
 - The slice's Liberty views are written from its routed netlist's own
   boundary timing: setup and hold over clock and data slew with the derates
   in, and the latest and earliest clock-to-output times over clock slew and

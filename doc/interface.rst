@@ -479,13 +479,15 @@ before requests resume.
 
 Memory BIST runs while ``test_mbist_en`` is 1, with ``rst_n`` high and
 ``test_mode`` 0. The rising edge starts a March C- test of all 35 SRAMs.
-``test_mbist_done`` rises 2,566 cycles after the first edge that samples
-``test_mbist_en`` high, with ``test_mbist_fail`` 1 if any SRAM failed. Both hold
-until the next run or reset. If ``test_mbist_en`` falls before
+``test_mbist_done`` rises 2,566 or 2,567 cycles after the first edge that
+samples ``test_mbist_en`` high, with ``test_mbist_fail`` 1 if any SRAM failed.
+Both hold until the next run or reset. If ``test_mbist_en`` falls before
 ``test_mbist_done`` rises, the run ends and ``test_mbist_done`` stays 0. While
 ``test_mbist_en`` is 1 the functional logic is held in reset. When it falls, the
-slices write every entry invalid again, and the readies rise 259 cycles after
-the first edge that samples ``test_mbist_en`` low.
+slices write every entry invalid again, and the readies rise 259 or 260 cycles
+after the first edge that samples it low. The later figures occur where a slice
+samples the edge of ``test_mbist_en`` one cycle late, because the path into the
+slices' ``mbist_en`` pins is not timed.
 
 ``test_clk`` clocks no register of its own. It replaces ``clk`` for every
 register and SRAM while ``test_mode`` is 1, for scan shift at 100 MHz.

@@ -14,17 +14,17 @@ sequencer, the home port and the configuration with its error log.
 (The routed top of release 1.2, drawn by `flow/snoop_filter/route_image.tcl`;
 the repeater islands stand at the middle of each half of the channel.)
 
-**Release 1.2 is signed off at both levels** (record "Release 1.2").
+**Release 1.2 is not signed off** (record "Release 1.2").
 `signoff run --release` gives **SIGNOFF PASS** at `sf_slice` (29 passed) and at
 `snoop_filter` (30 passed), the lock among them, at commit d36b277, on the
 layout that the flow built from commit 249bdf3. Between those two commits only
-the run records, this README and the recorded sign-off figures differ. Two of
-the project's own checks fail and stand in `signoff/pending`: boundary skew
+the run records, this README and the recorded sign-off figures differ. But two
+of the project's own checks fail and stand in `signoff/pending`: boundary skew
 (56.0 ps against 29.3 ps at SS, 29.3 ps against 11.0 ps at FF) and the
 throughput with a random slice for each request (1.818 requests a cycle
-against 2.0). Every other own check passes. Release 1.2 was built and judged
-in several invocations in one clone and build folder, not by one
-uninterrupted `make signoff` (the record says which).
+against 2.0). Every other own check passes. And the release was not made by
+one `make signoff` run, but in several invocations in one clone and build
+folder (the record says which).
 
 Release 1.1 (commit 6be47b9, record "Release 1.1") is of the RTL before commit
 e817d07, which mends two faults at the pins: a port could take a transfer at
@@ -83,7 +83,7 @@ stage reports where a row names them.
 | SRAMs | 35 | 35, each exercised by memory BIST on the netlist | `make check-bist-netlist` |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | every run passes; mutants slice 29 of 30 and 18 of 20, top 28 of 30 and 20 of 20; lines 100% slice, 99.8% top; branches 100% slice, 99.3% top | sign-off |
 | Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 passed), top SIGNOFF PASS (30 passed), both with `--release` | sign-off |
-| make signoff time | about six hours from a clean checkout | not measured, since release 1.2 was not made in one run; from its parts, about 4 h 25 min (slice flow 62 min, top flow 131 min, top sign-off 47 min, own checks and IR table after it about 25 min; the slice's sign-off runs beside the top's flow) | record "Release 1.2" (estimate) |
+| make signoff time | about six hours from a clean checkout | not measured; from its parts, about 4 h 25 min (slice flow 62 min, top flow 131 min, top sign-off 47 min, own checks and IR table after it about 25 min; the slice's sign-off runs beside the top's flow) | record "Release 1.2" (estimate) |
 
 Timing figures rest on the platform's typical-only SRAM views, derated by 10%,
 so they are estimates.
@@ -160,11 +160,13 @@ Open (the first two stand in `signoff/pending` with their figures):
   gives 2.0. A core port whose head waits for a full slice queue holds that
   core's requests to the other slices (specification, section Slice
   pipeline). `make check-throughput-random` fails on it.
-- A rise of `test_mbist_en` reaches the slices' `mbist_en` pins untimed: the
-  slices' functional mode and the top's hold those pins at 0. Timed, on the
-  rebuild's first routed top, the pin reached them 71.2 ps late at SS, so a
-  slice could start its BIST and its reset an edge after the top does, and
-  `test_mbist_done` a cycle later than the interface guide's 2,566 cycles.
+- The path from `test_mbist_en` into the slices' `mbist_en` pins is not
+  timed, at its rise or its fall: the functional mode holds those pins at 0
+  and the BIST mode holds `test_mbist_en` at 1. Timed, on the rebuild's first
+  routed top, the rise reached them 71.2 ps late at SS. A slice can therefore
+  enter or leave BIST an edge after the top, and `test_mbist_done` or the
+  readies after a run then come a cycle later; the interface guide (section
+  Reset and modes) gives both figures.
 - The bench's cases of a configuration write that meets a counter or log
   event at one edge do not cover corrected events from several slices in one
   cycle, or a full log cleared at offsets other than the event's edge.
@@ -175,10 +177,6 @@ Open (the first two stand in `signoff/pending` with their figures):
   -54.5 ps routed before the swaps). The flow keeps its layer settings with a 20 ps setup margin at
   global route and closes the rest by threshold swaps on the routed database;
   the measured layer settings are not applied.
-- Release 1.2 was built and judged in several invocations in one clone and
-  build folder, across two working sessions, and not by one uninterrupted
-  `make signoff`, so the make signoff time is an estimate from its parts
-  (record "Release 1.2").
 - Known weaknesses: a tracker bank picks ready entries round robin, so a ready
   owed Complete can wait behind up to 63 others of its bank (specification,
   section Tracker); mutants that no function test can see survive (in the release run two at the
